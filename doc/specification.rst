@@ -1,0 +1,755 @@
+vector_tracker specification
+============================
+
+vector_tracker is the vector-tracking reacquisition engine of a flight-safety
+GNSS receiver. It keeps 12 GPS L1 C/A channels placed through a signal
+dropout. Every millisecond it correlates one block of front-end samples
+against code and carrier replicas placed around the navigation filter's
+predictions, finds the correlation peak of each channel, and feeds the code
+and Doppler errors to an eight-state error-state extended Kalman filter. The
+filter's predictions place the correlators for the block two epochs later.
+
+The block is closed flat on sky130hd at 79 MHz to the long-life grade, with
+ten SRAM macros and about 38,000 placed standard cells. The ports, register
+map, packet formats and the outcome of every access are in the
+vector_tracker interface description. This document describes what the
+engine computes, in enough detail that a bit-exact model can be written from
+it (the reference model under ``model/`` is one), and how it is built.
+
+Overview
+--------
+
+The engine is made of these units. Each is one module in one file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Clock
+     - Function
+   * - ``sample_capture``
+     - ``sample_clk``
+     - Packs eight samples a word and fills the two sample buffers in turn.
+   * - ``host_interface``
+     - ``pclk``, ``core_clk``
+     - APB4 slave, request and acknowledge handshake into the core,
+       configuration and status registers, host access to the memories.
+   * - ``pass_scheduler``
+     - ``core_clk``
+     - Epoch sequencing of the 36 passes, block interval check, prediction
+       set rotation, detection and filter start.
+   * - ``replica_generator``
+     - ``core_clk``
+     - Carrier and code NCOs for four samples a cycle, code fetch, code tap
+       line, carrier wipe-off.
+   * - ``correlator_array``, ``correlator_lane``
+     - ``core_clk``
+     - ``LANES`` lanes at half-chip spacing with 18-bit I and Q accumulators,
+       dumped one lane a cycle.
+   * - ``grid_accumulator``
+     - ``core_clk``
+     - Owner of the five grid memories: dump path, power sums, arbitration.
+   * - ``detector``
+     - ``core_clk``
+     - Peak search, early-minus-late, Doppler interpolation, lock test,
+       measurement buffer.
+   * - ``kalman_filter``, ``fma32``, ``filter_registers``
+     - ``core_clk``
+     - The filter program on one FP32 fused multiply-add.
+   * - ``result_stream``
+     - ``core_clk``
+     - Result packets, a 16-word FIFO and the valid/ready port.
+   * - wrappers
+     - all
+     - ``sram_512x32``, ``sram_1024x8``, ``sram_256x32``, ``clock_gate``,
+       ``sync_bit``, ``reset_sync``.
+
+The parameter ``LANES`` sets the number of correlator lanes. Its default is
+32 and its legal range is 24 to 32, even values only. Every figure below that
+depends on it is given as a formula and, in brackets, its value at 32.
+
+Normal operation
+----------------
+
+You bring the engine up in this order:
+
+1. Release the three resets.
+2. Write the code slots, the channel settings, the filter settings, the
+   covariance P and the measurement rows, and the prediction sets of
+   area 0 and area 1 (see Prediction sets).
+3. Set ``CTRL.CAPTURE``. The capture starts filling a sample buffer.
+4. Set ``CTRL.RUN``. Each complete block now starts an epoch.
+5. Set ``CTRL.FILTER_EN``. From the next epoch start the filter runs at the
+   end of every epoch and writes the predictions.
+
+Each epoch then runs without the host. The host reads result packets from
+the result stream and may read any register or memory word at any time.
+
+Samples and capture
+-------------------
+
+A sample is 2-bit sign and magnitude for each of I and Q. Bit 1 is the sign
+(1 is negative) and bit 0 the magnitude (1 is 3, 0 is 1), so the values are
+-3, -1, +1 and +3.
+
+The capture takes a sample at each rising ``sample_clk`` edge at which
+``sample_valid`` is 1 and ``CTRL.CAPTURE`` (after its synchroniser) is 1.
+Eight samples form a word. Sample j of a word (j = 0 is the earliest) is
+held in bits ``4j+3:4j``, with I in bits ``4j+1:4j`` and Q in bits
+``4j+3:4j+2``. A block is 512 words (4,096 samples, 1.001 ms). Words are
+written to addresses 0 to 511 of one sample buffer in order.
+
+When word 511 of a block has been written, the capture records the buffer
+index in its block index register, inverts its block toggle, and continues
+with the other buffer. After a sample-domain reset, or when ``CTRL.CAPTURE``
+has been 0, the capture starts at word 0 of the buffer that the core does
+not own. A partial block is discarded when capture is disabled or the
+sample domain is reset.
+
+Epoch schedule
+--------------
+
+An epoch is one sample block, 79,077 core cycles at the nominal clocks. It
+starts when a changed block toggle reaches ``core_clk`` while ``CTRL.RUN``
+is 1, and the work of the previous epoch (passes, detections and the filter
+run) is complete. A toggle that arrives earlier is held until that work is
+complete; its interval is measured at its arrival.
+
+At the epoch start the core takes ownership of the block's buffer (the block
+index), increments ``EPOCH_COUNT``, checks the block interval, applies a
+pending filter enable, and rotates the prediction sets (see Prediction
+sets). The 36 passes then run, channel by channel, bins 0, 1 and 2 of each
+channel in turn: pass p (0 to 35) covers channel ``c = p / 3`` and bin
+``b = p mod 3``. Every pass runs, whether its channel is enabled or not.
+
+A pass is 1,024 correlation cycles and a dump of ``LANES`` cycles, so passes
+follow each other every ``1024 + LANES`` [1,056] cycles with no gap. The
+next pass's NCO load, code tap-line fill and sample prefetch overlap the
+dump; those of the first pass run while the core waits for the block.
+
+``EPOCH_CYCLES`` counts the core cycles from the toggle's arrival to the
+last grid write of pass 36. It is at most 38,100. ``PASS_CYCLES`` holds the
+distance between the starts of the first and second passes of the last
+epoch, which is ``1024 + LANES``.
+
+After the last pass of a channel (bin 2), the channel's non-coherent count
+``nc[c]`` is incremented. When it reaches the channel's setting ``N``
+(``CHAN_CFG.NONCOH``, 1 to 20 blocks; 0 is taken as 1 and values over 20 as
+20) the count returns to 0 and, if the channel is enabled, a detection is
+started. Detections run in channel order in the shadow of the next
+channel's passes. A disabled channel keeps ``nc[c]`` at 0.
+
+After the last grid write of pass 36, and once no detection is waiting or
+running, the filter starts if it is enabled. Its run ends within 30,000
+cycles, well before the next block is due.
+
+Block interval and time-base break
+----------------------------------
+
+The core counts the cycles between block toggle arrivals in ``INTERVAL``. At
+each epoch start it declares a time-base break if either of these holds:
+
+* the interval differs from 79,077 by more than 150 cycles, or
+* the sample-in-reset status has been high at any time since the previous
+  epoch start.
+
+The first epoch after a core reset, and the first after ``CTRL.RUN`` is set,
+make no interval check, but the second condition still applies.
+
+A break has these effects, all at the epoch start:
+
+* every channel is marked unlocked (``LOCK`` cleared),
+* ``CTRL.FILTER_EN`` is cleared, so the filter stops until you write new
+  prediction sets and enable it again,
+* ``STATUS.BREAK`` is set,
+* a time-base packet is sent (see Result packets),
+* all sums restart, as described below.
+
+The passes of that epoch still run, on the active prediction set, and
+detections still report packets.
+
+Restart of all sums
+-------------------
+
+All sums restart at a time-base break and at the epoch start that applies a
+filter enable. Every ``nc[c]`` is set to 0, every new-measurement flag is
+cleared, and the filter takes every carried correction as zero in that
+epoch. A non-coherent sum that is accepted by the filter therefore always
+began on the prediction sets that were in force at or after the restart.
+
+Replica generation
+------------------
+
+Each pass takes its channel's prediction set from the active area: the code
+phase word ``PHASE``, the code rate ``RATE``, the carrier frequency ``FREQ``
+and the carrier phase ``CPHASE`` (see Prediction sets). The carrier
+frequency of bin b is ``FREQ + (b - 1) * BIN_STEP``, modulo 2^32.
+
+Code NCO
+~~~~~~~~
+
+The code phase is a 43-bit value in units of 2^-32 half-chips, modulo
+``M = 2046 * 2^32``. The phase of sample k of the block (k = 0 to 4,095) is
+
+``P(k) = (P0 + k * RATE) mod M``, where ``P0 = ({PHASE, 11'b0}) mod M``.
+
+``RATE`` is unsigned, in 2^-32 half-chips per sample (nominally 2^31). The
+half-chip index of sample k is ``h(k) = floor(P(k) / 2^32)``, 0 to 2,045.
+
+Lane l (0 to ``LANES - 1``) uses chip
+``ch(l, k) = ((h(k) + l - LANES/2) mod 2046) >> 1``, 0 to 1,022. Lane
+``LANES/2`` is therefore the prompt lane, and the window spans ``LANES/2``
+chips. The chip's bit is bit ``ch mod 8`` of byte ``ch >> 3`` of the
+channel's code slot. Bit value 0 gives the replica +1 and bit value 1 gives
+-1.
+
+Carrier NCO
+~~~~~~~~~~~
+
+The carrier phase of sample k is ``T(k) = (CPHASE + k * F) mod 2^32``, with
+F the bin's carrier frequency, signed, in 2^-32 cycles per sample. Its top
+three bits select the wipe-off values:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``T[31:29]``
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+   * - cos
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+     - 1
+     - 2
+   * - sin
+     - 1
+     - 2
+     - 2
+     - 1
+     - -1
+     - -2
+     - -2
+     - -1
+
+The wiped-off sample is the product with ``exp(-jT)``:
+
+``wI(k) = sI(k) * cos + sQ(k) * sin`` and ``wQ(k) = sQ(k) * cos - sI(k) * sin``.
+
+Both lie in -12 to +12.
+
+Correlation
+-----------
+
+Cycle t (0 to 1,023) of a pass takes samples 4t to 4t+3 of the block: the
+four samples of the lower or upper half (t even or odd) of word ``t >> 1``.
+Lane l accumulates
+
+``I(l) = sum over k of wI(k) * rep(l, k)`` and ``Q(l) = sum over k of wQ(k) * rep(l, k)``
+
+over the 4,096 samples of the block, in 18-bit two's complement. The sum is
+at most 49,152 in magnitude, so it never wraps. After cycle 1,023 the lanes
+are dumped, lane 0 first, one lane a cycle.
+
+Grid memory
+-----------
+
+The five grid memories form one space of 2,560 32-bit words. Word n lies in
+``u_grid_mem(n / 512)`` at address ``n mod 512``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Words
+     - Contents
+   * - 0 to ``36*LANES - 1`` [0 to 1,151]
+     - I/Q word of grid cell n
+   * - ``36*LANES`` to ``72*LANES - 1`` [1,152 to 2,303]
+     - power word of grid cell ``n - 36*LANES``
+   * - ``72*LANES + 48*a + 4*c + w`` [2,304 to 2,447]
+     - prediction set area a (0 to 2), channel c, word w (0 to 3)
+   * - ``72*LANES + 144 + 2*c + k`` [2,448 to 2,471]
+     - carried correction of channel c, code (k = 0) and Doppler (k = 1), FP32
+   * - the rest [2,472 to 2,559]
+     - unused
+
+Grid cell ``n = (3*c + b) * LANES + l`` holds lane l of channel c, bin b.
+Its I/Q word and its power word are ``36*LANES`` words apart and so always
+lie in different memories, which lets a dump write both in one cycle.
+
+The I/Q word is ``{I[17:2], Q[17:2]}``. The power word is
+``p = (I*I + Q*Q) >> 4``, unsigned. The first block of a non-coherent sum
+(``nc[c] = 0`` when the pass runs) writes p. Every later block writes
+``min(old + p, 2^32 - 1)``. A full-scale 20 ms sum is below 2^31, so the
+saturation is a guard only.
+
+The grid memories are never reset. Read port priority in each memory is:
+dump read-modify-write, pass scheduler, detector, filter, host. Write port
+priority is: dump, filter, host. Host reads also wait while a dump or its
+read-modify-write tail is in progress.
+
+Detector
+--------
+
+A detection of channel c reads the ``3*LANES`` power words ``Pw[b][l]`` of
+the channel and computes the following, in this order. All arithmetic is on
+integers of sufficient width.
+
+1. Peak: ``(b*, l*)`` is the first maximum of ``Pw`` in the order b = 0 to 2
+   (outer), l = 0 to ``LANES - 1`` (inner). ``Pk = Pw[b*][l*]``.
+2. Code: ``E = Pw[b*][l* - 1]`` (0 if l* = 0) and ``L = Pw[b*][l* + 1]``
+   (0 if l* is the last lane). ``q = div(L - E, 2 * (2*Pk - E - L))``.
+   ``code_err = ((l* - LANES/2) << 16) + q``, a signed 32-bit value in
+   units of 2^-16 half-chips.
+3. Doppler: ``Bm = Pw[b* - 1][l*]`` (0 if b* = 0) and ``Bp = Pw[b* + 1][l*]``
+   (0 if b* = 2). ``q = div(Bp - Bm, 2 * (2*Pk - Bm - Bp))``.
+   ``dopp_err = ((b* - 1) << 16) + q``, signed, in units of 2^-16 bins.
+4. Lock: with ``S`` the sum of all ``3*LANES`` words,
+   ``lock = (Pk * (3*LANES - 1) * 16 > LOCK_RATIO * (S - Pk))``.
+   ``LOCK_RATIO`` is in units of 1/16.
+
+``div(x, y)`` is 0 when y is 0 and otherwise ``(x * 2^16) / y`` truncated
+toward zero. Its magnitude is at most 2^15. One sequential divider serves
+both divisions.
+
+The detector stores ``code_err``, ``dopp_err`` and the sum length N in the
+channel's measurement buffer entry, sets ``LOCK[c]`` to ``lock`` and sets the
+channel's new-measurement flag only if ``lock`` is 1. A measurement whose
+lock test failed never reaches the filter, so during a dropout the filter
+coasts on its predictions. The detector then sends a detection packet.
+
+Filter
+------
+
+The filter is an eight-state error-state extended Kalman filter in IEEE 754
+binary32 on one fused multiply-add unit. The state order is position x, y,
+z, clock bias, velocity x, y, z and clock drift. The units are yours to
+choose, because every coupling between the state and the measurements goes
+through the measurement rows that you write.
+
+Arithmetic
+~~~~~~~~~~
+
+Every operation below is one of these:
+
+* ``fma(a, b, c)``: ``a*b + c`` computed exactly and rounded once, to
+  nearest even. Negated operands (``-a``) are free.
+* ``i2f(x, s)``: the signed 32-bit integer x times 2^-s, rounded to nearest
+  even.
+* ``f2i(f, s)``: ``f * 2^s`` rounded to the nearest integer, ties to even,
+  saturated to the signed 32-bit range.
+* ``seed(S)``: the reciprocal seed below.
+
+Subnormal operands are taken as zero of the same sign, and a result whose
+magnitude after rounding is below 2^-126 is flushed to zero of its sign. A
+NaN result is always ``0x7FC00000``. The sticky flags in ``FMA_FLAGS`` are:
+NV (invalid: a NaN operand, infinity times zero, infinities of opposite
+sign added, ``f2i`` of a NaN or out of range), OF (overflow to infinity), UF
+(a non-zero result flushed to zero) and NX (inexact). An exact zero sum
+takes the sign that IEEE 754 gives under round to nearest. ``f2i`` of a NaN
+gives 0.
+
+``seed(S)`` for S with sign 0, exponent field e and fraction m gives the
+binary32 value with sign 0, exponent field ``253 - e`` and fraction
+``T[m[22:16]] << 15``, where
+``T[i] = floor((2 / (1 + (i + 0.5) / 128) - 1) * 256 + 0.5)``.
+It is only used on S that passed the validity test.
+
+A dependent operation issues at most six cycles after its producer, operand
+read included. Independent operations may issue every cycle.
+
+Constants used below are ``ZERO = +0.0``, ``ONE = 1.0``, ``TWO = 2.0``,
+``K770 = 0x3AAA392F`` (1/770 rounded to binary32) and ``INV[N]``, 1/N
+rounded to binary32, for N = 1 to 20. ``dot(u, v, init)`` is the chain
+``acc = init`` then ``acc = fma(u[j], v[j], acc)`` for j = 0 to 7.
+
+Inputs
+~~~~~~
+
+* P, the 8 x 8 covariance, row-major in ``u_cov_mem`` words 0 to 63.
+* Measurement row r (0 to 23), eight words at ``64 + 8*r``. Row ``2c`` is
+  channel c's code row, in half-chips per state unit. Row ``2c + 1`` is its
+  Doppler row, in carrier frequency units (2^-32 cycles per sample) per
+  state unit.
+* The registers ``DT``, ``R_CODE``, ``R_DOPP``, ``Q0`` to ``Q7`` (binary32)
+  and ``BIN_STEP``.
+* For each channel, the measurement buffer entry, the new-measurement flag,
+  the count ``nc[c]`` after this epoch's passes, and a restart flag, which
+  is set when the channel's sum completed in this epoch.
+* The carried corrections ``A[c][k]`` in the grid words above, taken as zero
+  in an epoch that restarted all sums.
+
+Program
+~~~~~~~
+
+Each run executes these steps in order. ``x`` is the error state, eight
+values, set to ``+0.0`` at the start of each run.
+
+1. Set ``BINF = i2f(BIN_STEP, 0)`` and ``DT2 = fma(DT, TWO, ZERO)``.
+2. For each channel c from 0 to 11 whose new-measurement flag is set, run
+   the code update (k = 0) and then the Doppler update (k = 1). For update
+   k, h is row ``2c + k``, R is ``R_CODE`` or ``R_DOPP``, and
+   ``z = i2f(code_err, 16)`` or ``z = fma(i2f(dopp_err, 16), BINF, ZERO)``.
+   The update is:
+
+   a. ``z1 = fma(A[c][k], -INV[N], z)`` with N the measurement's sum length.
+   b. ``v[i] = dot(P[i], h, ZERO)`` for i = 0 to 7.
+   c. ``S = dot(h, v, R)``.
+   d. ``y = z1`` then ``y = fma(-h[j], x[j], y)`` for j = 0 to 7.
+   e. If S is not valid (sign 1, or exponent field 0 or above 252), the
+      update is skipped and counted in ``SKIP_COUNT``. Otherwise:
+   f. ``r = seed(S)``, then twice: ``t = fma(-S, r, TWO)`` and
+      ``r = fma(r, t, ZERO)``.
+   g. ``K[i] = fma(v[i], r, ZERO)`` for i = 0 to 7.
+   h. ``x[i] = fma(K[i], y, x[i])`` for i = 0 to 7.
+   i. For i from 0 to 7 and j from i to 7,
+      ``P[i][j] = fma(-K[i], v[j], P[i][j])`` and ``P[j][i]`` takes the same
+      value.
+
+   Step a removes the share of the earlier corrections that the blocks of
+   this measurement did not yet have. Without it, the two-epoch delay
+   between a correction and the prediction set that carries it would make
+   the filter apply the same error twice.
+3. Clear the new-measurement flags of the channels updated in step 2.
+4. Propagate P with ``F = [[I, DT*I], [0, I]]`` (4 x 4 blocks) and Q
+   diagonal. With old values A = P[0:4][0:4], B = P[0:4][4:8] and
+   C = P[4:8][4:8], for i and j from 0 to 3:
+
+   * ``Bn[i][j] = fma(DT, C[i][j], B[i][j])``, stored at ``P[i][4+j]`` and
+     ``P[4+j][i]``.
+   * For ``j >= i``: ``a = A[i][j]``, or ``fma(Q[i], ONE, A[i][i])`` on the
+     diagonal; ``a = fma(DT, B[j][i], a)``; ``a = fma(DT, Bn[i][j], a)``,
+     stored at ``P[i][j]`` and ``P[j][i]``.
+   * For ``j >= i``: ``C[i][j]``, or ``fma(Q[4+i], ONE, C[i][i])`` on the
+     diagonal, stored at ``P[4+i][4+j]`` and ``P[4+j][4+i]``.
+
+5. Project the correction two blocks ahead: ``u[i] = fma(DT2, x[4+i], x[i])``
+   and ``u[4+i] = x[4+i]`` for i = 0 to 3.
+6. For each channel c from 0 to 11:
+
+   * ``gc = dot(row 2c, u, ZERO)`` and ``gd = dot(row 2c+1, u, ZERO)``.
+   * Read the channel's set from the next area: ``PHASE``, ``RATE``,
+     ``FREQ``, ``CPHASE``. Write the output area with
+     ``PHASE' = (PHASE + 2*RATE + f2i(gc, 21)) mod (2046 * 2^21)`` (the
+     result in 0 to ``2046 * 2^21 - 1``),
+     ``RATE' = RATE + f2i(fma(gd, K770, ZERO), 0)``,
+     ``FREQ' = FREQ + f2i(gd, 0)`` (both modulo 2^32) and
+     ``CPHASE' = CPHASE``.
+   * With ``w = i2f(nc[c] + 1, 0)``, write the carried corrections
+     ``A[c][0] = fma(w, gc, A0)`` and ``A[c][1] = fma(w, gd, A1)``, where A0
+     and A1 are the old words, or ``ZERO`` if the channel's restart flag is
+     set or the epoch restarted all sums.
+
+7. Send the filter packet, and set ``UPDATE_COUNT`` and ``FILTER_CYCLES``.
+
+``2*RATE`` in step 6 is the code advance over one block (4,096 samples) in
+units of 2^-21 half-chips. The carried correction after step 6 is the sum,
+over the blocks of the channel's current sum including the next block, of
+the projected corrections that each block's prediction set lacks.
+``FILTER_CYCLES`` counts the cycles from the filter start to the last word
+written in step 6. With 24 updates it is at most 30,000.
+
+The covariance store belongs to the filter from its start to its end.
+``u_cov_mem`` is never reset, so the filter runs only once you have written
+P and enabled it.
+
+Prediction sets
+---------------
+
+A prediction set holds four words for each channel:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Name
+     - Format
+   * - 0
+     - ``PHASE``
+     - code phase at the block start: bits 31:21 half-chip (0 to 2,045),
+       bits 20:0 fraction
+   * - 1
+     - ``RATE``
+     - code rate, unsigned, 2^-32 half-chips per sample
+   * - 2
+     - ``FREQ``
+     - carrier frequency, signed, 2^-32 cycles per sample
+   * - 3
+     - ``CPHASE``
+     - carrier phase at the block start, 2^-32 cycles
+
+Three areas exist. At any time one is active (used by this epoch's passes),
+one is next (for the following block) and one is the filter's output (for
+the block after that). The active area index is in ``STATUS.ACTIVE_SET``.
+After reset the active area is 0, so next is 1 and output is 2.
+
+At an epoch start the areas rotate (active becomes the old next) only if
+the filter completed its run in the previous epoch. While the filter is
+disabled the active area stays the same in every epoch, so the sets hold
+what you wrote until the filter replaces them. The filter's output for block
+n is therefore used by block n+2.
+
+Result packets
+--------------
+
+Three kinds of packet leave on the result stream. Word 0 of each carries its
+type in bits 31:28 and the low eight bits of ``EPOCH_COUNT`` in bits 7:0.
+The formats are given in the interface description. A packet enters the
+16-word FIFO whole, or, if there is not room for all of it, is dropped and
+counted in ``DROP_COUNT``. The engine never waits for room.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``core_clk``
+     - 12.658 ns (79 MHz)
+     - all units but the capture and the APB front end
+   * - ``pclk``
+     - 25 ns (40 MHz)
+     - APB front end
+   * - ``sample_clk``
+     - 244.379 ns (4.092 MHz)
+     - sample capture and the sample buffers' write ports
+
+The three clocks are asynchronous to each other. Each domain has its own
+active-low reset port, asserted asynchronously and released through a reset
+synchroniser. In scan shift (``scan_mode`` 1) the raw reset ports are used
+instead of the synchronisers. Memories are never reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - Effect
+   * - ``core_rst_n``
+     - Core registers return to their reset values. ``result_valid`` falls
+       and a packet in the FIFO or being sent is dropped. APB transfers
+       complete at once with ``pslverr`` and no effect. The capture goes on.
+       After release the core takes the block toggle's value as its baseline
+       on the third cycle and waits for the next complete block.
+   * - ``presetn``
+     - The APB front end returns to idle. A request already passed to the
+       core completes there without an acknowledge. The front end holds the
+       request low for at least 50 ns.
+   * - ``sample_rst_n``
+     - The block being filled is discarded. The core ignores the block
+       toggle while the sample domain is in reset and takes its value as the
+       baseline when the in-reset status falls. An epoch in progress
+       finishes on its own buffer. The next epoch start reports a time-base
+       break.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Scheme
+   * - APB request level
+     - ``pclk`` to core
+     - two-stage synchroniser; address, data, strobes and direction held
+       stable and copied by the core when it first sees the request
+   * - acknowledge level
+     - core to ``pclk``
+     - two-stage synchroniser; read data and error held stable, qualified
+   * - core-in-reset status
+     - core to ``pclk``
+     - two-stage synchroniser
+   * - block toggle, block index
+     - sample to core
+     - three-stage synchroniser, index qualified
+   * - sample-in-reset status
+     - sample to core
+     - two-stage synchroniser
+   * - owned buffer index, capture enable
+     - core to sample
+     - two-stage synchronisers (quasi-static)
+   * - each reset port
+     - into its domain
+     - reset synchroniser
+
+The APB handshake is a four-phase request and acknowledge. It is safe
+against a short reset on either side:
+
+* The core's in-reset status stays high from its reset until it has seen
+  the request low.
+* The core finishes, without an acknowledge, a request that fell before it
+  was served.
+* A ``presetn`` assertion holds the request low for at least 50 ns, so the
+  core sees it fall.
+* After its own release the front end raises no request until the
+  acknowledge has read low for two cycles.
+* The request payload registers (address, write data, strobes, direction)
+  in the front end, and the read data and error registers in the core, have
+  no reset. The core copies the payload when it first sees the request and
+  uses the copy until the access ends, so a reset on either side never
+  changes data that the other side is about to use.
+
+The sample buffers are the only data path between the sample and core
+domains. Ownership is by block, so the two ports never touch the same macro
+at once. The block toggle has three synchroniser stages and the
+sample-in-reset status two, so the status never arrives after the toggle.
+
+Test structures
+---------------
+
+Every flip-flop is a scan flip-flop. There are 16 chains: 14 on
+``core_clk``, balanced by length and placement, one on ``pclk`` and one on
+``sample_clk``. Each chain stays in one clock domain, and no chain ends on a
+synchroniser's first stage. In scan shift ``scan_en`` and ``scan_mode`` are
+1 and each clock port is driven at 20 MHz. Every register bank with a load
+enable is clock-gated by ``sky130_fd_sc_hd__sdlclkp`` behind
+``clock_gate``, whose test enable is ``scan_en``. ``scan_out`` is tied low in
+the RTL. The chains are stitched after placement.
+
+Internal interfaces
+-------------------
+
+All signals below are in the ``core_clk`` domain unless stated, active
+high, and registered at their source unless stated. ``LANES`` is written L.
+
+Grid requesters
+~~~~~~~~~~~~~~~
+
+The grid accumulator serves four requesters (``sched``, ``det``, ``filt``,
+``host``) besides its own dump path. Each has a read port, and ``filt`` and
+``host`` also have a write port:
+
+* ``X_rd_req``, ``X_rd_addr[11:0]`` in, ``X_rd_gnt`` out (combinational,
+  in the cycle the request is taken). The requester holds the request until
+  it is granted. ``X_rd_valid`` pulses two cycles after the grant cycle,
+  with the word on ``grid_rd_data[31:0]`` (shared by all requesters).
+* ``X_wr_req``, ``X_wr_addr[11:0]``, ``X_wr_data[31:0]``, ``X_wr_mask[3:0]``
+  (``host`` only; others write whole words) in, ``X_wr_gnt`` out
+  (combinational).
+
+Dump path
+~~~~~~~~~
+
+* ``replica_generator`` to ``correlator_array``: ``corr_valid``,
+  ``corr_first`` (first cycle of a pass: load in place of add),
+  ``corr_wi[4][4:0]``, ``corr_wq[4][4:0]`` (signed, sample k of the cycle at
+  index k), ``corr_code[L][4]`` (1 means -1), and ``dump_start``.
+* ``correlator_array`` to ``grid_accumulator``: ``dump_valid``,
+  ``dump_i[17:0]``, ``dump_q[17:0]``, lanes in order 0 to L-1.
+* ``pass_scheduler`` to ``grid_accumulator``: ``dump_base[11:0]`` (first
+  cell, ``(3c + b) * L``) and ``dump_overwrite``, both stable from
+  ``dump_start`` to the end of the dump.
+* ``grid_accumulator`` to ``pass_scheduler``: ``dump_busy`` (a dump or its
+  read-modify-write tail is in progress) and ``dump_done`` (one-cycle pulse
+  at the last grid write of the pass).
+
+Pass parameters
+~~~~~~~~~~~~~~~
+
+``pass_scheduler`` to ``replica_generator``: ``pass_load`` (pulse),
+``pass_phase``, ``pass_rate``, ``pass_freq`` (bin offset applied),
+``pass_cphase`` (32 bits each), ``pass_slot[3:0]``, ``pass_buffer``, and
+``pass_go`` (pulse: first correlation cycle). ``replica_generator`` returns
+``pass_ready`` (NCOs loaded and tap line filled). The replica generator
+reads ``u_code_mem0/1`` port 1 and ``u_sample_mem0/1`` port 1 directly.
+
+Detection and filter control
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* ``pass_scheduler`` to ``detector``: ``det_start`` (pulse),
+  ``det_channel[3:0]``, ``det_nsum[4:0]``; ``det_clear_all`` (pulse: clear
+  every new-measurement flag and lock flag). ``detector`` returns
+  ``det_busy``.
+* ``detector`` to ``kalman_filter``: ``meas_flags[11:0]``; for
+  ``meas_sel[3:0]`` from the filter, combinationally ``meas_code[31:0]``,
+  ``meas_dopp[31:0]``, ``meas_nsum[4:0]``; the filter's
+  ``meas_clear[11:0]`` clears flags (pulse).
+* ``pass_scheduler`` to ``kalman_filter``: ``filt_start`` (pulse),
+  ``filt_active_set[1:0]``, ``filt_nc[12*5-1:0]`` (channel c at bits
+  ``5c+4:5c``), ``filt_restart[11:0]``, ``filt_restart_all``.
+  ``kalman_filter`` returns ``filt_busy`` and ``filt_done`` (pulse after its
+  last write).
+* ``kalman_filter`` drives ``u_cov_mem`` while ``filt_busy`` is 1, the host
+  at other times.
+
+Result packets
+~~~~~~~~~~~~~~
+
+Each source (``sched`` for the time-base packet, ``det``, ``filt``) offers a
+whole packet: ``X_pkt_req``, ``X_pkt_len[2:0]`` (2 or 4), and
+``X_pkt_word0`` to ``X_pkt_word3``. ``result_stream`` answers
+``X_pkt_ack`` (pulse) when it has taken or dropped the packet. Priority is
+sched, det, filt.
+
+Configuration and status
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``host_interface`` holds the registers of the interface description and
+drives them to the units as ``cfg_*`` signals (``cfg_run``,
+``cfg_capture``, ``cfg_chan_en[11:0]``, ``cfg_slot[47:0]`` (4 bits a
+channel), ``cfg_noncoh[59:0]`` (5 bits a channel, clamped to 1 to 20),
+``cfg_bin_step``, ``cfg_lock_ratio[7:0]``, ``cfg_dt``, ``cfg_r_code``,
+``cfg_r_dopp``, ``cfg_q[255:0]``). A write of 1 to ``CTRL.FILTER_EN``
+pulses ``cfg_filter_arm`` and a write of 0 pulses ``cfg_filter_disarm``; the
+pass scheduler keeps the state and returns ``sched_filter_en``. The status
+inputs come from the unit that owns each figure.
+
+Floorplan and clocking
+----------------------
+
+The outline is a rectangle of 1.5:1 with the core sized for 46%
+utilization (standard-cell area plus macro area over core area, at the
+floorplan, scan and taps excluded). The macros stand in three columns with
+the logic in bands between them, so data flows from west to east:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column or band
+     - Contents
+   * - west column
+     - ``u_code_mem0``, ``u_sample_mem0``, ``u_sample_mem1``,
+       ``u_code_mem1``, south to north, read ports toward the east
+   * - band 1
+     - capture at the west pins, replica generator, correlator array, pass
+       scheduler
+   * - middle column
+     - ``u_grid_mem0`` to ``u_grid_mem2``
+   * - band 2
+     - grid accumulator, detector
+   * - east column
+     - ``u_grid_mem3``, ``u_grid_mem4``, ``u_cov_mem``
+   * - band 3
+     - filter and result stream at the east pins; host interface along the
+       south edge
+
+Channels between macros are at least 60 um and every macro stands at least
+40 um from the core edge. The registers that capture an SRAM's read data
+stand within about 100 um of its ``dout`` pins, because each pin allows
+only 27.6 fF.
+
+``core_clk`` enters at the southwest corner. A trunk of clock buffers on
+met4 and met5 only, at double width and spacing, runs to the core centre and
+splits as an H-tree into 16 tap buffers, which drive leaf trees of at most
+two levels. The insertion budget at the slow corner, aged, is 0.2 ns for the
+port, 2.0 ns for the trunk and 1.0 ns for the leaves, 3.2 ns against the
+3.5 ns limit.
+
+A register-to-register stage has about 9.7 ns of logic at the slow corner,
+aged: the 12.658 ns period less clock-to-output, setup, the 0.38 ns
+uncertainty, the 0.6 ns skew and the derate on unshared clock paths. The
+placed trial netlist must meet setup with a further 1.1 ns held back for the
+clock tree, so the RTL is pipelined to about 8.6 ns of logic a stage.
