@@ -1,0 +1,203 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by readers who had no
+part in it, in three readings: ordinary operation, limits and mode changes,
+and budgets. A second reading of the plan added the cases R2-1 to R2-6. Each
+row gives the failing case, its severity, the fix now in the specification or
+the flow, and the test or run that covers it. A covering test named here
+stands in the bench or in the flow; where its result is still open, the
+column says so.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - With all channels at 5 ms sums, epochs without a detection never
+       started the filter, so an old prediction set rotated back in; starting
+       it every epoch instead applied one measurement five times.
+     - serious
+     - The filter runs every epoch, updates only flagged channels, and always
+       writes its output set.
+     - bench run ``test=mixed`` (1 ms and 3 ms sums, six epochs, model-exact)
+   * - DR-2
+     - A host write to a measurement row on port 0 in the cycle of the
+       filter's read on port 1 gave undefined data.
+     - serious
+     - The covariance store belongs to the filter from start to end; host
+       accesses then complete with ``pslverr``. The same holds for a code slot
+       in use.
+     - bench run ``test=host_access``
+   * - DR-3
+     - A short ``core_rst_n`` pulse missed by ``pclk`` hung the bus; a short
+       ``presetn`` let an abandoned read's acknowledge complete the next write.
+     - serious
+     - In-reset status held until the request is seen low, abandoned requests
+       finished without acknowledge, ``presetn`` stretched to 50 ns, no new
+       request until the acknowledge reads low.
+     - bench run ``test=handshake_sweep``
+   * - DR-4
+     - A sample reset could be seen as a block edge; a capture restarting on
+       buffer 0 could write the buffer being read; a core reset could start an
+       epoch on a stale block.
+     - serious
+     - Three-stage toggle, two-stage in-reset status, owned-buffer index sent
+       to the capture, baselines as the specification's reset table states.
+     - bench run ``test=toggle_resets``
+   * - DR-5
+     - A discarded partial block moved every later block by up to 1 ms, and no
+       channel could lock again.
+     - serious
+     - The core checks each block interval; a break unlocks all channels,
+       stops the filter and is reported.
+     - bench run ``test=timebase``
+   * - DR-6
+     - The register-to-register budget left out skew and the derate on
+       unshared clock paths.
+     - serious
+     - Pipelined to about 9.7 ns, and to 8.6 ns with the clock-tree margin of
+       R2-6.
+     - placed timing with ideal clocks, then the trial clock tree (runs/)
+   * - DR-7
+     - A trunk to the sink centroid gave 3.6 to 4.4 ns of insertion against
+       3.5 ns.
+     - serious
+     - Trunk to the core centre, H-tree to 16 taps, leaves of two levels.
+     - trial clock tree latency (runs/), then the insertion and skew script
+   * - DR-8
+     - Capture registers in the logic bands broke the 27.6 fF limit on the
+       SRAM ``dout`` pins.
+     - serious
+     - Capture registers in rows within about 100 um of each read-port edge.
+     - capacitance report after global placement, sign-off electrical group
+   * - DR-9
+     - The 98 ns sample budget exceeds the 50 ns shift period.
+     - serious
+     - The shift constraints give functional ports the same shares of 50 ns.
+     - sign-off timing items setup/shift at the slow and fast corners
+   * - DR-10
+     - The first pass's tap-line fill had no dump to hide behind.
+     - minor
+     - Preload while waiting for the block; ``epoch_cycles`` counts from the
+       toggle's arrival.
+     - bench run ``test=workload`` (FIGURE epoch_cycles, pass_cycles)
+   * - DR-11
+     - Full-scale power sums over 20 ms overflowed a 32-bit word.
+     - minor
+     - Bits 17:2 stored, ``(I*I + Q*Q) >> 4`` summed with saturation.
+     - bench run ``test=full_scale``
+   * - DR-12
+     - A zero divisor or power-up contents could put NaN or infinity into P.
+     - minor
+     - Sticky flags, invalid variances skipped and counted, filter enabled by
+       the host after it writes P.
+     - bench run ``test=fma_cases``
+   * - DR-13
+     - A detector that waited for FIFO room could eat the filter's margin.
+     - minor
+     - Whole packets dropped and counted.
+     - bench run ``test=backpressure``
+   * - DR-14
+     - The detector's errors and the NCO words are fixed point.
+     - minor
+     - Conversion operations on the fused multiply-add, counted in
+       ``filter_cycles``.
+     - bench runs comparing the filter with the model
+   * - DR-15
+     - A host read could meet the dump's write of the same word.
+     - minor
+     - Host grid reads wait out a dump and its read-modify-write tail.
+     - bench run ``test=host_access`` with the SRAM model's collision error
+   * - DR-16
+     - The unit estimates put the design at the 24-lane floor.
+     - minor
+     - Prediction sets in spare grid words; ``LANES`` set from the first
+       synthesis.
+     - per-module cell counts of the first synthesis (runs/)
+   * - DR-17
+     - The sparsely filled core brings many taps and fill cells.
+     - minor
+     - Largest fill and decap cells; a whole sign-off run measured.
+     - the first whole sign-off run's record (runs/)
+   * - DR-18
+     - Sign-off's ``utilisation_pct`` counts taps and later cells.
+     - minor
+     - The project's script measures the floorplan figure that the plan
+       defines.
+     - the CI floorplan check
+   * - DR-19
+     - The 32x512 macro is 683.1 um wide, not 683.
+     - minor
+     - Column and band edges derived from macro widths and halos.
+     - the macro legality check at placement
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R2-1
+     - All channels lose signal. Each detection still picked a noise peak up
+       to 8 chips away and set its new-measurement flag, so 24 noise updates
+       entered every epoch and the predictions wandered off.
+     - serious
+     - The new-measurement flag is set only when the lock test passes, so the
+       filter coasts on its predictions during a dropout.
+     - bench run ``test=dropout`` (no update while locks fail; model-exact
+       state and P)
+   * - R2-2
+     - A correction made in epoch n first reaches the set for block n+2, so
+       the detector reports the same error again for block n+1 and the filter
+       applied it twice.
+     - serious
+     - Each channel keeps a carried correction: the projected corrections that
+       the blocks of its current sum lacked, summed over those blocks. The
+       update subtracts its average over the sum.
+     - model test of a clock-bias step (tests/model), bench runs
+       ``test=workload`` and ``test=mixed`` model-exact
+   * - R2-3
+     - After a break, or at the first enable, old new-measurement flags and
+       sums begun on old sets were applied to the new state.
+     - serious
+     - A break and a filter enable restart all sums: counts to zero, flags
+       cleared, carried corrections taken as zero.
+     - bench run ``test=timebase``
+   * - R2-4
+     - A sample reset just after a block boundary shifted the time base by a
+       few samples, inside the accepted interval, so no break was reported.
+     - serious
+     - A break is declared whenever the sample-in-reset status was seen since
+       the previous epoch start, whatever the interval.
+     - bench run ``test=timebase`` with a reset within 7 samples of a block
+       boundary
+   * - R2-5
+     - A core reset between the acknowledge and its sampling cleared the read
+       data; a short ``presetn`` cleared a write's payload before the core
+       used it.
+     - serious
+     - Payload, read-data and error registers have no reset; the core copies
+       the payload when it first sees the request.
+     - bench run ``test=handshake_sweep``
+   * - R2-6
+     - The trial netlist was accepted at 0.63 ns short of the period, and the
+       clock tree then takes another 0.7 to 1.1 ns.
+     - serious
+     - The placed trial netlist must meet setup with 1.1 ns more uncertainty,
+       so the RTL is pipelined to about 8.6 ns a stage.
+     - placement timing report with the margin (runs/)
