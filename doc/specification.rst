@@ -384,7 +384,8 @@ Inputs
   and ``BIN_STEP``.
 * For each channel, the measurement buffer entry, the new-measurement flag,
   the count ``nc[c]`` after this epoch's passes, and a restart flag, which
-  is set when the channel's sum completed in this epoch.
+  is set when the channel's sum completed in this epoch or the channel is
+  disabled.
 * The carried corrections ``A[c][k]`` in the grid words above, taken as zero
   in an epoch that restarted all sums.
 
