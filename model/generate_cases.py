@@ -1,0 +1,373 @@
+#!/usr/bin/env python3
+"""Test case generator"""
+
+import argparse
+import sys
+import time
+from pathlib import Path
+
+if __package__ in (None, ""):
+    sys.path.insert(0, str(Path(__file__).resolve().parent.parent))
+
+import numpy as np
+
+from model import fp32
+from model import scenario as sc
+from model import vector_tracker_model as vt
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests" / "cases"
+
+STATUS_READ_MASK = 0x0000000E
+RUN_READS = [vt.LOCK, vt.NEW_MEAS, vt.UPDATE_COUNT, vt.SKIP_COUNT, vt.EPOCH_COUNT, vt.CTRL, vt.STATUS]
+FINAL_REGISTERS = [vt.ID, vt.CTRL, vt.STATUS, vt.CHAN_EN] + [vt.CHAN_CFG + 4 * c for c in range(12)] + [
+    vt.BIN_STEP, vt.LOCK_RATIO, vt.LOCK, vt.NEW_MEAS, vt.DROP_COUNT, vt.SKIP_COUNT, vt.FMA_FLAGS,
+    vt.EPOCH_COUNT, vt.DT, vt.R_CODE, vt.R_DOPP, vt.UPDATE_COUNT] + [vt.Q_BASE + 4 * i for i in range(8)]
+
+
+class Epoch:
+    """One block of the run and what precedes it in the sample stream."""
+
+    def __init__(self, signal_on=True, reset_at=None, reset_cycles=2, idle_cycles=3):
+        self.signal_on = signal_on
+        self.reset_at = reset_at
+        self.reset_cycles = reset_cycles
+        self.idle_cycles = idle_cycles
+
+
+class Case:
+    """A scenario: host setup, blocks, host actions and the model's results."""
+
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = np.random.default_rng(seed)
+        self.engine = vt.Engine()
+        self.host = sc.HostSetup()
+        self.epochs = []
+        self.actions = {}
+        self.block_source = None
+        self.stream = []
+        self.events = []
+        self.absolute = 0
+        self.extra_reads = []
+
+    def after_epoch(self, index, action):
+        """Call action(engine) after epoch index; it returns [('W'|'R', addr, data, mask)]."""
+        self.actions.setdefault(index, []).append(action)
+
+    def run(self):
+        engine = self.engine
+        for addr, data in self.host.writes:
+            engine.write(addr, data)
+
+        for index, epoch in enumerate(self.epochs):
+            sample_reset = False
+            interval_bad = False
+
+            # Discard a partial block at a sample-domain reset
+            if epoch.reset_at is not None:
+                partial = self.block_source(self.absolute, epoch.reset_at, index, epoch)
+                self.stream.append(partial)
+                start = sum(len(part) for part in self.stream)
+                self.events.append("SAMPLE_RESET %d %d %d" % (start, epoch.reset_cycles, epoch.idle_cycles))
+                shift = epoch.reset_at + epoch.reset_cycles + epoch.idle_cycles
+                self.absolute += shift
+                sample_reset = True
+                if 7 <= shift < 20:
+                    raise ValueError("a shift of %d samples gives an uncertain interval" % shift)
+                interval_bad = shift >= 20
+
+            block = self.block_source(self.absolute, vt.BLOCK, index, epoch)
+            self.stream.append(block)
+            engine.epoch(block, sample_reset=sample_reset, interval_bad=interval_bad)
+            self.absolute += vt.BLOCK
+            last_packet = len(engine.packets) - 1
+            self.check_last_packet(index, engine.packets[last_packet][0][0])
+
+            # Read the run registers, then do the host's actions
+            for addr in RUN_READS:
+                mask = STATUS_READ_MASK if addr == vt.STATUS else 0xFFFFFFFF
+                self.events.append("AFTER_PACKET %d R %04x %08x %08x" % (
+                    last_packet, addr, engine.read(addr), mask))
+            for action in self.actions.get(index, []):
+                for kind, addr, data, mask in action(engine):
+                    if kind == "W":
+                        engine.write(addr, data)
+                        self.events.append("AFTER_PACKET %d W %04x %08x" % (last_packet, addr, data))
+                    else:
+                        self.events.append("AFTER_PACKET %d R %04x %08x %08x" % (
+                            last_packet, addr, engine.read(addr), mask))
+
+    def check_last_packet(self, index, word0):
+        """Host actions must follow the epoch's last work: a filter packet or channel 11's detection."""
+        kind = word0 >> 28
+        if kind == vt.FILTER or (kind == vt.DETECTION and (word0 >> 24) & 0xF == 11):
+            return
+        raise ValueError("epoch %d of %s ends on packet %08x" % (index, self.name, word0))
+
+    def final_reads(self):
+        engine = self.engine
+        reads = []
+        for addr in FINAL_REGISTERS:
+            mask = 0x3F if addr == vt.STATUS else 0xFFFFFFFF
+            reads.append((addr, engine.read(addr), mask))
+        for n in range(engine.set_base, engine.correction_base + 24):
+            if engine.grid[n] is not None:
+                reads.append((vt.GRID_BASE + 4 * n, engine.grid[n], 0xFFFFFFFF))
+        for n in self.extra_reads:
+            reads.append((vt.GRID_BASE + 4 * n, engine.grid[n], 0xFFFFFFFF))
+        for m in range(vt.COV_WORDS):
+            if engine.cov[m] is not None:
+                reads.append((vt.COV_BASE + 4 * m, engine.cov[m], 0xFFFFFFFF))
+        return reads
+
+    def write_files(self, directory):
+        directory.mkdir(parents=True, exist_ok=True)
+        engine = self.engine
+        samples = np.concatenate(self.stream)
+        packets = engine.packets
+        words = sum(len(packet[0]) for packet in packets)
+        reads = self.final_reads()
+        grid = [(vt.GRID_BASE + 4 * n, engine.grid[n], 0xFFFFFFFF) for n in range(engine.set_base)]
+
+        with open(directory / "apb_init.txt", "w") as handle:
+            for addr, data in self.host.writes:
+                handle.write("W %04x %08x\n" % (addr, data))
+        with open(directory / "samples.hex", "w") as handle:
+            handle.write("".join("%x\n" % value for value in samples))
+        with open(directory / "events.txt", "w") as handle:
+            handle.write("".join(line + "\n" for line in self.events))
+        with open(directory / "expect_packets.txt", "w") as handle:
+            for packet, mask in packets:
+                for index, word in enumerate(packet):
+                    handle.write("%08x %08x %d\n" % (word, mask[index], index == len(packet) - 1))
+        with open(directory / "expect_reads.txt", "w") as handle:
+            handle.write("".join("R %04x %08x %08x\n" % read for read in reads))
+        with open(directory / "expect_grid.txt", "w") as handle:
+            handle.write("".join("R %04x %08x %08x\n" % read for read in grid))
+
+        # Allow 1.2 ms a block, the setup writes and the final reads
+        transfers = len(self.host.writes) + len(self.events) + len(reads) + len(grid)
+        timeout_us = int(len(samples) / sc.SAMPLE_HZ * 1e6 * 1.2 + transfers * 0.5 + 2000)
+        sizes = [
+            ("epochs", len(self.epochs)), ("samples", len(samples)), ("packets", len(packets)),
+            ("words", words), ("init_writes", len(self.host.writes)), ("events", len(self.events)),
+            ("reads", len(reads)), ("grid_reads", len(grid)), ("timeout_us", timeout_us),
+        ]
+        with open(directory / "case.txt", "w") as handle:
+            handle.write("".join("%s %d\n" % item for item in sizes))
+        with open(directory / "model.log", "w") as handle:
+            handle.write("".join(line + "\n" for line in engine.log))
+
+
+# Common setup
+
+def tracking_setup(case, noncoh, satellites, receiver, filter_enable=True):
+    host = case.host
+    for slot, satellite in enumerate(satellites):
+        host.code_slot(slot, satellite.prn)
+    host.channels(list(range(12)), noncoh)
+    host.filter_settings(sc.BIN_HZ, sc.LOCK_RATIO, fp32.from_float(sc.R_CODE), fp32.from_float(sc.R_DOPP),
+                         sc.floats(sc.Q_BLOCK))
+    rows = []
+    for satellite in satellites:
+        rows += sc.floats(satellite.code_row()) + sc.floats(satellite.doppler_row())
+    host.covariance(sc.diagonal(sc.P_START), rows)
+    for area, start in ((0, 0), (1, vt.BLOCK)):
+        for c, satellite in enumerate(satellites):
+            host.prediction_set(case.engine, area, c, satellite.predicted_set(start))
+    host.write(vt.CTRL, 7 if filter_enable else 3)
+
+    def source(start, count, index, epoch):
+        return sc.signal_block(case.rng, satellites, receiver, start, count, signal_on=epoch.signal_on)
+
+    case.block_source = source
+
+
+def default_receiver():
+    return sc.Receiver(position=[30.0, -20.0, 40.0], bias=250.0, velocity=[0.8, -0.5, 0.3], drift=0.4)
+
+
+# Scenarios
+
+def workload():
+    case = Case("workload", seed=1)
+    satellites = sc.constellation(case.rng)
+    tracking_setup(case, [1] * 12, satellites, default_receiver())
+    case.epochs = [Epoch() for _ in range(3)]
+    return case
+
+
+def mixed():
+    case = Case("mixed", seed=2)
+    satellites = sc.constellation(case.rng)
+    tracking_setup(case, [1, 3] * 6, satellites, default_receiver())
+    case.epochs = [Epoch() for _ in range(7)]
+    return case
+
+
+def dropout():
+    case = Case("dropout", seed=3)
+    satellites = sc.constellation(case.rng)
+    tracking_setup(case, [1] * 12, satellites, default_receiver())
+    case.epochs = [Epoch(), Epoch(), Epoch(signal_on=False), Epoch(signal_on=False), Epoch(), Epoch()]
+    return case
+
+
+def full_scale():
+    case = Case("full_scale", seed=4)
+    engine = case.engine
+    host = case.host
+    satellites = sc.constellation(case.rng)
+
+    # Channels 0 to 4 track the full-scale signal of PRN 1 in slot 0
+    for slot, satellite in enumerate(satellites):
+        host.code_slot(slot, satellite.prn)
+    slots = [0, 0, 0, 0, 0] + list(range(5, 12))
+    noncoh = [6, 1, 2, 1, 20] + [1] * 7
+    host.channels(slots, noncoh)
+    host.filter_settings(sc.BIN_HZ, sc.LOCK_RATIO, fp32.from_float(sc.R_CODE), fp32.from_float(sc.R_DOPP),
+                         sc.floats(sc.Q_BLOCK))
+    reference = satellites[0].predicted_set(0)
+    bin_step = int(round(sc.BIN_HZ * sc.FREQ_UNITS_PER_HZ))
+
+    # Channel 3 sits one half-chip early and half a bin low
+    shifted = [(reference[0] + (1 << 21)) % vt.SET_MODULUS, reference[1],
+               (reference[2] - bin_step // 2) & 0xFFFFFFFF, reference[3]]
+    for area in (0, 1):
+        for c in range(12):
+            if c < 5:
+                words = shifted if c == 3 else reference
+            else:
+                words = satellites[c].predicted_set(vt.BLOCK * area)
+            host.prediction_set(engine, area, c, words)
+    host.write(vt.CTRL, 3)
+
+    code_bits = None
+
+    def source(start, count, index, epoch):
+        nonlocal code_bits
+        if code_bits is None:
+            code_bits = engine.code_bits(0)
+        return sc.matched_block(code_bits, reference)
+
+    case.block_source = source
+    case.epochs = [Epoch() for _ in range(6)]
+
+    # Preload channel 2's power words so that the next block saturates them
+    def preload(engine):
+        values = {(1, 16): 0xFFFF0000, (1, 15): 0xFA000000, (1, 17): 0xFFFFFFFF, (1, 14): 0x12345678,
+                  (0, 16): 0xFFFFFFF0, (2, 16): 0xFFFFFFF0}
+        actions = []
+        for (b, lane), value in sorted(values.items()):
+            addr = vt.GRID_BASE + 4 * (engine.power_base + engine.cell(2, b, lane))
+            actions.append(("W", addr, value, 0))
+        return actions
+
+    case.after_epoch(0, preload)
+    case.after_epoch(2, preload)
+
+    # Check the six-block sum of channel 4, which never completes
+    case.extra_reads = [engine.power_base + engine.cell(4, b, lane) for b in range(3) for lane in range(32)]
+    return case
+
+
+def fma_cases():
+    case = Case("fma_cases", seed=5)
+    satellites = sc.constellation(case.rng)
+    tracking_setup(case, [1] * 12, satellites, default_receiver())
+    host = case.host
+
+    # Replace rows and settings with directed special values
+    rows = {}
+    for c, satellite in enumerate(satellites):
+        rows[2 * c] = sc.floats(satellite.code_row())
+        rows[2 * c + 1] = sc.floats(satellite.doppler_row())
+    rows[0] = [fp32.ZERO] * 7 + [fp32.NEG_ZERO]
+    rows[2][0] = 0x00400000
+    rows[2][3] = 0x80000001
+    rows[5][4] = fp32.from_float(1e30)
+    rows[6] = [fp32.from_float(1e-25)] * 4 + [fp32.ZERO] * 4
+    rows[11][2] = 0x7F800001
+    rows[12][1] = fp32.INF
+    rows[15][7] = fp32.from_float(3e38)
+    p_words = sc.diagonal(sc.P_START)
+    p_words[1] = p_words[8] = 0x00000001
+    p_words[8 * 2 + 5] = p_words[8 * 5 + 2] = fp32.NEG_ZERO
+    setup = [(addr, data) for addr, data in host.writes if not vt.COV_BASE <= addr < vt.COV_BASE + 1024]
+    host.writes = setup[:-1]
+    host.write(vt.R_CODE, 0x00000010)
+    host.covariance(p_words, [word for r in range(24) for word in rows[r]])
+    host.write(vt.CTRL, 7)
+    case.epochs = [Epoch() for _ in range(3)]
+
+    # Make the clock-bias variance negative, then put a NaN and an infinity into P and Q
+    def negative_variance(engine):
+        return [("W", vt.COV_BASE + 4 * 27, fp32.from_float(-1e6), 0)]
+
+    def nan_and_infinity(engine):
+        return [("W", vt.COV_BASE + 4 * 63, 0x7FA00000, 0), ("W", vt.Q_BASE, fp32.INF, 0),
+                ("W", vt.FMA_FLAGS, 0xF, 0), ("R", vt.FMA_FLAGS, 0, 0xFFFFFFFF)]
+
+    case.after_epoch(0, negative_variance)
+    case.after_epoch(1, nan_and_infinity)
+    return case
+
+
+def timebase():
+    case = Case("timebase", seed=6)
+    satellites = sc.constellation(case.rng)
+    tracking_setup(case, [1] * 12, satellites, default_receiver())
+    case.epochs = [Epoch(), Epoch(), Epoch(reset_at=1500), Epoch(), Epoch(),
+                   Epoch(reset_at=2, reset_cycles=1, idle_cycles=3), Epoch()]
+
+    # Write new sets for the next two blocks and enable the filter again
+    def new_sets(engine):
+        actions = [("R", vt.CTRL, 0, 0xFFFFFFFF), ("R", vt.STATUS, 0, 0x0000000E),
+                   ("W", vt.STATUS, 2, 0)]
+        for step, area in enumerate((engine.active, (engine.active + 1) % 3)):
+            start = case.absolute + vt.BLOCK * step
+            for c, satellite in enumerate(satellites):
+                for w, value in enumerate(satellite.predicted_set(start)):
+                    actions.append(("W", vt.GRID_BASE + 4 * engine.set_word(area, c, w), value, 0))
+        actions.append(("W", vt.CTRL, 7, 0))
+        return actions
+
+    case.after_epoch(2, new_sets)
+    case.after_epoch(5, new_sets)
+    return case
+
+
+SCENARIOS = {
+    "workload": workload,
+    "mixed": mixed,
+    "dropout": dropout,
+    "full_scale": full_scale,
+    "fma_cases": fma_cases,
+    "timebase": timebase,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
+    parser.add_argument("names", nargs="*", help="scenarios to write (default: all)")
+    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--verbose", action="store_true", help="print the model's log")
+    args = parser.parse_args()
+
+    for name in args.names or SCENARIOS:
+        began = time.time()
+        print("case %s: building" % name, flush=True)
+        case = SCENARIOS[name]()
+        case.run()
+        case.write_files(args.out / name)
+        engine = case.engine
+        if args.verbose:
+            print("\n".join(engine.log))
+        print("case %s: %d epochs, %d packets, lock %03x, %d updates last run, %d skipped, %.1f s" % (
+            name, len(case.epochs), len(engine.packets), engine.lock, engine.update_count,
+            engine.skip_count, time.time() - began), flush=True)
+
+
+if __name__ == "__main__":
+    main()
