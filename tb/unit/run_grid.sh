@@ -1,0 +1,43 @@
+#!/bin/sh
+# Run a unit testbench in Verilator and in the simulator
+# Usage: tb/unit/run_grid.sh UNIT [verilator|simulator|both] [seed]
+set -e
+
+unit=$1
+which=${2:-both}
+seed=${3:-1}
+root=$(cd "$(dirname "$0")/../.." && pwd)
+build=$root/build/unit/grid_det/$unit
+mkdir -p "$build"
+cd "$root"
+
+case $unit in
+  grid_accumulator)
+    files="rtl/grid_accumulator.sv rtl/sram_512x32.sv tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.sv" ;;
+  detector)
+    files="rtl/sequential_divider.sv rtl/detector.sv" ;;
+  result_stream)
+    files="rtl/result_stream.sv" ;;
+  *)
+    echo "unknown unit $unit"
+    exit 2 ;;
+esac
+files="tb/unit/clock_gate_model.sv $files tb/unit/${unit}_tb.sv"
+
+# Build and run in Verilator
+if [ "$which" != simulator ]; then
+  echo "== $unit: Verilator"
+  verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
+    --top-module "${unit}_tb" --Mdir "$build/obj_dir" $files > "$build/verilator_build.log" 2>&1 \
+    || { cat "$build/verilator_build.log"; exit 1; }
+  "$build/obj_dir/V${unit}_tb" +verilator+seed+"$seed" | tee "$build/verilator.log"
+  grep -q "^PASS" "$build/verilator.log"
+fi
+
+# Run in the simulator
+if [ "$which" != verilator ]; then
+  echo "== $unit: simulator"
+  printf '%s\n' $files > "$build/files.f"
+  poppy sim -f "$build/files.f" --top "${unit}_tb" --seed "$seed" | tee "$build/simulator.log"
+  grep -q "^PASS" "$build/simulator.log"
+fi
