@@ -338,6 +338,52 @@ def timebase():
     return case
 
 
+def unit_vectors(directory):
+    """Operation vectors for a unit testbench of the fused multiply-add."""
+    import random
+
+    rng = random.Random(21)
+    specials = [fp32.ZERO, fp32.NEG_ZERO, fp32.ONE, fp32.TWO, 0xBF800000, fp32.INF, fp32.NEG_INF, fp32.NAN,
+                0x7FA00000, 0xFFC00001, 0x00000001, 0x807FFFFF, 0x00800000, 0x80800000, 0x7F7FFFFF,
+                0xFF7FFFFF, 0x3F7FFFFF, 0x3F800001, 0x33800000, 0x0D800000, 0xA6000000]
+
+    def word(low=1, high=254):
+        return (rng.getrandbits(1) << 31) | (rng.randint(low, high) << 23) | rng.getrandbits(23)
+
+    lines = []
+    for a in specials:
+        for b in specials:
+            for c in (fp32.ZERO, fp32.NEG_ZERO, fp32.ONE, fp32.NEG_INF, fp32.NAN, 0x00800000, 0x80000001):
+                lines.append(("F", a, b, c) + fp32.fma(a, b, c))
+    for _ in range(3000):
+        a, b = word(60, 190), word(60, 190)
+        if rng.random() < 0.3:
+            c = fp32.neg(fp32.fma(a, b, fp32.ZERO)[0]) ^ rng.randint(0, 3)
+        else:
+            c = word(40, 210)
+        lines.append(("F", a, b, c) + fp32.fma(a, b, c))
+    for _ in range(1000):
+        a, b, c = word(), word(), word()
+        lines.append(("F", a, b, c) + fp32.fma(a, b, c))
+    for _ in range(500):
+        x = rng.getrandbits(32) >> rng.randint(0, 31)
+        x = x if rng.random() < 0.5 else (-x) & 0xFFFFFFFF
+        shift = rng.choice([0, 16, 21, rng.randint(0, 31)])
+        lines.append(("I", x, shift, 0) + fp32.i2f(x, shift))
+    for f in specials + [word(100, 170) for _ in range(500)]:
+        shift = rng.choice([0, 16, 21])
+        value, flags = fp32.f2i(f, shift)
+        lines.append(("C", f, shift, 0, value & 0xFFFFFFFF, flags))
+    for _ in range(300):
+        s = word(1, 252) & 0x7FFFFFFF
+        lines.append(("S", s, 0, 0, fp32.seed(s), 0))
+
+    directory.mkdir(parents=True, exist_ok=True)
+    with open(directory / "vectors.txt", "w") as handle:
+        handle.write("".join("%s %08x %08x %08x %08x %x\n" % line for line in lines))
+    return len(lines)
+
+
 SCENARIOS = {
     "workload": workload,
     "mixed": mixed,
@@ -355,7 +401,11 @@ def main():
     parser.add_argument("--verbose", action="store_true", help="print the model's log")
     args = parser.parse_args()
 
-    for name in args.names or SCENARIOS:
+    if not args.names or "fma32" in args.names:
+        count = unit_vectors(args.out / "fma32")
+        print("fma32: %d unit vectors" % count, flush=True)
+
+    for name in [name for name in args.names if name != "fma32"] or SCENARIOS:
         began = time.time()
         print("case %s: building" % name, flush=True)
         case = SCENARIOS[name]()
