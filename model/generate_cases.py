@@ -221,9 +221,9 @@ def full_scale():
     satellites = sc.constellation(case.rng)
 
     # Channels 0 to 4 track the full-scale signal of PRN 1 in slot 0
-    for slot, satellite in enumerate(satellites):
-        host.code_slot(slot, satellite.prn)
     slots = [0, 0, 0, 0, 0] + list(range(5, 12))
+    for slot in sorted(set(slots)):
+        host.code_slot(slot, satellites[slot].prn)
     noncoh = [6, 1, 2, 1, 20] + [1] * 7
     host.channels(slots, noncoh)
     host.filter_settings(sc.BIN_HZ, sc.LOCK_RATIO, fp32.from_float(sc.R_CODE), fp32.from_float(sc.R_DOPP),
