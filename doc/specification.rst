@@ -133,7 +133,7 @@ distance between the starts of the first and second passes of the last
 epoch, which is ``1024 + LANES``.
 
 After the last pass of a channel (bin 2), the channel's non-coherent count
-``nc[c]`` is incremented. When it reaches the channel's setting ``N``
+``nc[c]`` is incremented. When it reaches or passes the channel's setting ``N``
 (``CHAN_CFG.NONCOH``, 1 to 20 blocks; 0 is taken as 1 and values over 20 as
 20) the count returns to 0 and, if the channel is enabled, a detection is
 started. Detections run in channel order in the shadow of the next
@@ -163,6 +163,7 @@ A break has these effects, all at the epoch start:
   prediction sets and enable it again,
 * ``STATUS.BREAK`` is set,
 * a time-base packet is sent (see Result packets),
+* a pending filter enable is dropped,
 * all sums restart, as described below.
 
 The passes of that epoch still run, on the active prediction set, and
@@ -173,8 +174,9 @@ Restart of all sums
 
 All sums restart at a time-base break and at the epoch start that applies a
 filter enable. Every ``nc[c]`` is set to 0, every new-measurement flag is
-cleared, and the filter takes every carried correction as zero in that
-epoch. A non-coherent sum that is accepted by the filter therefore always
+cleared, every lock flag is cleared, and the filter takes every carried
+correction as zero in that epoch. The prediction sets still rotate at that
+epoch start if the filter completed its run in the previous epoch. A non-coherent sum that is accepted by the filter therefore always
 began on the prediction sets that were in force at or after the restart.
 
 Replica generation
@@ -322,8 +324,9 @@ toward zero. Its magnitude is at most 2^15. One sequential divider serves
 both divisions.
 
 The detector stores ``code_err``, ``dopp_err`` and the sum length N in the
-channel's measurement buffer entry, sets ``LOCK[c]`` to ``lock`` and sets the
-channel's new-measurement flag only if ``lock`` is 1. A measurement whose
+channel's measurement buffer entry, and sets both ``LOCK[c]`` and the
+channel's new-measurement flag to ``lock``. A failed lock test therefore also
+clears a flag that the filter has not yet taken. A measurement whose
 lock test failed never reaches the filter, so during a dropout the filter
 coasts on its predictions. The detector then sends a detection packet.
 
@@ -357,6 +360,13 @@ sign added, ``f2i`` of a NaN or out of range), OF (overflow to infinity), UF
 (a non-zero result flushed to zero) and NX (inexact). An exact zero sum
 takes the sign that IEEE 754 gives under round to nearest. ``f2i`` of a NaN
 gives 0.
+
+Flush to zero is judged after rounding to 24 bits with an unbounded
+exponent; a flush sets UF and NX, and an overflow sets OF and NX. Subnormal
+operands raise no flag. Any NaN operand, quiet or signalling, raises NV.
+``f2i`` judges its range after rounding: out of range sets NV alone, and an
+inexact result in range sets NX. ``i2f`` sets NX when inexact. ``seed``
+sets no flag. ``BIN_STEP`` is read as a signed value.
 
 ``seed(S)`` for S with sign 0, exponent field e and fraction m gives the
 binary32 value with sign 0, exponent field ``253 - e`` and fraction
@@ -420,7 +430,8 @@ values, set to ``+0.0`` at the start of each run.
    this measurement did not yet have. Without it, the two-epoch delay
    between a correction and the prediction set that carries it would make
    the filter apply the same error twice.
-3. Clear the new-measurement flags of the channels updated in step 2.
+3. Clear the new-measurement flags of the channels taken in step 2,
+   skipped updates included.
 4. Propagate P with ``F = [[I, DT*I], [0, I]]`` (4 x 4 blocks) and Q
    diagonal. With old values A = P[0:4][0:4], B = P[0:4][4:8] and
    C = P[4:8][4:8], for i and j from 0 to 3:
@@ -450,7 +461,9 @@ values, set to ``+0.0`` at the start of each run.
      and A1 are the old words, or ``ZERO`` if the channel's restart flag is
      set or the epoch restarted all sums.
 
-7. Send the filter packet, and set ``UPDATE_COUNT`` and ``FILTER_CYCLES``.
+7. Send the filter packet, and set ``UPDATE_COUNT`` (updates done, skipped
+   ones excluded) and ``FILTER_CYCLES``. The packet's flag field holds the
+   flags raised in this run, not the sticky register.
 
 ``2*RATE`` in step 6 is the code advance over one block (4,096 samples) in
 units of 2^-21 half-chips. The carried correction after step 6 is the sum,
@@ -503,7 +516,8 @@ Result packets
 --------------
 
 Three kinds of packet leave on the result stream. Word 0 of each carries its
-type in bits 31:28 and the low eight bits of ``EPOCH_COUNT`` in bits 7:0.
+type in bits 31:28 and the low eight bits of ``EPOCH_COUNT``, as
+incremented at the start of the packet's epoch, in bits 7:0.
 The formats are given in the interface description. A packet enters the
 16-word FIFO whole, or, if there is not room for all of it, is dropped and
 counted in ``DROP_COUNT``. The engine never waits for room.
@@ -705,7 +719,9 @@ channel), ``cfg_noncoh[59:0]`` (5 bits a channel, clamped to 1 to 20),
 ``cfg_bin_step``, ``cfg_lock_ratio[7:0]``, ``cfg_dt``, ``cfg_r_code``,
 ``cfg_r_dopp``, ``cfg_q[255:0]``). A write of 1 to ``CTRL.FILTER_EN``
 pulses ``cfg_filter_arm`` and a write of 0 pulses ``cfg_filter_disarm``; the
-pass scheduler keeps the state and returns ``sched_filter_en``. The status
+pass scheduler keeps the state and returns ``sched_filter_en``. A disarm
+takes effect at once: a run already started finishes, and no further run
+starts. The status
 inputs come from the unit that owns each figure.
 
 Floorplan and clocking
