@@ -315,7 +315,7 @@ Result packets
    * - filter
      - 2
      - 31:28 = 3, 27:23 updates done, 22:18 updates skipped, 17:14 FMA flags
-       (NX, UF, OF, NV from bit 17 down), 7:0 epoch
+       raised in the run (NX, UF, OF, NV from bit 17 down), 7:0 epoch
      - 1 ``FILTER_CYCLES``
 
 ``result_last`` is 1 on the last word of each packet.
