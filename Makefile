@@ -1,0 +1,90 @@
+SHELL := /bin/bash
+# vector_tracker build
+
+include tools/tools.mk
+
+BUILD_DIR ?= build
+VIEWS := $(BUILD_DIR)/views
+SYNTH_DIR := $(BUILD_DIR)/synth
+PNR_DIR := $(BUILD_DIR)/pnr
+TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_FILES := flow/settings.tcl flow/setup.tcl
+export BUILD_DIR THREADS
+
+SRAM_LIBS = $(wildcard $(VIEWS)/sky130_sram_*.lib)
+SRAM_LEFS = $(wildcard $(VIEWS)/sky130_sram_*.lef)
+
+.PHONY: all views synth floorplan place cts-trial cts route finish signoff image eqcheck \
+	ci-flow ci-early check-floorplan check-floorplan-fails clean
+
+all: place
+
+# Run-time SRAM views
+views: $(VIEWS)/.done
+$(VIEWS)/.done: scripts/sram_views.py
+	python3 scripts/sram_views.py $(VIEWS)
+	touch $@
+
+# Synthesis
+synth: $(SYNTH_DIR)/$(TOP).v
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc constraints/common.tcl tools/synth.tcl $(VIEWS)/.done
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTHESIZE) netlist $(SYNTH_DIR) $(TOP) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
+	$(SYNTHESIZE) count $(SYNTH_DIR) $(TOP) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/count.log 2>&1
+	python3 tools/cells_by_unit.py $(SYNTH_DIR)/cells_by_module.txt | tee $(SYNTH_DIR)/cells_by_unit.txt
+	test -s $@
+
+# Floorplan, scan swap and power grid
+floorplan: $(PNR_DIR)/floorplan.odb
+$(PNR_DIR)/floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(FLOW_FILES) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/run_floorplan.tcl
+	mkdir -p $(PNR_DIR)
+	$(PNR) flow/run_floorplan.tcl 2>&1 | tee $(PNR_DIR)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+
+# Placement with scan stitching and the placed timing report
+place: $(PNR_DIR)/placed.odb
+$(PNR_DIR)/placed.odb: $(PNR_DIR)/floorplan.odb flow/place.tcl flow/report.tcl flow/run_place.tcl
+	$(PNR) flow/run_place.tcl 2>&1 | tee $(PNR_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
+
+# Trial clock tree on a copy of the placed design
+cts-trial: $(PNR_DIR)/cts_trial.odb
+$(PNR_DIR)/cts_trial.odb: $(PNR_DIR)/placed.odb flow/run_cts_trial.tcl
+	$(PNR) flow/run_cts_trial.tcl 2>&1 | tee $(PNR_DIR)/cts_trial.log; test $${PIPESTATUS[0]} -eq 0
+
+# Later stages
+cts route finish signoff:
+	@echo "$@: this stage of the flow is not written yet"
+	@exit 1
+
+# Layout picture
+image: doc/layout.png
+doc/layout.png: $(PNR_DIR)/placed.odb scripts/layout_image.tcl
+	DEF=$(PNR_DIR)/placed.def VIEWS=$(VIEWS) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_init -exit scripts/layout_image.tcl
+	test $$(stat -c %s $@) -le 300000
+
+# Equivalence of the last CI netlist with the RTL
+eqcheck: $(PNR_DIR)/global.odb
+	tools/eqcheck.sh $(TOP) $(PNR_DIR) $(SYNTH_DIR) $(RTL_FILES)
+
+# CI flow: synthesis, floorplan with the scan swap, global placement with
+# stitching, the flow's checks, the early sign-off and the floorplan check
+ci-flow: $(SYNTH_DIR)/$(TOP).v
+	mkdir -p $(PNR_DIR)
+	$(PNR) flow/run_ci.tcl 2>&1 | tee $(PNR_DIR)/ci.log; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/check_log.py $(PNR_DIR)/ci.log
+	python3 scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/global.def
+	$(MAKE) ci-early
+
+ci-early:
+	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/global.def --out $(BUILD_DIR)/signoff-early -j $(THREADS)
+
+check-floorplan:
+	python3 scripts/check_floorplan.py --legal $(PNR_DIR)/floorplan.def $(PNR_DIR)/placed.def
+
+# Show that the floorplan check fails on a moved macro and a moved pin
+check-floorplan-fails:
+	python3 tests/cases/floorplan_faults.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/global.def $(BUILD_DIR)/floorplan_faults
+
+clean:
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS) $(BUILD_DIR)/signoff-early

@@ -1,0 +1,89 @@
+# Routing
+
+source flow/setup.tcl
+source flow/corners.tcl
+load_design cts
+set ::clock_tree_built 1
+define_corner_scenes {ss ff}
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set hold_margin 0.1
+set diode_cell sky130_fd_sc_hd__diode_2
+set fill_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3 sky130_fd_sc_hd__fill_2
+    sky130_fd_sc_hd__fill_1
+}
+set route_report_dir $build_dir/reports
+file mkdir $route_report_dir
+
+# Find the clock trunk
+set trunk_nets {}
+foreach net [$block getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} {
+        lappend trunk_nets [$net getName]
+    }
+}
+if {[llength $trunk_nets] == 0} {
+    error "route: no net has the clock_trunk rule"
+}
+puts "route: [llength $trunk_nets] clock trunk nets"
+
+# Hold the trunk to met4 and met5
+# The global router drops a net's layer range once its rule touches met5,
+# so the guides are made with the met4-only copy of the rule.
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk_guides -net $net
+}
+set_net_routing -layers met4-met5 [get_nets $trunk_nets]
+set_dont_touch [get_nets $trunk_nets]
+set_routing_layers -signal $signal_layers -clock met4-met5
+
+# Reserve routing room
+# The lower layers carry the cell pins and the dense local wiring, so their
+# capacity is derated more than the upper ones.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met3 0.2
+set_global_routing_layer_adjustment met4 0.15
+set_global_routing_layer_adjustment met5 0.15
+
+# Route globally
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+global_route -congestion_report_file $route_report_dir/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corner_slack {ss ff} "route: global route"
+
+# Repair timing on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $route_report_dir/congestion_repair.rpt
+estimate_parasitics -global_routing
+report_corner_slack {ss ff} "route: after repair"
+
+# Repair antennas
+# The SRAM views give each input pin a gate area, so nets into the macros
+# are protected here too. The margin keeps ratios 30% under the limit.
+repair_antennas $diode_cell -ratio_margin 30
+check_antennas -report_file $route_report_dir/antenna_global.rpt
+
+# Fill the rows
+# Decap and fill go in before detailed routing, because cells added after
+# it can break spacing to the wires. The largest cells come first, to keep
+# the instance count down, and plain fill closes gaps under three sites.
+filler_placement -prefix FILL_ $fill_cells
+global_connect
+
+# Route in detail with the full trunk rule
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+}
+detailed_route -output_drc $route_report_dir/route_drc.rpt -verbose 1
+check_antennas -report_file $route_report_dir/antenna.rpt
+
+save_stage route

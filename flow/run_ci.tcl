@@ -1,0 +1,19 @@
+# CI flow through global placement
+
+source flow/setup.tcl
+source flow/scan.tcl
+source flow/checks.tcl
+load_design netlist
+load_constraints
+
+source flow/floorplan.tcl
+scan_swap
+source flow/pdn.tcl
+save_stage floorplan
+check_macros
+check_supplies
+
+set place_stop global
+source flow/place.tcl
+check_constraints
+write_verilog $pnr_dir/global.v

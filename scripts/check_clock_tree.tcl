@@ -1,0 +1,129 @@
+# Clock tree check
+
+source flow/setup.tcl
+source flow/corners.tcl
+
+set corner $::env(CHECK_CORNER)
+set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$pnr_dir/final.def"}]
+set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$pnr_dir/final_$corner.spef"}]
+set late_pin_ns [expr {[info exists ::env(CHECK_LATE_PIN_NS)] ? $::env(CHECK_LATE_PIN_NS) : 0.0}]
+set skew_limit 0.6
+set insertion_limit 3.5
+set clock_name core_clk
+
+# Load the layout at one corner
+foreach file [list $def_file $spef_file] {
+    if {![file exists $file]} {
+        error "check_clock_tree: $file is missing"
+    }
+}
+read_def $def_file
+set ::clock_tree_built 1
+define_corner_scenes [list $corner]
+read_spef $spef_file
+set_propagated_clock [all_clocks]
+
+# Find the sinks
+# The clock is traced from its port through buffers, inverters and clock
+# gates to every register and SRAM clock pin.
+set block [ord::get_db_block]
+set lib_cell_cache [dict create]
+proc lib_property {master property} {
+    global lib_cell_cache
+    set key "[$master getName] $property"
+    if {![dict exists $lib_cell_cache $key]} {
+        set value 0
+        if {![$master isBlock]} {
+            set value [get_property [lindex [get_lib_cells [$master getName]] 0] $property]
+        }
+        dict set lib_cell_cache $key $value
+    }
+    return [dict get $lib_cell_cache $key]
+}
+
+set sinks {}
+set pending [list [[$block findBTerm $clock_name] getNet]]
+set seen [dict create]
+while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+        continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[lib_property $master is_buffer] || [lib_property $master is_inverter] || [lib_property $master is_clock_gate]} {
+            foreach out [$inst getITerms] {
+                if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                    lappend pending [$out getNet]
+                }
+            }
+        } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $sinks] == 0} {
+    error "check_clock_tree: no sink found on $clock_name"
+}
+puts "check_clock_tree: $corner: [llength $sinks] sinks of $clock_name"
+
+# Inject a late pin
+# The self-test adds a wire delay in front of one sink, which the check must
+# then report.
+if {$late_pin_ns > 0} {
+    set victim [get_pins [lindex $sinks 0]]
+    set driver [get_pins -of_objects [get_nets -of_objects $victim] -filter "direction == output"]
+    set_assigned_delay -net -from $driver -to $victim $late_pin_ns
+    puts "check_clock_tree: $corner: [get_full_name $victim] made $late_pin_ns ns late"
+}
+
+# Measure arrival at every sink
+set earliest 1e9
+set latest -1e9
+set earliest_pin ""
+set latest_pin ""
+set unclocked 0
+foreach name $sinks {
+    set pin [get_pins $name]
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival eq "INF" || abs($arrival) > 1e6} {
+        incr unclocked
+        puts "check_clock_tree: $corner: no clock arrival at $name"
+        continue
+    }
+    if {$arrival < $earliest} {
+        set earliest $arrival
+        set earliest_pin $name
+    }
+    if {$arrival > $latest} {
+        set latest $arrival
+        set latest_pin $name
+    }
+}
+set skew [expr {$latest - $earliest}]
+
+# Judge the tree
+puts [format "check_clock_tree: %s: insertion %.3f ns at %s (limit %.1f)" $corner $latest $latest_pin $insertion_limit]
+puts [format "check_clock_tree: %s: earliest %.3f ns at %s" $corner $earliest $earliest_pin]
+puts [format "check_clock_tree: %s: skew %.3f ns (limit %.1f)" $corner $skew $skew_limit]
+set failures {}
+if {$unclocked > 0} {
+    lappend failures "$unclocked sinks without a clock arrival"
+}
+if {$latest > $insertion_limit} {
+    lappend failures [format "insertion %.3f ns" $latest]
+}
+if {$skew > $skew_limit} {
+    lappend failures [format "skew %.3f ns" $skew]
+}
+if {[llength $failures] > 0} {
+    puts "check_clock_tree: $corner: FAIL ([join $failures {, }])"
+    exit 1
+}
+puts "check_clock_tree: $corner: PASS"
