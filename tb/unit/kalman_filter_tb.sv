@@ -123,7 +123,9 @@ module kalman_filter_tb;
   end
 
   always @(posedge clk) begin
-    meas_flags <= meas_flags & ~meas_clear;
+    if (rst_n) begin
+      meas_flags <= meas_flags & ~meas_clear;
+    end
   end
 
   // Result stream: take the packet a few cycles after the request
@@ -152,6 +154,17 @@ module kalman_filter_tb;
     end
   end
 
+  // Trace of the arithmetic results on request
+  int trace_cycle;
+
+  always @(posedge clk) begin
+    trace_cycle <= trace_cycle + 1;
+    if ($test$plusargs("trace") && dut.fma_out_valid) begin
+      $display("trace %0d tag %06h result %08h flags %h", trace_cycle, dut.fma_out_tag,
+               dut.fma_out_result, dut.fma_out_flags);
+    end
+  end
+
   task automatic compare(input string name, input int index, input logic [31:0] got,
                          input logic [31:0] expected);
     if (got !== expected) begin
@@ -170,6 +183,7 @@ module kalman_filter_tb;
     end
     $readmemh(path, case_words);
     errors = 0;
+    trace_cycle = 0;
     packets = 0;
     packet_wait = 0;
     grant_valid = '0;
