@@ -1,0 +1,57 @@
+#!/bin/bash
+# Equivalence of the CI netlist with the RTL
+#
+# Run as: tools/eqcheck.sh TOP PNR_DIR SYNTH_DIR RTL_FILE...
+# eqcheck refuses inputs in its working folder and paths through links, so
+# the job runs in the real folder with its inputs one folder below.
+set -euo pipefail
+top=$1
+pnr_dir=$2
+synth_dir=$3
+shift 3
+work=$(realpath -m "$pnr_dir/eqcheck")
+rm -rf "$work"
+mkdir -p "$work/ref" "$work/net"
+libs=($(realpath $SYNTH_LIBS))
+
+# Reference without the scan outputs, which the RTL ties low
+echo "eqcheck: writing the reference"
+gatesyn ref --top "$top" $(printf -- '--lib %s ' "${libs[@]}") --remove-port scan_out \
+    --findings "$work/ref/findings.txt" -o "$work/ref/ref.v" "$@"
+
+# Netlist copy with scan_out turned into an inner wire
+echo "eqcheck: copying the netlist without scan_out"
+python3 - "$pnr_dir/global.v" "$work/net/net.v" <<'PY'
+import re, sys
+text = open(sys.argv[1]).read()
+text, ports = re.subn(r"(module \w+\s*\()([^;]*?)\);", lambda m: m.group(1) + re.sub(r",?\s*scan_out\b", "", m.group(2)) + ");", text, count=1)
+text, outputs = re.subn(r"\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;", lambda m: f"wire {m.group(1) or ''}scan_out;", text)
+if not (ports and outputs):
+    sys.exit("eqcheck: scan_out not found in the netlist")
+open(sys.argv[2], "w").write(text)
+PY
+cp -r "$synth_dir/stages" "$work/stages"
+
+# Job: scan held off, every clock listed, crossings left to sign-off
+lib_list=$(printf "'%s', " "${libs[@]}")
+cat > "$work/job.yaml" <<JOB
+input_paths:
+  - ['ref/ref.v', 'ref/ref.v.boxes']
+  - ['net/net.v', 'ref/ref.v.boxes']
+verilog_design1_top: '$top'
+verilog_design2_top: '$top'
+liberty_files: [${lib_list%, }]
+mode: replace
+golden_x: free
+coarse_cells: true
+clock: ['core_clk', 'pclk', 'sample_clk']
+control_rule: off
+constants: {scan_en: 0}
+hints: ['stages']
+budget_wall_s: 1200
+report_json: 'report.json'
+log_file: 'eqcheck.log'
+JOB
+echo "eqcheck: proving $pnr_dir/global.v against the RTL"
+cd "$work"
+eqcheck --config job.yaml
