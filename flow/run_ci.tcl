@@ -16,4 +16,4 @@ check_supplies
 set place_stop global
 source flow/place.tcl
 check_constraints
-write_verilog $pnr_dir/global.v
+write_verilog -remove_cells [list $tap_master] $pnr_dir/global.v
