@@ -51,8 +51,8 @@ module detector #(
   localparam int CODE_BITS = 22;
   localparam int DOPP_BITS = 18;
 
-  // Lock weight (3*LANES - 1) * 16, taken one bit a step from the top
-  localparam logic [10:0] LOCK_WEIGHT = 11'((3 * LANES - 1) * 16);
+  // Lock weight (3*LANES - 1) * 16, taken one bit a step from bit 10 down
+  localparam logic [15:0] LOCK_WEIGHT = 16'((3 * LANES - 1) * 16);
 
   typedef enum logic [3:0] {
     IDLE,
