@@ -597,7 +597,7 @@ module pass_scheduler #(
           filt_restart[done_channel] <= channel_next == '0;
           if (channel_complete) begin
             detect_pending[done_channel] <= 1'b1;
-            sum_length[done_channel]     <= channel_count + 5'd1;
+            sum_length[done_channel]     <= channel_setting;
           end
         end else begin
           done_bin <= done_bin + 2'd1;

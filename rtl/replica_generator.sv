@@ -288,6 +288,7 @@ module replica_generator #(
   logic            retire;
   logic            fetch;
   logic            fetch_wait;
+  logic            fetch_data;
   logic            arrive;
   logic [7:0]      arrive_data;
   logic [15:0]     chip_run;
@@ -323,7 +324,6 @@ module replica_generator #(
   assign arrive_slot = byte_count - 2'(retire);
 
   logic fetch_sent;
-  logic fetch_data;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -430,9 +430,12 @@ module replica_generator #(
   // Half-chip i of the window is chip i/2, and lane l at sample k takes
   // half-chip l plus the sample's select. These leave one cycle after the
   // wiped-off samples, which the array's group registers delay to match.
-  logic [2*CHIPS-1:0] half_chips;
+  // Selects run to 4 only; the entries past the window keep the select
+  // logic defined for the three-bit values that never occur.
+  logic [LANES+6:0] half_chips;
 
   always_comb begin
+    half_chips = '0;
     for (int i = 0; i < 2 * CHIPS; i++) begin
       half_chips[i] = chips[i / 2];
     end

@@ -198,6 +198,8 @@ module correlator_tb;
   // Checks
   int errors = 0;
   int dumps  = 0;
+  int record = 0;
+  string record_name;
   int lane   = 0;
   int ref_i [PASSES][LANES];
   int ref_q [PASSES][LANES];
@@ -208,6 +210,9 @@ module correlator_tb;
 
   always @(posedge clk) begin
     if (rst_n && dump_valid) begin
+      if (record != 0) begin
+        $fdisplay(record, "lane %0d %0d %0d %0d", dumps, lane, $signed(dump_i), $signed(dump_q));
+      end
       if ($signed(dump_i) != ref_i[dumps][lane] || $signed(dump_q) != ref_q[dumps][lane]) begin
         if (errors < 20) begin
           $display("ERROR pass %0d lane %0d: I %0d Q %0d, expected I %0d Q %0d", dumps, lane,
@@ -275,6 +280,23 @@ module correlator_tb;
       u_sample_mem0.u_macro.mem[w] = sample_store[0][w];
       u_sample_mem1.u_macro.mem[w] = sample_store[1][w];
     end
+    if ($value$plusargs("record=%s", record_name)) begin
+      record = $fopen(record_name, "w");
+      for (int s = 0; s < 16; s++) begin
+        for (int b = 0; b < 128; b++) begin
+          $fdisplay(record, "code %0d %0d %0d", s, b, code_store[s][b]);
+        end
+      end
+      for (int b = 0; b < 2; b++) begin
+        for (int w = 0; w < 512; w++) begin
+          $fdisplay(record, "word %0d %0d %0d", b, w, sample_store[b][w]);
+        end
+      end
+      for (int p = 0; p < PASSES; p++) begin
+        $fdisplay(record, "pass %0d %0d %0d %0d %0d %0d %0d", p, passes[p].phase, passes[p].rate,
+                  passes[p].freq, passes[p].cphase, passes[p].slot, passes[p].buffer);
+      end
+    end
     $display("computing reference sums");
     for (int p = 0; p < PASSES; p++) begin
       reference(passes[p].phase, passes[p].rate, passes[p].freq, passes[p].cphase,
@@ -304,6 +326,9 @@ module correlator_tb;
     while (dumps < PASSES) @(posedge clk);
     repeat (10) @(posedge clk);
     $display("FIGURE pass_cycles %0d", go_cycle[1] - go_cycle[0]);
+    if (record != 0) begin
+      $fclose(record);
+    end
     if (errors == 0) begin
       $display("PASS correlator_tb: %0d passes, %0d lanes each, every I and Q as the reference", PASSES, LANES);
     end else begin

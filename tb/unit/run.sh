@@ -37,6 +37,11 @@ else
   verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
     --top-module "$top" -Mdir "$build/obj" $files $common > "$build/build.log" 2>&1 \
     || { tail -20 "$build/build.log"; exit 1; }
-  "$build/obj/V$top" | tee "$build/sim.log"
+  "$build/obj/V$top" +record="$build/record.txt" | tee "$build/sim.log"
 fi
 grep -q "^PASS $top" "$build/sim.log"
+
+# Compare the correlator's lanes with the reference model
+if [ "$unit" = correlator ] && [ "${SIM:-verilator}" != poppy ]; then
+  python3 tb/unit/check_correlator_model.py "$build/record.txt"
+fi
