@@ -325,6 +325,33 @@ module detector_tb;
     end
   endtask
 
+  // Cases from the reference model, when given
+  localparam int CASE_WORDS = WORDS + 7;
+  logic [31:0] vectors [300 * CASE_WORDS];
+  bit          use_vectors = 1'b0;
+  int          model_checked = 0;
+
+  task automatic load_case(input int k, output logic [7:0] ratio, output result_t want);
+    int base;
+    result_t mine;
+    base = k * CASE_WORDS;
+    ratio = vectors[base][7:0];
+    for (int w = 0; w < WORDS; w++) begin
+      grid[w] = vectors[base + 1 + w];
+    end
+    want.peak_bin  = int'(vectors[base + WORDS + 1]);
+    want.peak_lane = int'(vectors[base + WORDS + 2]);
+    want.code_err  = int'(vectors[base + WORDS + 3]);
+    want.dopp_err  = int'(vectors[base + WORDS + 4]);
+    want.peak      = vectors[base + WORDS + 5];
+    want.lock      = vectors[base + WORDS + 6][0];
+    mine = reference(ratio);
+    if (mine != want) begin
+      fail($sformatf("case %0d: bench reference and model disagree", k));
+    end
+    model_checked++;
+  endtask
+
   // One detection
   task automatic detect(input int pattern);
     result_t want;
@@ -335,9 +362,13 @@ module detector_tb;
 
     channel = $urandom_range(0, 11);
     nsum = $urandom_range(1, 20);
-    make_grid(pattern);
-    ratio = pick_ratio(pattern);
-    want = reference(ratio);
+    if (use_vectors) begin
+      load_case(pattern, ratio, want);
+    end else begin
+      make_grid(pattern);
+      ratio = pick_ratio(pattern);
+      want = reference(ratio);
+    end
     grid_channel = channel;
 
     @(posedge clk);
@@ -425,8 +456,14 @@ module detector_tb;
 
   initial begin
     int count;
+    string vector_file;
     count = 240;
     if ($value$plusargs("count=%d", count)) begin
+    end
+    if ($value$plusargs("vectors=%s", vector_file)) begin
+      $readmemh(vector_file, vectors);
+      use_vectors = 1'b1;
+      $display("detector_tb: cases from the reference model in %s", vector_file);
     end
     for (int c = 0; c < 12; c++) begin
       stored[c] = 1'b0;
@@ -444,8 +481,8 @@ module detector_tb;
         $display("detector_tb: %0d detections done, %0d errors", k + 1, errors);
       end
     end
-    $display("detector_tb: %0d reads, %0d dump windows, %0d locked, %0d unlocked, %0d with a negative error",
-             reads, dump_windows, locks_seen, unlocked_seen, negative_seen);
+    $display("detector_tb: %0d reads, %0d dump windows, %0d locked, %0d unlocked, %0d with a negative error, %0d model cases",
+             reads, dump_windows, locks_seen, unlocked_seen, negative_seen, model_checked);
     if (errors == 0 && locks_seen > 10 && unlocked_seen > 10 && dump_windows > 10) begin
       $display("PASS detector_tb");
     end else begin

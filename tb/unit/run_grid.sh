@@ -24,20 +24,34 @@ case $unit in
 esac
 files="tb/unit/clock_gate_model.sv $files tb/unit/${unit}_tb.sv"
 
+# Runs: plusargs of each, one run a line
+runs="+seed=$seed"
+if [ "$unit" = detector ]; then
+  python3 tb/unit/detector_vectors.py "$build/detector_vectors.hex" 300 "$seed"
+  runs="$runs
++vectors=$build/detector_vectors.hex +count=300"
+fi
+
 # Build and run in Verilator
 if [ "$which" != simulator ]; then
   echo "== $unit: Verilator"
   verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
     --top-module "${unit}_tb" --Mdir "$build/obj_dir" $files > "$build/verilator_build.log" 2>&1 \
     || { cat "$build/verilator_build.log"; exit 1; }
-  "$build/obj_dir/V${unit}_tb" +verilator+seed+"$seed" | tee "$build/verilator.log"
-  grep -q "^PASS" "$build/verilator.log"
+  echo "$runs" | while read -r args; do
+    echo "-- $args"
+    "$build/obj_dir/V${unit}_tb" +verilator+seed+"$seed" $args | tee "$build/verilator.log"
+    grep -q "^PASS" "$build/verilator.log"
+  done
 fi
 
 # Run in the simulator
 if [ "$which" != verilator ]; then
   echo "== $unit: simulator"
   printf '%s\n' $files > "$build/files.f"
-  poppy sim -f "$build/files.f" --top "${unit}_tb" --seed "$seed" | tee "$build/simulator.log"
-  grep -q "^PASS" "$build/simulator.log"
+  echo "$runs" | while read -r args; do
+    echo "-- $args"
+    poppy sim -f "$build/files.f" --top "${unit}_tb" --seed "$seed" $args | tee "$build/simulator.log"
+    grep -q "^PASS" "$build/simulator.log"
+  done
 fi
