@@ -7,13 +7,10 @@ define_corner_scenes {ss ff}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_cell sky130_fd_sc_hd__clkbuf_16
+set trunk_inverter sky130_fd_sc_hd__clkinv_16
+set tap_cell sky130_fd_sc_hd__clkbuf_16
 set leaf_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set trunk_stage_length 3000.0
-set port_drivers 2
-set spine_drivers 2
-set root_drivers 2
-set branch_drivers 2
+set trunk_segment_length 1200.0
 set tap_rows 4
 set tap_columns 4
 set leaf_max_skew 0.35
@@ -162,20 +159,16 @@ proc free_spot {x y} {
 }
 
 # Add one trunk stage
-# A stage that drives a long net has several buffers in parallel, side by
-# side, with their inputs and outputs joined.
-proc add_trunk_stage {name input_net output_net x y {count 1}} {
-    global trunk_cell trunk_cells trunk_nets
+proc add_trunk_stage {name cell input_net output_net x y} {
+    global trunk_cells trunk_nets
     lassign [free_spot $x $y] fx fy
+    set output_pin [expr {[string match *inv* $cell] ? "Y" : "X"}]
     make_net $output_net
-    for {set index 0} {$index < $count} {incr index} {
-        set cell [expr {$index == 0 ? $name : "${name}_$index"}]
-        make_instance $cell $trunk_cell
-        connect_pin $input_net $cell/A
-        connect_pin $output_net $cell/X
-        place_inst -name $cell -location [list [expr {$fx + 11.0 * $index}] $fy] -status PLACED
-        lappend trunk_cells $cell
-    }
+    make_instance $name $cell
+    connect_pin $input_net $name/A
+    connect_pin $output_net $name/$output_pin
+    place_inst -name $name -location [list $fx $fy] -status PLACED
+    lappend trunk_cells $name
     if {$input_net ni $trunk_nets} {
         lappend trunk_nets $input_net
     }
@@ -207,25 +200,24 @@ foreach iterm $core_sinks {
 }
 
 # Build the spine from the port to the core centre
-# The port stage stands at the southwest corner and drives the spine, which
-# runs east along the south edge under the macros and then north to the
-# root at the centre.
+# The spine runs east along the south edge, under the macros, and then north
+# to the root at the centre. Its segments stay near 1.2 mm, so that one
+# inverter drives each within the clock transition limit, and their count
+# is even, so that the clock reaches the taps uninverted.
 set centre_x [expr {($core_x0 + $core_x1) / 2}]
 set centre_y [expr {($core_y0 + $core_y1) / 2}]
-set root_spot [free_spot $centre_x $centre_y]
-set start_spot [free_spot $port_x [expr {$core_y0 + 8.0}]]
-lassign $start_spot start_x start_y
-lassign $root_spot root_x root_y
+lassign [free_spot $port_x [expr {$core_y0 + 8.0}]] start_x start_y
+lassign [free_spot $centre_x $centre_y] root_x root_y
 set spine_length [expr {abs($root_x - $start_x) + abs($root_y - $start_y)}]
-set stages [expr {max(1, int(ceil($spine_length / $trunk_stage_length)))}]
-set step [expr {$spine_length / $stages}]
-puts [format "cts: spine %.0f um in %d stages, root at %.1f %.1f" $spine_length $stages $root_x $root_y]
+set segments [expr {2 * max(1, int(ceil($spine_length / $trunk_segment_length / 2.0)))}]
+set step [expr {$spine_length / $segments}]
+puts [format "cts: spine %.0f um in %d segments, root at %.1f %.1f" $spine_length $segments $root_x $root_y]
 
-add_trunk_stage clock_trunk_port $port_net clock_trunk_spine_0 $start_x $start_y $port_drivers
+add_trunk_stage clock_trunk_port $trunk_inverter $port_net clock_trunk_spine_0 $start_x $start_y
 set input_net clock_trunk_spine_0
-for {set stage 1} {$stage < $stages} {incr stage} {
-    set along [expr {$stage * $step}]
-    set east [expr {abs($root_x - $start_x)}]
+set east [expr {abs($root_x - $start_x)}]
+for {set segment 1} {$segment < $segments} {incr segment} {
+    set along [expr {$segment * $step}]
     if {$along <= $east} {
         set x [expr {$start_x + ($root_x > $start_x ? 1 : -1) * $along}]
         set y $start_y
@@ -233,59 +225,79 @@ for {set stage 1} {$stage < $stages} {incr stage} {
         set x $root_x
         set y [expr {$start_y + ($root_y > $start_y ? 1 : -1) * ($along - $east)}]
     }
-    add_trunk_stage clock_trunk_spine_$stage $input_net clock_trunk_spine_$stage $x $y $spine_drivers
-    set input_net clock_trunk_spine_$stage
+    add_trunk_stage clock_trunk_spine_$segment $trunk_inverter $input_net clock_trunk_spine_$segment $x $y
+    set input_net clock_trunk_spine_$segment
 }
-add_trunk_stage clock_trunk_root $input_net clock_trunk_h0 $root_x $root_y $root_drivers
+add_trunk_stage clock_trunk_root $trunk_inverter $input_net clock_trunk_h0 $root_x $root_y
 
 # Build the H-tree
-# The root drives an H whose four ends are branch buffers, each at the
-# centre of a quarter of the core, and each of these drives a smaller H to
-# the four taps of its quarter. Every tap is thus two buffers from the root.
-# A tap whose region holds no sink is left out.
-set tap_nets {}
-set tap_cells {}
-for {set quarter_x 0} {$quarter_x < 2} {incr quarter_x} {
-    for {set quarter_y 0} {$quarter_y < 2} {incr quarter_y} {
-        set taps {}
-        foreach column [list [expr {2 * $quarter_x}] [expr {2 * $quarter_x + 1}]] {
-            foreach row [list [expr {2 * $quarter_y}] [expr {2 * $quarter_y + 1}]] {
-                if {[dict exists $region_sinks "$column $row"]} {
-                    lappend taps [list $column $row]
-                }
-            }
-        }
-        if {[llength $taps] == 0} {
-            continue
-        }
-        set branch clock_trunk_h1_${quarter_x}_${quarter_y}
-        set x [expr {$core_x0 + (2 * $quarter_x + 1) / 4.0 * $core_width}]
-        set y [expr {$core_y0 + (2 * $quarter_y + 1) / 4.0 * $core_height}]
-        add_trunk_stage $branch clock_trunk_h0 ${branch}_net $x $y $branch_drivers
-        foreach tap_region $taps {
-            lassign $tap_region column row
-            set sinks [dict get $region_sinks "$column $row"]
-            set sum_x 0.0
-            set sum_y 0.0
-            foreach sink $sinks {
-                set sum_x [expr {$sum_x + [lindex $sink 1]}]
-                set sum_y [expr {$sum_y + [lindex $sink 2]}]
-            }
-            set tap clock_tap_${column}_${row}
-            set tap_net ${tap}_net
-            lassign [add_trunk_stage $tap ${branch}_net $tap_net \
-                [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]] tap_x tap_y
-            set net [$block findNet $tap_net]
-            foreach sink $sinks {
-                [lindex $sink 0] connect $net
-            }
-            lappend tap_nets $tap_net
-            lappend tap_cells $tap
-            puts [format "cts: tap %-14s at %7.1f %7.1f drives %4d sinks" $tap $tap_x $tap_y [llength $sinks]]
+# Each level splits its region in two, across x first and then across y,
+# and an inverter at the centre of each half drives the next level. After
+# three levels below the root, each net reaches the two taps of its region.
+# A branch whose regions hold no sink is left out.
+proc region_has_sinks {column_lo column_hi row_lo row_hi} {
+    global region_sinks
+    dict for {key sinks} $region_sinks {
+        lassign $key column row
+        if {$column >= $column_lo && $column < $column_hi && $row >= $row_lo && $row < $row_hi} {
+            return 1
         }
     }
+    return 0
 }
-puts "cts: trunk has [llength $trunk_cells] buffers on [llength $trunk_nets] nets, [llength $tap_cells] taps"
+
+proc add_tap {input_net column row} {
+    global region_sinks tap_cell tap_nets tap_cells block
+    set sinks [dict get $region_sinks "$column $row"]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach sink $sinks {
+        set sum_x [expr {$sum_x + [lindex $sink 1]}]
+        set sum_y [expr {$sum_y + [lindex $sink 2]}]
+    }
+    set tap clock_tap_${column}_${row}
+    set tap_net ${tap}_net
+    lassign [add_trunk_stage $tap $tap_cell $input_net $tap_net \
+        [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]] tap_x tap_y
+    set net [$block findNet $tap_net]
+    foreach sink $sinks {
+        [lindex $sink 0] connect $net
+    }
+    lappend tap_nets $tap_net
+    lappend tap_cells $tap
+    puts [format "cts: tap %-14s at %7.1f %7.1f drives %4d sinks" $tap $tap_x $tap_y [llength $sinks]]
+}
+
+proc build_branch {name input_net column_lo column_hi row_lo row_hi level} {
+    global core_x0 core_y0 core_width core_height tap_columns tap_rows region_sinks trunk_inverter
+    if {![region_has_sinks $column_lo $column_hi $row_lo $row_hi]} {
+        return
+    }
+    if {$column_hi - $column_lo == 1 && $row_hi - $row_lo == 1} {
+        add_tap $input_net $column_lo $row_lo
+        return
+    }
+    set x [expr {$core_x0 + ($column_lo + $column_hi) / 2.0 / $tap_columns * $core_width}]
+    set y [expr {$core_y0 + ($row_lo + $row_hi) / 2.0 / $tap_rows * $core_height}]
+    set output_net ${name}_net
+    add_trunk_stage $name $trunk_inverter $input_net $output_net $x $y
+    if {$level % 2 == 1} {
+        set middle [expr {($row_lo + $row_hi) / 2}]
+        build_branch ${name}0 $output_net $column_lo $column_hi $row_lo $middle [expr {$level + 1}]
+        build_branch ${name}1 $output_net $column_lo $column_hi $middle $row_hi [expr {$level + 1}]
+    } else {
+        set middle [expr {($column_lo + $column_hi) / 2}]
+        build_branch ${name}0 $output_net $column_lo $middle $row_lo $row_hi [expr {$level + 1}]
+        build_branch ${name}1 $output_net $middle $column_hi $row_lo $row_hi [expr {$level + 1}]
+    }
+}
+
+set tap_nets {}
+set tap_cells {}
+set middle [expr {$tap_columns / 2}]
+build_branch clock_trunk_h1_0 clock_trunk_h0 0 $middle 0 $tap_rows 1
+build_branch clock_trunk_h1_1 clock_trunk_h0 $middle $tap_columns 0 $tap_rows 1
+puts "cts: trunk has [llength $trunk_cells] cells on [llength $trunk_nets] nets, [llength $tap_cells] taps"
 
 # Legalize and hold the trunk
 detailed_placement
