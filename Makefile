@@ -59,8 +59,9 @@ cts route finish signoff:
 # Layout picture
 image: doc/layout.png
 doc/layout.png: $(PNR_DIR)/placed.odb scripts/layout_image.tcl
-	DEF=$(PNR_DIR)/placed.def VIEWS=$(VIEWS) IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+	DEF=$(PNR_DIR)/placed.def VIEWS=$(VIEWS) IMAGE=$(PNR_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit scripts/layout_image.tcl
+	convert $(PNR_DIR)/layout_full.png -resize 900x -colors 64 $@
 	test $$(stat -c %s $@) -le 300000
 
 # Equivalence of the last CI netlist with the RTL
