@@ -80,7 +80,7 @@ if {$late_pin_ns > 0} {
     set victim [get_pins [lindex $sinks 0]]
     set driver [get_pins -of_objects [get_nets -of_objects $victim] -filter "direction == output"]
     set_assigned_delay -net -from $driver -to $victim $late_pin_ns
-    puts "check_clock_tree: $corner: [get_full_name $victim] made $late_pin_ns ns late"
+    puts "check_clock_tree: $corner: [lindex $sinks 0] made $late_pin_ns ns late"
 }
 
 # Measure arrival at every sink

@@ -1,0 +1,85 @@
+# Clock tree, routing, finishing and hand-off views
+#
+# Included by the Makefile after tools/tools.mk, which gives PNR and
+# OPENROAD, and after PNR_DIR, VIEWS and TOP are set.
+
+BACKEND_FILES := flow/settings.tcl flow/setup.tcl flow/corners.tcl
+CORNER_NAMES := ss tt ff
+STAGE_LOG = 2>&1 | tee $(PNR_DIR)/$(1).log; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: cts route finish gds eco views check-trunk check-trunk-selftest \
+	check-clock-tree check-clock-tree-selftest check-gds-selftest
+
+# Clock trees
+cts: $(PNR_DIR)/cts.odb
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb flow/cts.tcl $(BACKEND_FILES)
+	$(PNR) flow/cts.tcl $(call STAGE_LOG,cts)
+
+# Global and detailed routing
+route: $(PNR_DIR)/route.odb
+$(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb flow/route.tcl $(BACKEND_FILES)
+	$(PNR) flow/route.tcl $(call STAGE_LOG,route)
+
+# Fill, final checks, netlist and parasitics
+finish: $(PNR_DIR)/final.def
+$(PNR_DIR)/final.def: $(PNR_DIR)/route.odb flow/finish.tcl $(BACKEND_FILES)
+	$(PNR) flow/finish.tcl $(call STAGE_LOG,finish)
+
+# Stream
+gds: $(PNR_DIR)/final.gds
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/gds.py
+	python3 scripts/gds.py $< $@ --views $(VIEWS) --top $(TOP) 2>&1 | tee $(PNR_DIR)/gds.log; \
+		test $${PIPESTATUS[0]} -eq 0
+
+# Scripted ECO on the routed layout, then finishing again from it
+eco: $(PNR_DIR)/final.def flow/eco.tcl
+	$(PNR) flow/eco.tcl $(call STAGE_LOG,eco)
+	FINISH_FROM=eco $(PNR) flow/finish.tcl $(call STAGE_LOG,finish_eco)
+	$(MAKE) -B gds
+
+# Hand-off views: abstract and a timing model at the slow and fast corners,
+# each written in a session of its own
+views: $(PNR_DIR)/$(TOP).lef $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib
+$(PNR_DIR)/$(TOP).lef $(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.def flow/views.tcl $(BACKEND_FILES)
+	VIEW_CORNER=$* $(PNR) flow/views.tcl $(call STAGE_LOG,views_$*)
+
+# Trunk layers, width and spacing on the routed layout
+check-trunk: $(PNR_DIR)/final.def
+	CHECK_DEF=$< $(PNR) scripts/check_trunk.tcl
+
+# Show that the trunk check fails on a segment moved to met3, a narrowed
+# segment and a supply wire too close
+check-trunk-selftest: $(PNR_DIR)/final.def
+	python3 scripts/trunk_faults.py $< $(BUILD_DIR)/trunk_faults
+	for fault in trunk_on_met3 trunk_narrowed trunk_crowded; do \
+		if CHECK_DEF=$(BUILD_DIR)/trunk_faults/$$fault.def $(PNR) scripts/check_trunk.tcl; then \
+			echo "check-trunk-selftest: $$fault passed the check"; exit 1; \
+		fi; \
+		echo "check-trunk-selftest: $$fault failed the check as it must"; \
+	done
+
+# Skew and insertion delay of core_clk at every corner, extracted
+check-clock-tree: $(PNR_DIR)/final.def
+	status=0; for corner in $(CORNER_NAMES); do \
+		CHECK_CORNER=$$corner $(PNR) scripts/check_clock_tree.tcl || status=1; \
+	done; exit $$status
+
+# Show that the clock tree check fails on one sink made 10 ns late, and
+# names that sink as the latest
+check-clock-tree-selftest: $(PNR_DIR)/final.def
+	mkdir -p $(BUILD_DIR)/clock_tree_selftest
+	if CHECK_CORNER=ff CHECK_LATE_PIN_NS=10.0 $(PNR) scripts/check_clock_tree.tcl \
+		> $(BUILD_DIR)/clock_tree_selftest/late_pin.log 2>&1; then \
+		echo "check-clock-tree-selftest: the late pin passed the check"; exit 1; \
+	fi
+	victim=$$(sed -n 's/^check_clock_tree: ff: \(.*\) made .* late$$/\1/p' $(BUILD_DIR)/clock_tree_selftest/late_pin.log); \
+		grep -F "insertion" $(BUILD_DIR)/clock_tree_selftest/late_pin.log | grep -qF "at $$victim " || \
+		{ echo "check-clock-tree-selftest: the late pin $$victim was not found"; exit 1; }
+	@echo "check-clock-tree-selftest: the late pin failed the check as it must"
+
+# Show that the stream check fails when a macro is missing from the count
+check-gds-selftest: $(PNR_DIR)/final.def
+	if python3 scripts/gds.py $< $(BUILD_DIR)/gds_selftest.gds --views $(VIEWS) --top $(TOP) --macros 11; then \
+		echo "check-gds-selftest: a wrong macro count passed the check"; exit 1; \
+	fi
+	@echo "check-gds-selftest: a wrong macro count failed the check as it must"

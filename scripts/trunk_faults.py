@@ -1,0 +1,61 @@
+#!/usr/bin/env python3
+"""Routed DEF copies with one clock trunk fault each."""
+import pathlib
+import re
+import sys
+
+NET = "clock_trunk_h0"
+SEGMENT = re.compile(r"^(\s+(?:\+ ROUTED|NEW) )met5 \( (\d+) (\d+) \) \( (\d+) \* \)")
+
+
+def trunk_span(lines):
+    start = next(i for i, line in enumerate(lines) if re.match(rf"^\s+- {NET} ", line))
+    end = next(i for i in range(start, len(lines)) if lines[i].rstrip().endswith(";"))
+    return start, end
+
+
+def longest_segment(lines, start, end):
+    best = None
+    for i in range(start, end + 1):
+        match = SEGMENT.match(lines[i])
+        if match:
+            x0, y, x1 = int(match.group(2)), int(match.group(3)), int(match.group(4))
+            if best is None or abs(x1 - x0) > best[1]:
+                best = (i, abs(x1 - x0), min(x0, x1), y, max(x0, x1))
+    if best is None:
+        sys.exit(f"trunk_faults: no met5 segment of {NET} found")
+    return best
+
+
+def main():
+    source = pathlib.Path(sys.argv[1])
+    out = pathlib.Path(sys.argv[2])
+    out.mkdir(parents=True, exist_ok=True)
+    lines = source.read_text().splitlines(keepends=True)
+    start, end = trunk_span(lines)
+    index, _, x0, y, x1 = longest_segment(lines, start, end)
+    print(f"trunk_faults: {NET} segment at line {index + 1}, y {y / 1000:.2f} um")
+
+    # Move the segment down to met3
+    moved = list(lines)
+    moved[index] = moved[index].replace(" met5 ", " met3 ", 1)
+    (out / "trunk_on_met3.def").write_text("".join(moved))
+
+    # Narrow the segment to the default width
+    narrowed = list(lines)
+    narrowed[index] = narrowed[index].replace(" met5 ", " met5 TAPER ", 1)
+    (out / "trunk_narrowed.def").write_text("".join(narrowed))
+
+    # Run a supply wire 1.6 um beside the segment, half the double spacing
+    crowded = list(lines)
+    special = next(i for i, line in enumerate(crowded) if line.startswith("SPECIALNETS"))
+    ground = next(i for i in range(special, len(crowded)) if re.match(r"^\s+- VGND ", crowded[i]))
+    offset = 1600 + 1600 + 800
+    crowded.insert(ground + 2, f"      NEW met5 1600 + SHAPE STRIPE ( {x0} {y + offset} ) ( {x1} * )\n")
+    (out / "trunk_crowded.def").write_text("".join(crowded))
+    for name in ("trunk_on_met3.def", "trunk_narrowed.def", "trunk_crowded.def"):
+        print(f"trunk_faults: wrote {out / name}")
+
+
+if __name__ == "__main__":
+    main()
