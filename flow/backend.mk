@@ -37,10 +37,10 @@ eco: $(PNR_DIR)/final.def flow/eco.tcl
 	FINISH_FROM=eco $(PNR) flow/finish.tcl $(call STAGE_LOG,finish_eco)
 	$(MAKE) -B gds
 
-# Hand-off views: abstract and a timing model at the slow and fast corners,
-# each written in a session of its own
-views: $(PNR_DIR)/$(TOP).lef $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib
-$(PNR_DIR)/$(TOP).lef $(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.def flow/views.tcl $(BACKEND_FILES)
+# Hand-off views: abstract and timing models at the slow, aged corner and
+# the fast one, each corner in a session of its own
+views: $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib
+$(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.def flow/views.tcl $(BACKEND_FILES)
 	VIEW_CORNER=$* $(PNR) flow/views.tcl $(call STAGE_LOG,views_$*)
 
 # Trunk layers, width and spacing on the routed layout
