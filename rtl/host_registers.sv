@@ -201,8 +201,9 @@ module host_registers #(
   end
 
   // Decode the address
+  // Register offsets past Q7 hold no register and are unmapped.
   assign offset   = addr[5:0];
-  assign hit_reg  = addr[13:6] == 8'h00;
+  assign hit_reg  = (addr[13:6] == 8'h00) && (offset < Q + 6'd8);
   assign hit_code = addr[13:11] == 3'b001;
   assign hit_grid = (addr[13:12] == 2'b01) && (addr[11:0] < 12'd2560);
   assign hit_cov  = addr[13:8] == 6'b10_0000;

@@ -417,8 +417,8 @@ module host_interface_tb;
       read_expect(16'(offset), 32'h0);
     end
     read_expect(16'h007C, 32'h0);
-    read_expect(16'h00A0, 32'h0);
-    read_expect(16'h00FC, 32'h0);
+    read_err(16'h00A0);
+    read_err(16'h00FC);
   endtask
 
   task automatic test_read_write();
@@ -504,11 +504,10 @@ module host_interface_tb;
         write_ok(16'(offset), 32'hFFFF_FFFF);
       end
     end
-    write_ok(16'h00A0, 32'hFFFF_FFFF);
+    write_err(16'h00A0, 32'hFFFF_FFFF);
     read_expect(16'h0000, 32'h5654_0000 + LANES);
     read_expect(16'h0050, 32'h0000_BEEF);
     read_expect(16'h007C, 32'd24);
-    read_expect(16'h00A0, 32'h0);
     @(posedge core_clk);
     #1;
     filt_busy  = 1'b0;
