@@ -72,12 +72,14 @@ module x_after_reset_tb;
 
   bit checking = 1'b0;
   int unknown_count = 0;
+  int unknown_by_signal [string];
   int core_checks = 0;
   int pclk_checks = 0;
   int sample_checks = 0;
 
   function automatic void flag(string signal, string value, string clock);
     unknown_count++;
+    unknown_by_signal[signal]++;
     if (unknown_count <= REPORT_LIMIT) begin
       $display("x_after_reset_tb: %t: %s is %s at a %s edge", $realtime, signal, value, clock);
     end
@@ -198,6 +200,9 @@ module x_after_reset_tb;
     if (reads_served == 0) begin
       $display("x_after_reset_tb: FAIL, no register read was served");
       $fatal(1, "x check failed");
+    end
+    foreach (unknown_by_signal[signal]) begin
+      $display("x_after_reset_tb: %s unknown in %0d samples", signal, unknown_by_signal[signal]);
     end
     if (unknown_count != 0 || read_faults != 0) begin
       $display("x_after_reset_tb: FAIL, %0d unknown output samples, %0d bad reads", unknown_count, read_faults);
