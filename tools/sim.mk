@@ -15,7 +15,7 @@ SIM_RUN = $(SIM_TOOL) sim -DFUNCTIONAL -DUNIT_DELAY= -nospecify --timescale 1ns/
 SIM_QUIET = grep --line-buffered -v -e 'warning: a port without net type' -e 'more like \[row'
 
 NETLIST ?= $(or $(PNR_DIR),build/pnr)/final.v
-XCHECK_RTL ?= $(RTL_FILES)
+XCHECK_RTL ?= $(if $(wildcard rtl/files.f),$(shell grep -v -e '^ *#' -e '^ *$$' rtl/files.f),$(RTL_FILES))
 XCHECK_NETLIST ?= $(or $(SYNTH_DIR),build/synth)/$(or $(TOP),vector_tracker).v
 
 SCAN_DIR = $(SIM_DIR)/scan
