@@ -13,7 +13,18 @@ set leaf_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc
 set trunk_segment_length 1200.0
 set tap_rows 4
 set tap_columns 4
-set leaf_max_skew 0.35
+set leaf_options {-sink_clustering_size 48 -sink_clustering_max_diameter 300}
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set gate_group_size 24
+set gate_group_span 120.0
+set balance_window 0.3
+set balance_rounds 8
+set balance_direct_loads 4
+set balance_split_cell sky130_fd_sc_hd__clkbuf_8
+set balance_cells [dict create \
+    sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 \
+    sky130_fd_sc_hd__clkbuf_2 0.3 \
+    sky130_fd_sc_hd__clkbuf_1 0.15]
 set hold_margin 0.1
 
 proc microns {value} {
@@ -92,6 +103,7 @@ if {$clock_layer ni {met4 met5}} {
 }
 
 # Collect the sinks
+set port_net_name [[$clock_term getNet] getName]
 set core_sinks [clock_port_sinks core_clk]
 set core_gated [gated_nets $core_sinks]
 puts "cts: core_clk has [llength $core_sinks] sinks, [llength $core_gated] of them clock gates"
@@ -183,14 +195,98 @@ set trunk_nets {}
 # region it stands in, and each tap stands at the centre of its sinks.
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-set region_sinks [dict create]
-foreach iterm $core_sinks {
+
+proc pin_location {iterm} {
     set box [$iterm getBBox]
-    set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc tap_region {x y} {
+    global core_x0 core_y0 core_width core_height tap_columns tap_rows
     set column [expr {min($tap_columns - 1, max(0, int(($x - $core_x0) / $core_width * $tap_columns)))}]
     set row [expr {min($tap_rows - 1, max(0, int(($y - $core_y0) / $core_height * $tap_rows)))}]
-    dict lappend region_sinks "$column $row" [list $iterm $x $y]
+    return "$column $row"
+}
+
+# Copy clock gates down to the leaves
+# A gate whose registers spread wide needs a deep tree of its own behind
+# it, which would put gated registers levels behind free ones. The gated
+# registers are split instead into local groups of at most 24 within a tap
+# region, and each group gets its own copy of the gate on the same enables,
+# which drives it directly. A gated register then sits as many levels below
+# its tap as a free one.
+set cloned 0
+foreach iterm $core_sinks {
+    set gate [$iterm getInst]
+    if {![cell_is $gate is_clock_gate]} {
+        continue
+    }
+    foreach pin [$gate getITerms] {
+        if {[$pin getIoType] eq "OUTPUT"} {
+            set output $pin
+        }
+    }
+    set groups [dict create]
+    foreach load [[$output getNet] getITerms] {
+        if {[$load getIoType] eq "INPUT"} {
+            lassign [pin_location $load] x y
+            set key "[tap_region $x $y] [expr {int($x / $gate_group_span)}] [expr {int($y / $gate_group_span)}]"
+            dict lappend groups $key [list $load $x $y]
+        }
+    }
+    set parts {}
+    dict for {key loads} $groups {
+        set loads [lsort -real -index 1 $loads]
+        for {set start 0} {$start < [llength $loads]} {incr start $gate_group_size} {
+            lappend parts [lrange $loads $start [expr {$start + $gate_group_size - 1}]]
+        }
+    }
+    set index 0
+    foreach loads $parts {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach load $loads {
+            set sum_x [expr {$sum_x + [lindex $load 1]}]
+            set sum_y [expr {$sum_y + [lindex $load 2]}]
+        }
+        lassign [free_spot [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] gx gy
+        if {$index == 0} {
+            replace_cell $gate $gate_cell
+            place_inst -name [$gate getName] -location [list $gx $gy] -status PLACED
+            incr index
+            continue
+        }
+        set copy "[$gate getName]_copy_$index"
+        set copy_net "${copy}_gclk"
+        make_instance $copy $gate_cell
+        make_net $copy_net
+        set copy_inst [$block findInst $copy]
+        foreach pin [$gate getITerms] {
+            set target [$copy_inst findITerm [[$pin getMTerm] getName]]
+            if {[$pin getSigType] in {POWER GROUND} || [$pin getNet] eq "NULL"} {
+                continue
+            } elseif {$pin eq $output} {
+                $target connect [$block findNet $copy_net]
+            } else {
+                $target connect [$pin getNet]
+            }
+        }
+        foreach load $loads {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect [$block findNet $copy_net]
+        }
+        place_inst -name $copy -location [list $gx $gy] -status PLACED
+        incr index
+        incr cloned
+    }
+}
+set core_sinks [clock_port_sinks core_clk]
+puts "cts: $cloned clock gate copies, core_clk now has [llength $core_sinks] sinks"
+
+set region_sinks [dict create]
+foreach iterm $core_sinks {
+    lassign [pin_location $iterm] x y
+    dict lappend region_sinks [tap_region $x $y] [list $iterm $x $y]
 }
 
 # Take the sinks off the port net
@@ -337,21 +433,161 @@ puts [format "cts: trunk latency port %.3f ns, taps %.3f to %.3f ns, spread %.3f
     $port_arrival $earliest $latest [expr {$latest - $earliest}]]
 
 # Build the leaves
-# Each tap net gets a tree of its own, and so does each net behind a clock
-# gate, which a listed tree would otherwise leave unbuffered. pclk and
-# sample_clk get small trees from their ports.
+# Each tap net gets a tree of its own. The core gates drive their small
+# groups directly, while the gated nets of pclk and sample_clk, which get
+# small trees from their ports, are listed too.
 set pclk_sinks [clock_port_sinks pclk]
 set sample_sinks [clock_port_sinks sample_clk]
-set leaf_nets [concat $tap_nets $core_gated \
+set leaf_nets [concat $tap_nets \
     [[[$block findBTerm pclk] getNet] getName] [gated_nets $pclk_sinks] \
     [[[$block findBTerm sample_clk] getNet] getName] [gated_nets $sample_sinks]]
 clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -apply_ndr none -max_skew $leaf_max_skew
+    -apply_ndr none {*}$leaf_options
 set ::clock_tree_built 1
 read_corner_constraints {ss ff}
 set_propagated_clock [all_clocks]
+detailed_placement
 estimate_parasitics -placement
-report_clock_skew
+
+# Find the core_clk sinks and their drivers
+proc leaf_sinks {} {
+    global block
+    set result {}
+    set pending [list [[$block findBTerm core_clk] getNet]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
+            continue
+        }
+        dict set seen [$net getName] 1
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [$iterm getInst]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[cell_is $inst is_buffer] || [cell_is $inst is_inverter] || [cell_is $inst is_clock_gate]} {
+                foreach out [$inst getITerms] {
+                    if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+                if {$driver ne ""} {
+                    lappend result [list "" $driver]
+                }
+            } else {
+                lappend result [list "[$inst getName]/[[$iterm getMTerm] getName]" $driver]
+            }
+        }
+    }
+    return $result
+}
+
+proc measure_sinks {label} {
+    set latest -1e9
+    set earliest 1e9
+    foreach sink [leaf_sinks] {
+        if {[lindex $sink 0] eq ""} {
+            continue
+        }
+        set arrival [get_property [get_pins [lindex $sink 0]] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        set earliest [expr {min($earliest, $arrival)}]
+    }
+    puts [format "cts: %s: core_clk sinks from %.3f to %.3f ns, skew %.3f ns (ss)" $label $earliest $latest [expr {$latest - $earliest}]]
+    return [list $earliest $latest]
+}
+
+# Balance the leaves
+# The tree builder balances each listed net on its own, so leaves of
+# different taps arrive apart. Sinks more than the window ahead of the
+# latest sink of the clock are delayed, for a few rounds: a leaf driver
+# whose loads are all early sinks gets a delay cell in front of its input,
+# and the early sinks of any other net are split off behind a buffer of
+# their own, which a later round can then delay as a whole.
+measure_sinks "leaves built"
+for {set round 1} {$round <= $balance_rounds} {incr round} {
+    set driver_sinks [dict create]
+    set mixed [dict create]
+    set latest -1e9
+    foreach sink [leaf_sinks] {
+        lassign $sink pin driver
+        if {$driver eq ""} {
+            continue
+        }
+        set name [$driver getName]
+        if {$pin eq ""} {
+            dict set mixed $name 1
+            continue
+        }
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        set latest [expr {max($latest, $arrival)}]
+        dict lappend driver_sinks $name [list $pin $arrival]
+    }
+    set smallest [lindex [dict values $balance_cells] end]
+    set inserted 0
+    dict for {name sinks} $driver_sinks {
+        if {[string match clock_trunk_* $name]} {
+            continue
+        }
+        set early {}
+        set early_latest -1e9
+        set all_latest -1e9
+        foreach sink $sinks {
+            lassign $sink pin arrival
+            set all_latest [expr {max($all_latest, $arrival)}]
+            if {$latest - $balance_window - $arrival >= $smallest} {
+                lappend early $pin
+                set early_latest [expr {max($early_latest, $arrival)}]
+            }
+        }
+        if {[llength $early] == 0} {
+            continue
+        }
+        set deficit [expr {$latest - $balance_window - $early_latest}]
+        dict for {cell delay} $balance_cells {
+            if {$delay <= $deficit} {
+                break
+            }
+        }
+        set driver [$block findInst $name]
+        if {[llength $early] == [llength $sinks] && ![dict exists $mixed $name]} {
+            set input ""
+            foreach iterm [$driver getITerms] {
+                if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {A CLK}} {
+                    set input $iterm
+                }
+            }
+            if {$input eq ""} {
+                continue
+            }
+            set loads [get_pins "$name/[[$input getMTerm] getName]"]
+            lassign [pin_location $input] x y
+        } else {
+            if {[llength $early] > $balance_direct_loads} {
+                set cell $balance_split_cell
+            }
+            set loads [get_pins $early]
+            lassign [pin_location [lindex [$driver getITerms] 0]] x y
+        }
+        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
+            -buffer_name clock_balance -net_name clock_balance_net
+        incr inserted
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    measure_sinks "balance round $round, $inserted cells"
+    if {$inserted == 0} {
+        break
+    }
+}
 report_corner_slack {ss ff} "cts: after the tree"
 
 # Repair timing

@@ -8,6 +8,7 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
 # Stitch the scan chains by location
+gather_synchronisers $scan_sync_patterns
 scan_stitch $scan_sync_patterns
 save_stage global
 if {$place_stop eq "global"} {

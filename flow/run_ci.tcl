@@ -8,6 +8,7 @@ load_constraints
 
 source flow/floorplan.tcl
 scan_swap
+protect_synchronisers $scan_sync_patterns
 source flow/pdn.tcl
 save_stage floorplan
 check_macros

@@ -68,13 +68,13 @@ estimate_parasitics -placement
 set dir $pnr_dir/reports
 file mkdir $dir
 set out [open $dir/cts_trial.txt w]
-with_output_to_variable trunk {
+with_output_to_variable trunk_arrival {
     report_arrival [get_pins $centre_name/X] -digits 3
 }
 puts $out "Trial clock tree at the slow aged corner, wires estimated on met4"
 puts $out ""
-puts $out "Trunk: core_clk port through [llength $trunk] buffers to the core centre buffer $centre_name"
-puts $out $trunk
+puts $out "Trunk: core_clk port through [llength $trunk] buffers ([join $trunk {, }]) to the core centre buffer $centre_name"
+puts $out $trunk_arrival
 with_output_to_variable latency {
     report_clock_latency -clocks core_clk -digits 3
 }

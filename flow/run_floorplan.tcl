@@ -8,6 +8,7 @@ source flow/floorplan.tcl
 
 source flow/scan.tcl
 scan_swap
+protect_synchronisers $scan_sync_patterns
 
 source flow/pdn.tcl
 

@@ -128,11 +128,9 @@ proc scan_atoms {flops sync_patterns} {
     dict for {group stages} $synchroniser {
         set fed_by {}
         foreach inst $stages {
-            set data [[$inst findITerm D] getNet]
-            foreach other $stages {
-                if {$other ne $inst && [[$other findITerm Q] getNet] eq $data} {
-                    dict set fed_by $inst $other
-                }
+            set source [net_source [[$inst findITerm D] getNet]]
+            if {$source ne $inst && $source in $stages} {
+                dict set fed_by $inst $source
             }
         }
         set first [lmap inst $stages {expr {[dict exists $fed_by $inst] ? [continue] : $inst}}]
@@ -155,6 +153,76 @@ proc scan_atoms {flops sync_patterns} {
         lappend atoms $ordered
     }
     return $atoms
+}
+
+# The cell that drives a net, looking through buffers
+proc net_source {net} {
+    for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![regexp {__(clk)?buf_} [[$driver getMaster] getName]]} {
+            return $driver
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+# Keep the wires between synchroniser stages free of buffers
+# A buffer there would leave a stage feeding another cell than the next
+# stage, which the crossing check refuses. The last stage's output stays
+# free to be buffered.
+proc protect_synchronisers {sync_patterns} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        set group [string range $name 0 [expr {[string last . $name] - 1}]]
+        if {![llength [lmap pattern $sync_patterns {expr {[string match $pattern $name] ? 1 : [continue]}}]]} {
+            continue
+        }
+        set net [[$inst findITerm Q] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach iterm [$net getITerms] {
+            set load [string map {\\ {}} [[$iterm getInst] getName]]
+            if {[[$iterm getMTerm] getName] eq "D" && [string match "$group.*" $load]} {
+                $net setDoNotTouch 1
+                incr count
+                break
+            }
+        }
+    }
+    puts "scan: $count wires between synchroniser stages kept free of buffers"
+}
+
+# Gather each synchroniser's stages at its first stage
+# Global placement pulls the last stage toward its loads, and the wire that
+# then runs between stages cannot be buffered. The later stages are moved
+# beside the first, and legalization seats them.
+proc gather_synchronisers {sync_patterns} {
+    set block [ord::get_db_block]
+    set flops [lmap inst [$block getInsts] {expr {[string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]] ? $inst : [continue]}}]
+    set moved 0
+    foreach atom [scan_atoms $flops $sync_patterns] {
+        if {[llength $atom] < 2} {
+            continue
+        }
+        lassign [[lindex $atom 0] getLocation] x y
+        set step [[[lindex $atom 0] getMaster] getWidth]
+        set offset 0
+        foreach inst [lrange $atom 1 end] {
+            incr offset $step
+            $inst setLocation [expr {$x + $offset}] $y
+            incr moved
+        }
+    }
+    puts "scan: $moved synchroniser stages moved beside their first stage"
 }
 
 proc atom_x {atom} {
@@ -201,15 +269,34 @@ proc split_stripes {atoms count} {
     return $stripes
 }
 
+# Move a pin to another net
+# The nets between synchroniser stages are dont_touch, so the mark is lifted
+# for the edit and set again.
+proc reconnect {iterm net} {
+    set nets [list $net]
+    if {[$iterm getNet] ne "NULL"} {
+        lappend nets [$iterm getNet]
+    }
+    set held [lmap each $nets {expr {[$each isDoNotTouch] ? $each : [continue]}}]
+    foreach each $held {
+        $each setDoNotTouch 0
+    }
+    if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+    }
+    $iterm connect $net
+    foreach each $held {
+        $each setDoNotTouch 1
+    }
+}
+
 # Wire one chain from scan_in[i] to scan_out[i]
 proc stitch_chain {index atoms} {
     set block [ord::get_db_block]
     set flops [concat {*}$atoms]
     set previous [scan_port_net "scan_in\[$index\]"]
     foreach inst $flops {
-        set shift_input [$inst findITerm SCD]
-        $shift_input disconnect
-        $shift_input connect $previous
+        reconnect [$inst findITerm SCD] $previous
         set previous [flop_output_net $inst]
     }
 
