@@ -1,0 +1,4 @@
+run,date,stage reached,setup WNS (ns),setup TNS (ns),hold WNS (ns),overflow,DRC count,area (um2)
+first-placement,2026-12-20,placement (ideal clocks),-0.175,-1.929,0.152,not routed,not routed,530246
+first-placement +1.1 ns,2026-12-20,placement (ideal clocks; 1.1 ns more setup uncertainty),-1.275,-88.395,0.152,not routed,not routed,530246
+first-placement trial tree,2026-12-20,trial clock tree (propagated clocks),-2.287,-83.650,-5.759,not routed,not routed,
