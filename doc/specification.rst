@@ -64,9 +64,12 @@ The engine is made of these units. Each is one module in one file.
      - ``sram_512x32``, ``sram_1024x8``, ``sram_256x32``, ``clock_gate``,
        ``sync_bit``, ``reset_sync``.
 
-The parameter ``LANES`` sets the number of correlator lanes. Its default is
-32 and its legal range is 24 to 32, even values only. Every figure below that
-depends on it is given as a formula and, in brackets, its value at 32.
+The parameter ``LANES`` sets the number of correlator lanes, and with it the
+search window of ``LANES/2`` chips. Its legal range is 24 to 32, even values
+only. Its default is 24: the first synthesis at 32 lanes counted 42,224
+standard cells, about 316 of them for each lane, so 24 lanes come nearest to
+the planned 38,000 placed cells. Every figure below that depends on ``LANES``
+is given as a formula and, in brackets, its value at 24.
 
 Normal operation
 ----------------
@@ -123,7 +126,7 @@ channel in turn: pass p (0 to 35) covers channel ``c = p / 3`` and bin
 ``b = p mod 3``. Every pass runs, whether its channel is enabled or not.
 
 A pass is 1,024 correlation cycles and a dump of ``LANES`` cycles, so passes
-follow each other every ``1024 + LANES`` [1,056] cycles with no gap. The
+follow each other every ``1024 + LANES`` [1,048] cycles with no gap. The
 next pass's NCO load, code tap-line fill and sample prefetch overlap the
 dump; those of the first pass run while the core waits for the block.
 
@@ -273,15 +276,15 @@ The five grid memories form one space of 2,560 32-bit words. Word n lies in
 
    * - Words
      - Contents
-   * - 0 to ``36*LANES - 1`` [0 to 1,151]
+   * - 0 to ``36*LANES - 1`` [0 to 863]
      - I/Q word of grid cell n
-   * - ``36*LANES`` to ``72*LANES - 1`` [1,152 to 2,303]
+   * - ``36*LANES`` to ``72*LANES - 1`` [864 to 1,727]
      - power word of grid cell ``n - 36*LANES``
-   * - ``72*LANES + 48*a + 4*c + w`` [2,304 to 2,447]
+   * - ``72*LANES + 48*a + 4*c + w`` [1,728 to 1,871]
      - prediction set area a (0 to 2), channel c, word w (0 to 3)
-   * - ``72*LANES + 144 + 2*c + k`` [2,448 to 2,471]
+   * - ``72*LANES + 144 + 2*c + k`` [1,872 to 1,895]
      - carried correction of channel c, code (k = 0) and Doppler (k = 1), FP32
-   * - the rest [2,472 to 2,559]
+   * - the rest [1,896 to 2,559]
      - unused
 
 Grid cell ``n = (3*c + b) * LANES + l`` holds lane l of channel c, bin b.

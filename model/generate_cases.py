@@ -268,7 +268,7 @@ def full_scale():
     case.after_epoch(2, preload)
 
     # Check the six-block sum of channel 4, which never completes
-    case.extra_reads = [engine.power_base + engine.cell(4, b, lane) for b in range(3) for lane in range(32)]
+    case.extra_reads = [engine.power_base + engine.cell(4, b, lane) for b in range(3) for lane in range(engine.lanes)]
     return case
 
 

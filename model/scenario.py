@@ -103,7 +103,7 @@ def signal_block(rng, satellites, receiver, start, count, signal_on=True, noise=
     return quantize(baseband.real) | (quantize(baseband.imag) << 2)
 
 
-def matched_block(code_bits, prediction, lanes=32):
+def matched_block(code_bits, prediction, lanes=24):
     """Noiseless full-scale block that matches a channel's prompt replica on bin 1."""
     phase, rate, freq, cphase = prediction
     half_chip = vt.code_phases(phase, rate)

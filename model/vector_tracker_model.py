@@ -156,7 +156,7 @@ def detect(powers, lanes, lock_ratio):
 class Engine:
     """The engine at epoch granularity: registers, memories, packets."""
 
-    def __init__(self, lanes=32):
+    def __init__(self, lanes=24):
         assert 24 <= lanes <= 32 and lanes % 2 == 0
         self.lanes = lanes
         self.power_base = 36 * lanes

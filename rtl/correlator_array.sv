@@ -1,7 +1,7 @@
 // Correlator array
 
 module correlator_array #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic                         clk,
   input  logic                         rst_n,

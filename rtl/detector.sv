@@ -1,6 +1,6 @@
 // Peak detector
 module detector #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,

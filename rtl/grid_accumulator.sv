@@ -1,6 +1,6 @@
 // Grid accumulator
 module grid_accumulator #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

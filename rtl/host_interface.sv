@@ -1,7 +1,7 @@
 // Host interface
 
 module host_interface #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic         pclk,
   input  logic         prst_n,

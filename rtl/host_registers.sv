@@ -1,7 +1,7 @@
 // Host registers and memory access
 
 module host_registers #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -1,7 +1,7 @@
 // Kalman filter sequencer
 
 module kalman_filter #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic         clk,
   input  logic         rst_n,

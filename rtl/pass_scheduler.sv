@@ -1,7 +1,7 @@
 // Pass scheduler
 
 module pass_scheduler #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic                clk,
   input  logic                rst_n,

@@ -1,7 +1,7 @@
 // Replica generator
 
 module replica_generator #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

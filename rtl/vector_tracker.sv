@@ -1,7 +1,7 @@
 // vector_tracker top level
 
 module vector_tracker #(
-  parameter int LANES = 32
+  parameter int LANES = 24
 ) (
   input  logic        core_clk,
   input  logic        core_rst_n,

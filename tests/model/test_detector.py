@@ -86,11 +86,16 @@ def test_saturated_peak_divisions():
 
 
 def test_grid_words():
-    engine = vt.Engine()
+    engine = vt.Engine(lanes=32)
     assert engine.cell(11, 2, 31) == 1151
     assert engine.power_base + engine.cell(0, 0, 0) == 1152
     assert engine.set_word(2, 11, 3) == 2447
     assert engine.correction_word(11, 1) == 2471
+    engine = vt.Engine()
+    assert engine.cell(11, 2, 23) == 863
+    assert engine.power_base + engine.cell(0, 0, 0) == 864
+    assert engine.set_word(2, 11, 3) == 1871
+    assert engine.correction_word(11, 1) == 1895
 
 
 def test_full_scale_sum_fits():
