@@ -16,7 +16,7 @@ SRAM_LIBS = $(wildcard $(VIEWS)/sky130_sram_*.lib)
 SRAM_LEFS = $(wildcard $(VIEWS)/sky130_sram_*.lef)
 
 .PHONY: all views synth floorplan place cts-trial cts route finish signoff image eqcheck \
-	ci-flow ci-early check-floorplan check-floorplan-fails clean
+	ci ci-flow ci-early check-floorplan check-floorplan-fails clean
 
 all: place
 
@@ -67,6 +67,10 @@ doc/layout.png: $(PNR_DIR)/placed.odb scripts/layout_image.tcl
 # Equivalence of the last CI netlist with the RTL
 eqcheck: $(PNR_DIR)/global.odb
 	tools/eqcheck.sh $(TOP) $(PNR_DIR) $(SYNTH_DIR) $(RTL_FILES)
+
+# CI: the flow through global placement, then the equivalence of its netlist
+ci: ci-flow
+	$(MAKE) eqcheck
 
 # CI flow: synthesis, floorplan with the scan swap, global placement with
 # stitching, the flow's checks, the early sign-off and the floorplan check
