@@ -35,7 +35,8 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/gds.py
 eco: $(PNR_DIR)/final.def flow/eco.tcl
 	$(PNR) flow/eco.tcl $(call STAGE_LOG,eco)
 	FINISH_FROM=eco $(PNR) flow/finish.tcl $(call STAGE_LOG,finish_eco)
-	$(MAKE) -B gds
+	python3 scripts/gds.py $(PNR_DIR)/final.def $(PNR_DIR)/final.gds --views $(VIEWS) --top $(TOP) 2>&1 | \
+		tee $(PNR_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
 
 # Hand-off views: abstract and timing models at the slow, aged corner and
 # the fast one, each corner in a session of its own

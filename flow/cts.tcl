@@ -19,7 +19,6 @@ set gate_group_size 24
 set gate_group_span 120.0
 set balance_window 0.3
 set balance_rounds 8
-set balance_direct_loads 4
 set balance_split_cell sky130_fd_sc_hd__clkbuf_8
 set balance_cells [dict create \
     sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 \
@@ -88,16 +87,18 @@ proc gated_nets {sinks} {
 }
 
 # Keep the core_clk pin on met4
-# The trunk must stay on met4 and met5 from the port on, so a pin placed on a
-# lower layer moves up at the same spot of the south edge.
+# The trunk must stay on met4 and met5 at double width from the port on, so
+# the pin moves up to met4 at the same spot of the south edge, as wide as a
+# trunk wire.
 set clock_term [$block findBTerm core_clk]
 set clock_box [lindex [[lindex [$clock_term getBPins] 0] getBoxes] 0]
 set clock_layer [[$clock_box getTechLayer] getName]
 set port_x [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 set port_y [microns [expr {([$clock_box yMin] + [$clock_box yMax]) / 2}]]
-if {$clock_layer ni {met4 met5}} {
-    puts "cts: core_clk pin moves from $clock_layer to met4"
-    place_pin -pin_name core_clk -layer met4 -location [list $port_x 0] -force_to_die_boundary
+set pin_width [microns [expr {min([$clock_box xMax] - [$clock_box xMin], [$clock_box yMax] - [$clock_box yMin])}]]
+if {$clock_layer ni {met4 met5} || $pin_width < 0.6} {
+    puts "cts: core_clk pin moves from $clock_layer to met4, 0.6 um wide"
+    place_pin -pin_name core_clk -layer met4 -location [list $port_x 0] -pin_size {0.6 2.0} -force_to_die_boundary
     set clock_box [lindex [[lindex [$clock_term getBPins] 0] getBoxes] 0]
     set port_x [microns [expr {([$clock_box xMin] + [$clock_box xMax]) / 2}]]
 }
@@ -571,9 +572,7 @@ for {set round 1} {$round <= $balance_rounds} {incr round} {
             set loads [get_pins "$name/[[$input getMTerm] getName]"]
             lassign [pin_location $input] x y
         } else {
-            if {[llength $early] > $balance_direct_loads} {
-                set cell $balance_split_cell
-            }
+            set cell $balance_split_cell
             set loads [get_pins $early]
             lassign [pin_location [lindex [$driver getITerms] 0]] x y
         }
