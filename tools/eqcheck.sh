@@ -33,7 +33,14 @@ PY
 cp -r "$synth_dir/stages" "$work/stages"
 
 # Job: scan held off, every clock listed, crossings left to sign-off
+# Where the reference holds x (reads past the end of an array), any value of
+# the netlist passes there. The resets are held for the three-stage
+# synchronisers to settle, since state machines may be coded otherwise.
 lib_list=$(printf "'%s', " "${libs[@]}")
+golden_x=free
+if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$work/ref/findings.txt"; then
+    golden_x=dont_care
+fi
 cat > "$work/job.yaml" <<JOB
 input_paths:
   - ['ref/ref.v', 'ref/ref.v.boxes']
@@ -42,11 +49,13 @@ verilog_design1_top: '$top'
 verilog_design2_top: '$top'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: ['core_clk', 'pclk', 'sample_clk']
 control_rule: off
-constants: {scan_en: 0}
+constants: {scan_en: 0, scan_mode: 0}
+reset: {core_rst_n: 0, presetn: 0, sample_rst_n: 0}
+reset_cycles: 4
 hints: ['stages']
 budget_wall_s: 1200
 report_json: 'report.json'
