@@ -12,6 +12,7 @@ CLOCK_GATES = re.compile(r"lclkp")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf")
 PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__(df|edf|sedf|dl[rx])")
 TAP = "sky130_fd_sc_hd__tapvpwrvgnd_1"
+ROW_HEIGHT = 2.72
 ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
 
 
@@ -73,7 +74,7 @@ def read_def(path):
     design["die"] = tuple(int(v) for v in die.groups())
     for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (int(v) for v in row.groups())
-        design["rows"].append((x, y, x + count_x * step_x, y + max(count_y * step_y, 1)))
+        design["rows"].append((x, y, x + count_x * step_x, y + round(ROW_HEIGHT * design["units"])))
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
     for item in section.split(";"):
         match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item, re.S)
