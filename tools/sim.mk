@@ -24,7 +24,7 @@ XCHECK_DIR = $(SIM_DIR)/xcheck
 XCHECK_BAD_DIR = $(SIM_DIR)/xcheck_bad
 SCAN_CUT_CHAIN ?= 5
 
-.PHONY: scan-sim scan-sim-selftest xcheck xcheck-rtl xcheck-netlist xcheck-selftest
+.PHONY: scan-sim scan-sim-selftest scan-sim-verilator xcheck xcheck-rtl xcheck-netlist xcheck-selftest
 
 scan-sim xcheck-rtl xcheck-netlist scan-sim-selftest xcheck-selftest: SHELL := /bin/bash
 
@@ -80,3 +80,20 @@ xcheck-selftest: $(XCHECK_RTL)
 	grep -m 3 '^x_after_reset_tb: .*result_valid is' $(XCHECK_BAD_DIR)/sim.log
 	grep -q '^x_after_reset_tb: FAIL' $(XCHECK_BAD_DIR)/sim.log
 	@echo "xcheck-selftest: PASS, result_valid without reset is caught"
+
+# The scan shift in two states, from random flop values
+# The build of a placed netlist of this size took 21 minutes on 2 threads.
+VERILATOR ?= verilator
+SCAN_VL_DIR = $(SIM_DIR)/scan_verilator
+
+scan-sim-verilator: SHELL := /bin/bash
+scan-sim-verilator: $(NETLIST)
+	@rm -rf $(SCAN_VL_DIR) && mkdir -p $(SCAN_VL_DIR)
+	set -o pipefail; python3 scripts/scan_chains.py $(NETLIST) --models $(SIM_MEMORIES) \
+		--include $(SCAN_VL_DIR)/scan_chains.svh | tee $(SCAN_VL_DIR)/chains.txt
+	cd $(SCAN_VL_DIR) && $(VERILATOR) --binary --timing -j $(SIM_THREADS) -Wno-fatal -Wno-lint -Wno-style \
+		--x-initial unique --x-assign unique -DFUNCTIONAL -DUNIT_DELAY= -I. --top-module scan_shift_tb \
+		$(SIM_CELLS)/primitives.v $(SIM_CELLS)/sky130_fd_sc_hd.v $(abspath $(SIM_MEMORIES) $(NETLIST) tests/scan/scan_shift_tb.sv) \
+		> build.log 2>&1
+	set -o pipefail; cd $(SCAN_VL_DIR) && ./obj_dir/Vscan_shift_tb +verilator+rand+reset+2 2>&1 | tee sim.log
+	grep -q '^scan_shift_tb: PASS' $(SCAN_VL_DIR)/sim.log
