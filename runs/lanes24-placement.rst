@@ -56,4 +56,12 @@ result_ready taken by a register at the east edge first. The multiply-add
 misses by 0.5 ns in its fourth stage now.
 
 The trial tree misses the 3.5 ns insertion cap and the 0.6 ns skew as
-before. Routing, extraction, the fast corner and the shift mode were not run.
+before.
+
+``make ci`` passed on this RTL in 2 minutes: the flow's checks, the early
+sign-off (SIGNOFF PARTIAL, five groups passed), the floorplan check, and the
+equivalence of the stitched CI netlist with the RTL (EQUIVALENT, with
+scan_en and scan_mode held at 0 and the resets asserted at the start). On the
+32-lane RTL of the first placement the same job had reported NOT-EQUIVALENT
+at ``u_grid_mem0``'s write port, for the synthesized netlist as well as the
+CI netlist; that RTL is gone and the difference was not followed further. Routing, extraction, the fast corner and the shift mode were not run.
