@@ -192,44 +192,49 @@ module result_stream (
   end
 
   // Port register
-  // result_ready reaches only the load enables of the port register and
-  // the pointers, so the port stays register to pin.
+  // result_ready reaches only the select of the port register's hold mux and
+  // of the pointer and count updates, two gates from its flops. The port
+  // register is held by a mux rather than a clock gate because the gate's
+  // enable setup would not leave room after the stream's 6.3 ns input budget.
   logic port_load;
-  logic port_clk;
   logic taken;
+  logic nonempty;
+  logic [3:0] read_ptr_next;
+  logic [4:0] stored_if_load;
+  logic [4:0] stored_if_hold;
 
-  assign taken     = result_valid && result_ready;
-  assign port_load = (stored != 5'd0) && (!result_valid || result_ready);
+  assign nonempty       = (stored != 5'd0);
+  assign taken          = result_valid && result_ready;
+  assign port_load      = nonempty && (!result_valid || result_ready);
+  assign read_ptr_next  = read_ptr + 4'd1;
+  assign stored_if_load = stored + 5'(writing) - 5'd1;
+  assign stored_if_hold = stored + 5'(writing);
 
-  clock_gate u_port_gate (
-    .clk         (clk),
-    .enable      (port_load),
-    .test_enable (scan_en),
-    .gated_clk   (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    result_data <= entry_data[read_ptr];
-    result_last <= entry_last[read_ptr];
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      result_data <= entry_data[read_ptr];
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       result_valid <= 1'b0;
+      result_last  <= 1'b0;
       write_ptr    <= '0;
       read_ptr     <= '0;
       stored       <= '0;
     end else begin
       if (port_load) begin
         result_valid <= 1'b1;
-        read_ptr     <= read_ptr + 4'd1;
+        result_last  <= entry_last[read_ptr];
+        read_ptr     <= read_ptr_next;
       end else if (taken) begin
         result_valid <= 1'b0;
       end
       if (writing) begin
         write_ptr <= write_ptr + 4'd1;
       end
-      stored <= stored + 5'(writing) - 5'(port_load);
+      stored <= port_load ? stored_if_load : stored_if_hold;
     end
   end
 
