@@ -8,6 +8,7 @@ module apb_frontend (
 
   // APB4 slave
   input  logic        psel,
+  input  logic        penable,
   input  logic        pwrite,
   input  logic [13:0] paddr,
   input  logic [31:0] pwdata,
@@ -42,6 +43,7 @@ module apb_frontend (
   logic       launch;
   logic       finish;
   logic       abort;
+  logic       complete;
   logic       payload_clk;
   logic       response_clk;
 
@@ -93,6 +95,11 @@ module apb_frontend (
   assign finish = req && ack_seen;
   assign abort  = req && !ack_seen && core_down;
 
+  // Hold the answer until the access phase takes it
+  // A master that is still in its setup phase when the answer arrives sees
+  // pready only once it raises penable.
+  assign complete = done && psel && penable;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= 1'b0;
@@ -102,8 +109,8 @@ module apb_frontend (
     end else begin
       pending <= (start || pending) && !decide;
       req     <= launch || (req && !finish && !abort);
-      done    <= refuse || finish || abort;
-      pslverr <= refuse || abort || (finish && rsp_error);
+      done    <= refuse || finish || abort || (done && !complete);
+      pslverr <= done ? (pslverr && !complete) : (refuse || abort || (finish && rsp_error));
     end
   end
 

@@ -12,6 +12,7 @@ module host_interface #(
 
   // APB4 slave
   input  logic         psel,
+  input  logic         penable,
   input  logic         pwrite,
   input  logic [13:0]  paddr,
   input  logic [31:0]  pwdata,
@@ -101,6 +102,7 @@ module host_interface #(
     .presetn       (presetn),
     .scan_en       (scan_en),
     .psel          (psel),
+    .penable       (penable),
     .pwrite        (pwrite),
     .paddr         (paddr),
     .pwdata        (pwdata),

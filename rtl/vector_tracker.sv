@@ -304,6 +304,7 @@ module vector_tracker #(
     .rst_n             (core_rst),
     .scan_en           (scan_en),
     .psel              (psel),
+    .penable           (penable),
     .pwrite            (pwrite),
     .paddr             (paddr[15:2]),
     .pwdata            (pwdata),

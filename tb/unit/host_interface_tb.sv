@@ -34,6 +34,7 @@ module host_interface_tb;
 
   // APB
   logic        psel = 1'b0;
+  logic        penable = 1'b0;
   logic        pwrite = 1'b0;
   logic [15:0] paddr = 16'h0;
   logic [31:0] pwdata = 32'h0;
@@ -112,6 +113,7 @@ module host_interface_tb;
     .rst_n             (rst_n),
     .scan_en           (1'b0),
     .psel              (psel),
+    .penable           (penable),
     .pwrite            (pwrite),
     .paddr             (paddr[15:2]),
     .pwdata            (pwdata),
@@ -298,6 +300,7 @@ module host_interface_tb;
     pstrb  = strb;
     @(posedge pclk);
     #1;
+    penable = 1'b1;
     waits = 0;
     forever begin
       #22;
@@ -316,7 +319,8 @@ module host_interface_tb;
     error = pslverr;
     @(posedge pclk);
     #1;
-    psel = 1'b0;
+    psel    = 1'b0;
+    penable = 1'b0;
   endtask
 
   task automatic write_ok(input logic [15:0] addr, input logic [31:0] data, input logic [3:0] strb = 4'hF);
