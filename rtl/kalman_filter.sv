@@ -184,6 +184,24 @@ module kalman_filter #(
     logic [7:0] store_addr2;
   } uop_t;
 
+  // Fields still needed once the operands are read
+  typedef struct packed {
+    logic [2:0] op;
+    logic       negate;
+    logic [4:0] shift;
+    logic [1:0] a_sel;
+    logic [4:0] a_reg;
+    logic [1:0] b_sel;
+    logic [4:0] b_reg;
+    logic [1:0] c_sel;
+    logic [4:0] c_reg;
+    logic       dest_en;
+    logic [4:0] dest_reg;
+    logic [1:0] store;
+    logic [7:0] store_addr;
+    logic [7:0] store_addr2;
+  } operand_uop_t;
+
   // Reciprocals of the sum length
   function automatic logic [31:0] inverse(input logic [4:0] n);
     case (n)
@@ -718,7 +736,7 @@ module kalman_filter #(
   logic uop_valid_3;
   uop_t uop_1;
   uop_t uop_2;
-  uop_t uop_3;
+  operand_uop_t uop_3;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -738,7 +756,11 @@ module kalman_filter #(
   always_ff @(posedge clk) begin
     uop_1 <= uop;
     uop_2 <= uop_1;
-    uop_3 <= uop_2;
+    uop_3 <= '{op: uop_2.op, negate: uop_2.negate, shift: uop_2.shift,
+               a_sel: uop_2.a_sel, a_reg: uop_2.a_reg, b_sel: uop_2.b_sel, b_reg: uop_2.b_reg,
+               c_sel: uop_2.c_sel, c_reg: uop_2.c_reg, dest_en: uop_2.dest_en,
+               dest_reg: uop_2.dest_reg, store: uop_2.store, store_addr: uop_2.store_addr,
+               store_addr2: uop_2.store_addr2};
     cov_rd_addr <= uop_mem_addr;
   end
 
@@ -769,11 +791,11 @@ module kalman_filter #(
     .write_en    (fma_out_valid && out_dest_en),
     .write_addr  (out_dest_reg),
     .write_data  (fma_out_result),
-    .read_addr_a (uop_3.a_reg),
+    .read_addr_a (uop_2.a_reg),
     .read_data_a (read_a),
-    .read_addr_b (uop_3.b_reg),
+    .read_addr_b (uop_2.b_reg),
     .read_data_b (read_b),
-    .read_addr_c (uop_3.c_reg),
+    .read_addr_c (uop_2.c_reg),
     .read_data_c (read_c),
     .read_addr_d (control_read_addr),
     .read_data_d (control_word)
@@ -782,67 +804,106 @@ module kalman_filter #(
   logic [31:0] bypass_a;
   logic [31:0] bypass_b;
   logic [31:0] bypass_c;
-  logic [31:0] operand_a;
-  logic [31:0] operand_b;
-  logic [31:0] operand_c;
+  logic [31:0] early_a;
+  logic [31:0] early_b;
+  logic [31:0] early_c;
   logic [5:0]  count_index;
   logic [5:0]  count_plus_one;
 
+  // Register and immediate operands are read one stage ahead of the
+  // multiply-add, so that its first stage has time for the exponents.
   always_comb begin
     // Forward the result being written
-    bypass_a = (fma_out_valid && out_dest_en && (out_dest_reg == uop_3.a_reg)) ? fma_out_result : read_a;
-    bypass_b = (fma_out_valid && out_dest_en && (out_dest_reg == uop_3.b_reg)) ? fma_out_result : read_b;
-    bypass_c = (fma_out_valid && out_dest_en && (out_dest_reg == uop_3.c_reg)) ? fma_out_result : read_c;
+    bypass_a = (fma_out_valid && out_dest_en && (out_dest_reg == uop_2.a_reg)) ? fma_out_result : read_a;
+    bypass_b = (fma_out_valid && out_dest_en && (out_dest_reg == uop_2.b_reg)) ? fma_out_result : read_b;
+    bypass_c = (fma_out_valid && out_dest_en && (out_dest_reg == uop_2.c_reg)) ? fma_out_result : read_c;
 
     count_index = 6'(channel) * 6'd5;
     count_plus_one = {1'b0, run_nc[count_index +: 5]} + 6'd1;
 
     // Operand a
-    case (uop_3.a_sel)
-      SEL_REG: operand_a = bypass_a;
-      SEL_MEM: operand_a = cov_rd_data;
+    case (uop_2.a_sel)
+      SEL_REG: early_a = bypass_a;
       default: begin
-        case (uop_3.a_imm)
-          A_DT:        operand_a = cfg_dt;
-          A_Q:         operand_a = cfg_q[32 * uop_3.q_index +: 32];
-          A_HOLD:      operand_a = hold_a0;
-          A_MEAS_CODE: operand_a = meas_code;
-          A_MEAS_DOPP: operand_a = meas_dopp;
-          A_BIN_STEP:  operand_a = cfg_bin_step;
-          A_COUNT:     operand_a = {26'd0, count_plus_one};
-          default:     operand_a = '0;
+        case (uop_2.a_imm)
+          A_DT:        early_a = cfg_dt;
+          A_Q:         early_a = cfg_q[32 * uop_2.q_index +: 32];
+          A_HOLD:      early_a = hold_a0;
+          A_MEAS_CODE: early_a = meas_code;
+          A_MEAS_DOPP: early_a = meas_dopp;
+          A_BIN_STEP:  early_a = cfg_bin_step;
+          A_COUNT:     early_a = {26'd0, count_plus_one};
+          default:     early_a = '0;
         endcase
       end
     endcase
 
     // Operand b
-    case (uop_3.b_sel)
-      SEL_REG: operand_b = bypass_b;
-      SEL_MEM: operand_b = cov_rd_data;
+    case (uop_2.b_sel)
+      SEL_REG: early_b = bypass_b;
       default: begin
-        case (uop_3.b_imm)
-          B_ONE:   operand_b = FP_ONE;
-          B_TWO:   operand_b = FP_TWO;
-          B_K770:  operand_b = FP_K770;
-          default: operand_b = inverse(meas_nsum);
+        case (uop_2.b_imm)
+          B_ONE:   early_b = FP_ONE;
+          B_TWO:   early_b = FP_TWO;
+          B_K770:  early_b = FP_K770;
+          default: early_b = inverse(meas_nsum);
         endcase
       end
     endcase
 
     // Operand c
-    case (uop_3.c_sel)
-      SEL_REG: operand_c = bypass_c;
-      SEL_MEM: operand_c = cov_rd_data;
+    case (uop_2.c_sel)
+      SEL_REG: early_c = bypass_c;
       default: begin
-        case (uop_3.c_imm)
-          C_TWO:   operand_c = FP_TWO;
-          C_R:     operand_c = kind ? cfg_r_dopp : cfg_r_code;
-          C_HOLD0: operand_c = hold_a0;
-          C_HOLD1: operand_c = hold_a1;
-          default: operand_c = '0;
+        case (uop_2.c_imm)
+          C_TWO:   early_c = FP_TWO;
+          C_R:     early_c = kind ? cfg_r_dopp : cfg_r_code;
+          C_HOLD0: early_c = hold_a0;
+          C_HOLD1: early_c = hold_a1;
+          default: early_c = '0;
         endcase
       end
     endcase
+  end
+
+  // Operands
+  // A result written in the operand cycle is forwarded here; memory words
+  // arrive in this cycle.
+  logic [31:0] held_a;
+  logic [31:0] held_b;
+  logic [31:0] held_c;
+  logic [31:0] operand_a;
+  logic [31:0] operand_b;
+  logic [31:0] operand_c;
+
+  always_ff @(posedge clk) begin
+    held_a <= early_a;
+    held_b <= early_b;
+    held_c <= early_c;
+  end
+
+  always_comb begin
+    if (uop_3.a_sel == SEL_MEM) begin
+      operand_a = cov_rd_data;
+    end else if ((uop_3.a_sel == SEL_REG) && fma_out_valid && out_dest_en && (out_dest_reg == uop_3.a_reg)) begin
+      operand_a = fma_out_result;
+    end else begin
+      operand_a = held_a;
+    end
+    if (uop_3.b_sel == SEL_MEM) begin
+      operand_b = cov_rd_data;
+    end else if ((uop_3.b_sel == SEL_REG) && fma_out_valid && out_dest_en && (out_dest_reg == uop_3.b_reg)) begin
+      operand_b = fma_out_result;
+    end else begin
+      operand_b = held_b;
+    end
+    if (uop_3.c_sel == SEL_MEM) begin
+      operand_c = cov_rd_data;
+    end else if ((uop_3.c_sel == SEL_REG) && fma_out_valid && out_dest_en && (out_dest_reg == uop_3.c_reg)) begin
+      operand_c = fma_out_result;
+    end else begin
+      operand_c = held_c;
+    end
   end
 
   fma32 #(.TAG_WIDTH(24)) u_fma (
