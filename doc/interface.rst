@@ -364,8 +364,8 @@ No port accepts a transfer while the logic behind it is in reset:
 
 * While the core is in reset, ``result_valid`` is 0 and APB transfers
   complete with ``pslverr``.
-* While the APB front end is in reset, ``pready`` is 1 and ``pslverr`` is
-  0; no transfer is accepted.
+* While the APB front end is in reset, ``pready`` and ``pslverr`` are 0, so
+  no transfer completes.
 * While the sample domain is in reset, samples are ignored.
 
 The first APB transfer after ``core_rst_n`` is released completes normally

@@ -3,7 +3,6 @@
 module apb_frontend (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        presetn,
   input  logic        scan_en,
 
   // APB4 slave
@@ -142,9 +141,8 @@ module apb_frontend (
   end
 
   // Drive pready
-  // The raw reset port raises pready, so the bus never hangs while the
-  // front end is held in reset. Once the port is released, pready is low
-  // until the synchroniser lets go, and a transfer begun then waits for it.
-  assign pready = done || !presetn;
+  // pready comes straight from a register, which holds it low while the
+  // front end is in reset, so no transfer completes then.
+  assign pready = done;
 
 endmodule

@@ -5,7 +5,6 @@ module host_interface #(
 ) (
   input  logic         pclk,
   input  logic         prst_n,
-  input  logic         presetn,
   input  logic         core_clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -99,7 +98,6 @@ module host_interface #(
   apb_frontend u_frontend (
     .clk           (pclk),
     .rst_n         (prst_n),
-    .presetn       (presetn),
     .scan_en       (scan_en),
     .psel          (psel),
     .penable       (penable),

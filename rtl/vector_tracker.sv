@@ -299,7 +299,6 @@ module vector_tracker #(
   ) u_host (
     .pclk              (pclk),
     .prst_n            (apb_rst),
-    .presetn           (presetn),
     .core_clk          (core_clk),
     .rst_n             (core_rst),
     .scan_en           (scan_en),

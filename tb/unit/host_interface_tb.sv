@@ -108,7 +108,6 @@ module host_interface_tb;
   ) dut (
     .pclk              (pclk),
     .prst_n            (prst_n),
-    .presetn           (presetn),
     .core_clk          (core_clk),
     .rst_n             (rst_n),
     .scan_en           (1'b0),
@@ -761,9 +760,23 @@ module host_interface_tb;
     $display("resets: the APB port while its reset is held");
     presetn = 1'b0;
     #60;
-    check(pready === 1'b1 && pslverr === 1'b0, "pready and pslverr in reset");
-    apb(1'b0, 1'b1, 16'h000C, 32'h0000_0FFF, 4'hF, rdata, error, waits);
-    check(waits == 0 && !error, "transfer during presetn");
+    @(posedge pclk);
+    #1;
+    psel    = 1'b1;
+    pwrite  = 1'b1;
+    paddr   = 16'h000C;
+    pwdata  = 32'h0000_0FFF;
+    pstrb   = 4'hF;
+    @(posedge pclk);
+    #1;
+    penable = 1'b1;
+    for (int cycle = 0; cycle < 12; cycle++) begin
+      @(posedge pclk);
+      #1;
+      check(pready === 1'b0 && pslverr === 1'b0, "pready and pslverr in reset");
+    end
+    psel    = 1'b0;
+    penable = 1'b0;
     #30;
     presetn = 1'b1;
     read_expect(16'h000C, 32'h0);
