@@ -21,14 +21,6 @@ set fill_cells {
 filler_placement -prefix FILL_ $fill_cells
 global_connect
 
-# Remove the placement blockages
-# The channel blockages of the floorplan only guided the placer. Taps stand
-# under them, which the placement check counts as faults.
-set block [ord::get_db_block]
-foreach blockage [$block getBlockages] {
-    odb::dbBlockage_destroy $blockage
-}
-
 # Check placement, supplies and antennas
 check_placement -verbose -report_file_name $report_dir/placement.rpt
 foreach net {VPWR VGND} {

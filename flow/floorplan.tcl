@@ -186,9 +186,11 @@ tapcell -tapcell_master $tap_master -distance $tap_distance \
 # core_clk enters at the southwest corner from the chip's clock generator,
 # with core_rst_n beside it. The other groups take their edges as the data
 # flows: samples from the west, results to the east, APB and scan from the
-# south.
+# south. The core_clk pin is on met4 and as wide as a trunk wire, because
+# the trunk keeps to met4 and met5 at double width from the port on.
 set clock_x [expr {$core_x0 + 5.0}]
-place_pin -pin_name core_clk -layer $pin_layer_vertical -location [list $clock_x 0] -force_to_die_boundary
+place_pin -pin_name core_clk -layer $clock_pin_layer -location [list $clock_x 0] \
+    -pin_size [list $clock_pin_width $clock_pin_length] -force_to_die_boundary
 place_pin -pin_name core_rst_n -layer $pin_layer_vertical -location [list [expr {$clock_x + 5.0}] 0] -force_to_die_boundary
 
 set sample_ports [get_ports {sample_clk sample_rst_n sample_valid sample_i[*] sample_q[*]}]

@@ -67,6 +67,14 @@ if {$place_stop eq "global"} {
     return
 }
 
+# Remove the channel blockages
+# They only steer global placement. Taps stand under them, which the
+# placement check would count as faults from here on.
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+}
+
 # Repair slew, load and fanout
 # scan_en is held by case analysis in this mode, so -case_ports is needed
 # for its buffer tree to the SCE pins.

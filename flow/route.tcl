@@ -37,7 +37,7 @@ puts "route: [llength $trunk_nets] clock trunk nets"
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk_guides -net $net
 }
-set_net_routing -layers met4-met5 [get_nets $trunk_nets]
+keep_net_layers $trunk_nets met4-met5
 set_dont_touch [get_nets $trunk_nets]
 set_routing_layers -signal $signal_layers -clock met4-met5
 

@@ -43,6 +43,9 @@ set tap_distance 14
 set tap_row_min_width 14
 set pin_layer_horizontal met3
 set pin_layer_vertical met2
+set clock_pin_layer met4
+set clock_pin_width 0.6
+set clock_pin_length 2.0
 set signal_layers met1-met5
 
 # Columns of macros, west to east, each listed south to north, and the share

@@ -1,6 +1,7 @@
 # Session setup
 
 source flow/settings.tcl
+source tools/hooks.tcl
 set_thread_count $threads
 
 # Read the views
