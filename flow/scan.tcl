@@ -292,6 +292,7 @@ proc reconnect {iterm net} {
 
 # Wire one chain from scan_in[i] to scan_out[i]
 proc stitch_chain {index atoms} {
+    global scan_out_gate
     set block [ord::get_db_block]
     set flops [concat {*}$atoms]
     set previous [scan_port_net "scan_in\[$index\]"]
@@ -300,12 +301,25 @@ proc stitch_chain {index atoms} {
         set previous [flop_output_net $inst]
     }
 
-    # Drive scan_out from the last flop in place of its tie
+    # Drive scan_out from the last flop through an AND gate with scan_mode
+    # Chains end on flops without reset, so scan_out would be unknown after
+    # reset in functional mode. The gate holds it low while scan_mode is low.
     set port [$block findBTerm "scan_out\[$index\]"]
     if {[$port getNet] ne "NULL"} {
         $port disconnect
     }
-    $port connect $previous
+    set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$index"]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [scan_port_net scan_mode]
+    set output [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $output
+    $port connect $output
+
+    # Seat the gate at the core edge next to its pin
+    set pin_box [[lindex [$port getBPins] 0] getBBox]
+    set core [$block getCoreArea]
+    $gate setLocation [$pin_box xMin] [$core yMin]
+    $gate setPlacementStatus PLACED
     return [llength $flops]
 }
 
@@ -396,4 +410,5 @@ proc scan_stitch {sync_patterns} {
         puts "scan: chain $index has $length flops"
     }
     remove_unloaded_cells
+    global_connect
 }

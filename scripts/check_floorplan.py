@@ -9,6 +9,7 @@ import sys
 BUFFERS = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal)")
 INVERTERS = re.compile(r"sky130_fd_sc_hd__(clk)?inv")
 CLOCK_GATES = re.compile(r"lclkp")
+AND_GATE = re.compile(r"sky130_fd_sc_hd__and2_\d")
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__sdf")
 PLAIN_FLOP = re.compile(r"sky130_fd_sc_hd__(df|edf|sedf|dl[rx])")
 TAP = "sky130_fd_sc_hd__tapvpwrvgnd_1"
@@ -300,6 +301,20 @@ def main():
                 return "logic"
         return "none"
 
+    def source_port(net):
+        for _ in range(64):
+            source = driver(net) if net else None
+            if source is None:
+                return None
+            component, pin = source
+            if component == "PIN":
+                return pin
+            if not (BUFFERS.match(components[component][0]) or INVERTERS.match(components[component][0])):
+                return None
+            net = pin_net.get((component, "A"))
+        return None
+
+    # An AND gate with scan_mode passes the shift path to scan_out
     def shift_loads(net, seen=0):
         loads = []
         for component, pin in nets.get(net, []):
@@ -310,6 +325,10 @@ def main():
                 loads.append((component, pin))
             elif pin == "A" and BUFFERS.match(components[component][0]) and seen < 16:
                 loads.extend(shift_loads(pin_net.get((component, "X")), seen + 1))
+            elif pin in ("A", "B") and AND_GATE.match(components[component][0]) and seen < 16:
+                other = pin_net.get((component, "B" if pin == "A" else "A"))
+                if source_port(other) == "scan_mode":
+                    loads.extend(shift_loads(pin_net.get((component, "X")), seen + 1))
         return loads
 
     chain_count = 16

@@ -12,6 +12,7 @@ SCAN_FLOP = re.compile(r"^sky130_fd_sc_hd__s(e)?df")
 PLAIN_FLOP = re.compile(r"^sky130_fd_sc_hd__(df|edf)")
 PASS_CELL = re.compile(r"^sky130_fd_sc_hd__(clk)?(buf|inv|dlygate|dlymetal|clkdlybuf|bufinv|bufbuf)")
 CLOCK_GATE = re.compile(r"^sky130_fd_sc_hd__(s)?dlclkp")
+AND_GATE = re.compile(r"^sky130_fd_sc_hd__and2_\d")
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 TYPE_WORDS = {"wire", "logic", "reg", "signed", "unsigned", "var", "tri"}
 
@@ -206,7 +207,23 @@ class Netlist:
         return self.resolve(nets[0])
 
 
+# The input port that drives a net, through buffers and inverters
+def source_port(netlist, net):
+    for _ in range(64):
+        if net is None or net not in netlist.drivers:
+            return None
+        driver, driver_pin = netlist.drivers[net]
+        if driver is None:
+            return driver_pin
+        if not PASS_CELL.match(netlist.master(driver)):
+            return None
+        net = netlist.pin_net(driver, "A")
+    return None
+
+
 # Next stop on the shift path: a flop's SCD pin or an output port
+# An AND gate whose other input is scan_mode passes the shift path, since
+# scan_mode is high while the chains shift.
 def shift_targets(netlist, net, inverted, seen):
     targets = []
     for cell, pin in netlist.loads.get(net, []):
@@ -216,6 +233,12 @@ def shift_targets(netlist, net, inverted, seen):
         master = netlist.master(cell)
         if pin == "SCD" and SCAN_FLOP.match(master):
             targets.append(("flop", cell, inverted))
+        elif AND_GATE.match(master) and pin in ("A", "B") and cell not in seen:
+            other = netlist.pin_net(cell, "B" if pin == "A" else "A")
+            out_net = netlist.pin_net(cell, "X")
+            if source_port(netlist, other) == "scan_mode" and out_net:
+                seen.add(cell)
+                targets.extend(shift_targets(netlist, out_net, inverted, seen))
         elif PASS_CELL.match(master) and cell not in seen:
             seen.add(cell)
             output = "Y" if "Y" in netlist.cells[cell][1] else "X"
