@@ -16,7 +16,14 @@ if {![info exists ::SIGNOFF_ROLE]} {
 }
 
 # Drivers and loads at every port
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+# The hand-off timing views set handoff_views and leave the clock ports
+# undriven, because a driving cell there would count into every arc of the
+# views and hide hold at the chip level.
+set clock_ports [get_ports {core_clk pclk sample_clk}]
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs -no_clocks]
+if {![info exists ::handoff_views]} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X $clock_ports
+}
 set_load 0.020 [all_outputs]
 
 # Transition limits

@@ -5,6 +5,7 @@ source flow/corners.tcl
 set view_corner $::env(VIEW_CORNER)
 load_design final
 set ::clock_tree_built 1
+set ::handoff_views 1
 define_corner_scenes [list $view_corner]
 read_spef $pnr_dir/final_$view_corner.spef
 set_propagated_clock [all_clocks]
