@@ -9,16 +9,20 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 PNR_DIR := $(BUILD_DIR)/pnr
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_FILES := flow/settings.tcl flow/setup.tcl
+FLOW_FILES := flow/settings.tcl flow/setup.tcl tools/hooks.tcl
+HANDOFF_DIR := $(BUILD_DIR)/handoff
 export BUILD_DIR THREADS
 
 SRAM_LIBS = $(wildcard $(VIEWS)/sky130_sram_*.lib)
 SRAM_LEFS = $(wildcard $(VIEWS)/sky130_sram_*.lef)
 
-.PHONY: all views synth floorplan place cts-trial cts route finish signoff image eqcheck \
-	ci ci-flow ci-early check-floorplan check-floorplan-fails clean
+.PHONY: all views synth floorplan place cts-trial handoff signoff image eqcheck \
+	ci ci-flow ci-early ci-floorplan check-floorplan check-floorplan-fails clean
 
-all: place
+all: gds handoff
+
+include flow/backend.mk
+include tools/sim.mk
 
 # Run-time SRAM views
 views: $(VIEWS)/.done
@@ -28,10 +32,12 @@ $(VIEWS)/.done: scripts/sram_views.py
 
 # Synthesis
 synth: $(SYNTH_DIR)/$(TOP).v
-$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) constraints/func.sdc constraints/common.tcl tools/synth.tcl $(VIEWS)/.done
+SYNTH_SDC := constraints/synth.sdc
+$(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SYNTH_SDC) constraints/func.sdc constraints/common.tcl tools/synth.tcl $(VIEWS)/.done
 	mkdir -p $(SYNTH_DIR)
-	$(SYNTHESIZE) netlist $(SYNTH_DIR) $(TOP) constraints/func.sdc $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log
-	$(SYNTHESIZE) count $(SYNTH_DIR) $(TOP) constraints/func.sdc $(RTL_FILES) > $(SYNTH_DIR)/count.log 2>&1
+	$(SYNTHESIZE) netlist $(SYNTH_DIR) $(TOP) $(SYNTH_SDC) $(RTL_FILES) 2>&1 | tee $(SYNTH_DIR)/synth.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	$(SYNTHESIZE) count $(SYNTH_DIR) $(TOP) $(SYNTH_SDC) $(RTL_FILES) > $(SYNTH_DIR)/count.log 2>&1
 	python3 tools/cells_by_unit.py $(SYNTH_DIR)/cells_by_module.txt | tee $(SYNTH_DIR)/cells_by_unit.txt
 	test -s $@
 
@@ -51,15 +57,27 @@ cts-trial: $(PNR_DIR)/cts_trial.odb
 $(PNR_DIR)/cts_trial.odb: $(PNR_DIR)/placed.odb flow/run_cts_trial.tcl
 	$(PNR) flow/run_cts_trial.tcl 2>&1 | tee $(PNR_DIR)/cts_trial.log; test $${PIPESTATUS[0]} -eq 0
 
-# Later stages
-cts route finish signoff:
-	@echo "$@: this stage of the flow is not written yet"
-	@exit 1
+# Hand-off views for chip integration
+HANDOFF_FILES := $(PNR_DIR)/final.gds $(PNR_DIR)/$(TOP).lef $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib \
+	$(PNR_DIR)/final.v $(foreach corner,$(CORNER_NAMES),$(PNR_DIR)/final_$(corner).spef)
+handoff: $(HANDOFF_FILES)
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints
+	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
+	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
+	cp $(PNR_DIR)/$(TOP).lef $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib $(HANDOFF_DIR)/
+	for corner in $(CORNER_NAMES); do cp $(PNR_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	cp constraints/func.sdc constraints/shift.sdc constraints/common.tcl $(HANDOFF_DIR)/constraints/
+	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
+
+# Sign-off of the routed layout with the project's own scripts
+signoff: gds
+	signoff run signoff/$(TOP).toml -j $(THREADS)
+	$(MAKE) check-trunk check-clock-tree scan-sim xcheck
 
 # Layout picture
 image: doc/layout.png
-doc/layout.png: $(PNR_DIR)/placed.odb scripts/layout_image.tcl
-	DEF=$(PNR_DIR)/placed.def VIEWS=$(VIEWS) IMAGE=$(PNR_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
+doc/layout.png: $(PNR_DIR)/final.def scripts/layout_image.tcl
+	DEF=$(PNR_DIR)/final.def VIEWS=$(VIEWS) IMAGE=$(PNR_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit scripts/layout_image.tcl
 	convert $(PNR_DIR)/layout_full.png -resize 900x -colors 64 $@
 	test $$(stat -c %s $@) -le 300000
@@ -68,21 +86,22 @@ doc/layout.png: $(PNR_DIR)/placed.odb scripts/layout_image.tcl
 eqcheck: $(PNR_DIR)/global.odb
 	tools/eqcheck.sh $(TOP) $(PNR_DIR) $(SYNTH_DIR) $(RTL_FILES)
 
-# CI: the flow through global placement, then the equivalence of its netlist
-ci: ci-flow
-	$(MAKE) eqcheck
+# CI: every step in its own folder, with one summary line
+ci:
+	scripts/ci.sh
 
 # CI flow: synthesis, floorplan with the scan swap, global placement with
-# stitching, the flow's checks, the early sign-off and the floorplan check
+# stitching and the flow's checks
 ci-flow: $(SYNTH_DIR)/$(TOP).v
 	mkdir -p $(PNR_DIR)
 	$(PNR) flow/run_ci.tcl 2>&1 | tee $(PNR_DIR)/ci.log; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/check_log.py $(PNR_DIR)/ci.log
-	python3 scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/global.def
-	$(MAKE) ci-early
 
 ci-early:
 	signoff run signoff/$(TOP).toml --early $(PNR_DIR)/global.def --out $(BUILD_DIR)/signoff-early -j $(THREADS)
+
+ci-floorplan:
+	python3 scripts/check_floorplan.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/global.def
 
 check-floorplan:
 	python3 scripts/check_floorplan.py --legal $(PNR_DIR)/floorplan.def $(PNR_DIR)/placed.def
@@ -92,4 +111,4 @@ check-floorplan-fails:
 	python3 tests/cases/floorplan_faults.py $(PNR_DIR)/floorplan.def $(PNR_DIR)/global.def $(BUILD_DIR)/floorplan_faults
 
 clean:
-	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS) $(BUILD_DIR)/signoff-early
+	rm -rf $(SYNTH_DIR) $(PNR_DIR) $(VIEWS) $(HANDOFF_DIR) $(BUILD_DIR)/signoff-early $(BUILD_DIR)/ci

@@ -3,17 +3,18 @@
 # Included by the Makefile after tools/tools.mk, which gives PNR and
 # OPENROAD, and after PNR_DIR, VIEWS and TOP are set.
 
-BACKEND_FILES := flow/settings.tcl flow/setup.tcl flow/corners.tcl
+BACKEND_FILES := flow/settings.tcl flow/setup.tcl flow/corners.tcl tools/hooks.tcl
+CTS_SCRIPT ?= flow/cts.tcl
 CORNER_NAMES := ss tt ff
 STAGE_LOG = 2>&1 | tee $(PNR_DIR)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: cts route finish gds eco views check-trunk check-trunk-selftest \
+.PHONY: cts route finish gds eco handoff-views check-trunk check-trunk-selftest \
 	check-clock-tree check-clock-tree-selftest check-gds-selftest
 
 # Clock trees
 cts: $(PNR_DIR)/cts.odb
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb flow/cts.tcl $(BACKEND_FILES)
-	$(PNR) flow/cts.tcl $(call STAGE_LOG,cts)
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb $(CTS_SCRIPT) $(BACKEND_FILES)
+	$(PNR) $(CTS_SCRIPT) $(call STAGE_LOG,cts)
 
 # Global and detailed routing
 route: $(PNR_DIR)/route.odb
@@ -40,9 +41,11 @@ eco: $(PNR_DIR)/final.def flow/eco.tcl
 
 # Hand-off views: abstract and timing models at the slow, aged corner and
 # the fast one, each corner in a session of its own
-views: $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib
-$(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.def flow/views.tcl $(BACKEND_FILES)
+handoff-views: $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib
+$(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.def flow/views.tcl constraints/common.tcl $(BACKEND_FILES)
 	VIEW_CORNER=$* $(PNR) flow/views.tcl $(call STAGE_LOG,views_$*)
+$(PNR_DIR)/$(TOP).lef: $(PNR_DIR)/$(TOP)_ss.lib
+$(PNR_DIR)/final.v $(foreach corner,$(CORNER_NAMES),$(PNR_DIR)/final_$(corner).spef): $(PNR_DIR)/final.def
 
 # Trunk layers, width and spacing on the routed layout
 check-trunk: $(PNR_DIR)/final.def
