@@ -13,8 +13,7 @@ module vector_tracker #(
   input  logic        pclk,
   input  logic        presetn,
   input  logic        psel,
-  // The front end takes a transfer on psel alone, and the interface
-  // ignores pprot and paddr[1:0].
+  // The interface ignores pprot and paddr[1:0].
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        penable,
   input  logic        pwrite,
