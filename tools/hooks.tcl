@@ -11,3 +11,15 @@ proc keep_net_layers {nets layers} {
         set_routing_layers -clock $layers
     }
 }
+
+# Route globally on the tracks alone
+# laypnr routes upper layers off the tracks where it runs short of them,
+# which left 40% of this block's wire off the tracks; -keep_to_tracks bars
+# that. OpenROAD has no such fallback and no such option.
+proc route_globally {args} {
+    if {[llength [info commands set_net_routing]]} {
+        global_route -keep_to_tracks {*}$args
+    } else {
+        global_route {*}$args
+    }
+}
