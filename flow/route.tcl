@@ -41,18 +41,40 @@ keep_net_layers $trunk_nets met4-met5
 set_dont_touch [get_nets $trunk_nets]
 set_routing_layers -signal $signal_layers -clock met4-met5
 
+# Keep the SRAM input nets off met5
+# A met5 wire over a macro into one of its pins broke the antenna ratio, and
+# no diode can stand under the macro. met5 is the top layer, so no jumper
+# can mend it either.
+set macro_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isSpecial] && [$net getName] ni $trunk_nets} {
+            lappend macro_nets [$net getName]
+        }
+    }
+}
+keep_net_layers [lsort -unique $macro_nets] met1-met4
+puts "route: [llength [lsort -unique $macro_nets]] SRAM input nets kept to met1-met4"
+
 # Reserve routing room
 # The lower layers carry the cell pins and the dense local wiring, so their
-# capacity is derated more than the upper ones.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.2
-set_global_routing_layer_adjustment met4 0.15
-set_global_routing_layer_adjustment met5 0.15
+# capacity is derated more than the upper ones. Where the global router
+# runs short of tracks it can route upper layers off them, which left 40%
+# of the wire off the tracks after detailed routing, so the hook bars that
+# and the derating is kept light.
+set_global_routing_layer_adjustment met1 0.2
+set_global_routing_layer_adjustment met2 0.2
+set_global_routing_layer_adjustment met3 0.1
+set_global_routing_layer_adjustment met4 0.1
+set_global_routing_layer_adjustment met5 0.1
 
 # Route globally
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-global_route -congestion_report_file $route_report_dir/congestion.rpt -verbose
+route_globally -congestion_report_file $route_report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corner_slack {ss ff} "route: global route"
 
