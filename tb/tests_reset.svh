@@ -1,0 +1,574 @@
+// Reset runs
+
+  localparam int RESET_CORE   = 0;
+  localparam int RESET_APB    = 1;
+  localparam int RESET_SAMPLE = 2;
+
+  // Scratch words at the top of the grid space, unused at any lane count
+  localparam int SCRATCH_FIRST = 2540;
+  localparam int SCRATCH_WORDS = 20;
+
+  logic [31:0] scratch [SCRATCH_WORDS];
+
+  task automatic fill_scratch();
+    for (int k = 0; k < SCRATCH_WORDS; k++) begin
+      scratch[k] = $urandom;
+      write32(grid_address(SCRATCH_FIRST + k), scratch[k]);
+    end
+  endtask
+
+  task automatic check_scratch(input int index, input string what);
+    logic [31:0] data;
+    read32(grid_address(SCRATCH_FIRST + index), data);
+    if (data !== scratch[index])
+      fail($sformatf("%s: scratch word %0d reads %08h, written %08h", what, index, data, scratch[index]));
+  endtask
+
+  task automatic set_reset(input int kind, input logic level);
+    case (kind)
+      RESET_CORE:   core_rst_n = level;
+      RESET_APB:    presetn = level;
+      default:      sample_rst_n = level;
+    endcase
+  endtask
+
+  function automatic string reset_name(input int kind);
+    case (kind)
+      RESET_CORE: return "core_rst_n";
+      RESET_APB:  return "presetn";
+      default:    return "sample_rst_n";
+    endcase
+  endfunction
+
+  // Write that must land once the core answers again
+  task automatic write_until_served(input logic [15:0] addr, input logic [31:0] data, input int start,
+                                    input bit errors_allowed, input string what);
+    bit err;
+    int tries = 0;
+    apb_write(addr, data, err, 4'hF, start);
+    while (err && errors_allowed && tries < 100) begin
+      apb_write(addr, data, err);
+      tries++;
+    end
+    if (err)
+      fail($sformatf("%s: write after release still refused after %0d tries", what, tries));
+  endtask
+
+  // One reset pulse against a transfer in flight, then a write in the first
+  // cycle after release and read-back of both words
+  int handshake_points = 0;
+
+  task automatic handshake_point(input int kind, input realtime width, input realtime offset, input bit write_first,
+                                 input int word = -1);
+    int index = $urandom_range(SCRATCH_WORDS - 1);
+    int other = (index + 1 + $urandom_range(SCRATCH_WORDS - 2)) % SCRATCH_WORDS;
+    int target = (word >= 0) ? word : SCRATCH_FIRST + index;
+    logic [31:0] first_value = $urandom;
+    logic [31:0] second_value = $urandom;
+    logic [31:0] read_data;
+    bit first_err;
+    bit first_in_reset;
+    bit first_done = 1'b0;
+    string what = $sformatf("%s pulse %0.1f ns at +%0.1f ns against a %s", reset_name(kind), width, offset,
+                            write_first ? "write" : "read");
+
+    fork
+      begin
+        if (write_first)
+          apb_write(grid_address(target), first_value, first_err);
+        else
+          apb_read(grid_address(target), read_data, first_err);
+        first_in_reset = (kind == RESET_APB && apb_reset_seen);
+        first_done = 1'b1;
+      end
+      begin
+        #(offset);
+        set_reset(kind, 1'b0);
+        #(width);
+        set_reset(kind, 1'b1);
+        // Drive the write at once if the bus is free, else right behind
+        if (!apb_busy)
+          write_until_served(grid_address(SCRATCH_FIRST + other), second_value, APB_NOW, kind == RESET_CORE, what);
+        else
+          write_until_served(grid_address(SCRATCH_FIRST + other), second_value, APB_NEXT_EDGE,
+                             kind == RESET_CORE, what);
+      end
+    join
+    scratch[other] = second_value;
+    handshake_points++;
+
+    // The transfer in flight ended cleanly, with an error, or inside presetn
+    if (!write_first && word < 0 && !first_err && !first_in_reset && read_data !== scratch[index])
+      fail($sformatf("%s: read returned %08h, the word holds %08h", what, read_data, scratch[index]));
+    if (write_first) begin
+      logic [31:0] now_value;
+      read32(grid_address(target), now_value);
+      if (!first_err && !first_in_reset && now_value !== first_value)
+        fail($sformatf("%s: acknowledged write left %08h, expected %08h", what, now_value, first_value));
+      else if (now_value !== first_value && now_value !== scratch[index])
+        fail($sformatf("%s: abandoned write left %08h, neither old %08h nor new %08h", what, now_value,
+                       scratch[index], first_value));
+      scratch[index] = now_value;
+    end
+    check_scratch(other, what);
+  endtask
+
+  // DR-3 and R2-5: reset pulses of 1 to 60 ns against the APB handshake
+  task automatic test_handshake_sweep();
+    int epoch_wait = 0;
+    logic [31:0] status;
+    int plain_waits = 0;
+
+    reset_all();
+    read_lanes();
+    fill_scratch();
+
+    // Core reset pulses, idle core
+    for (int w = 1; w <= 60; w++) begin
+      handshake_point(RESET_CORE, w, 2.3 + ((w * 53) % 290), 1'b1);
+      handshake_point(RESET_CORE, w + 0.5, 4.1 + ((w * 97 + 131) % 290), 1'b0);
+    end
+    $display("SWEEP core_rst_n: %0d points done at %0.1f us", handshake_points, now_ns() / 1000.0);
+
+    // Start capture and run, then presetn pulses while the first block fills
+    random_samples(3 * BLOCK_SAMPLES);
+    write32(REG_CTRL, CTRL_RUN | CTRL_CAPTURE);
+    repeat (4) @(posedge sample_clk);
+    fork
+      drive_samples();
+    join_none
+    for (int w = 1; w <= 60; w++) begin
+      handshake_point(RESET_APB, w, 1.7 + ((w * 61) % 290), 1'b1);
+      handshake_point(RESET_APB, w + 0.5, 3.9 + ((w * 89 + 71) % 290), 1'b0);
+    end
+    $display("SWEEP presetn: %0d points done at %0.1f us", handshake_points, now_ns() / 1000.0);
+
+    // Wait for the passes
+    do begin
+      #(5000.0);
+      read32(REG_STATUS, status);
+      epoch_wait++;
+    end while (!(status & STATUS_EPOCH_BUSY) && epoch_wait < 400);
+    if (!(status & STATUS_EPOCH_BUSY)) begin
+      fail("no epoch started");
+      return;
+    end
+
+    // Grid reads across dumps, some held behind one
+    for (int k = 0; k < 80; k++) begin
+      logic [31:0] data;
+      bit err;
+      int waits;
+      apb_access(1'b0, grid_address(k % 2 ? $urandom_range(36 * lanes - 1) : 36 * lanes + $urandom_range(36 * lanes - 1)),
+                 32'h0, 4'h0, data, err, APB_NEXT_EDGE, waits);
+      if (err)
+        fail("grid read during the passes: pslverr");
+      if (waits > plain_waits)
+        plain_waits = waits;
+    end
+    $display("SWEEP grid reads during the passes: longest wait %0d pclk cycles", plain_waits);
+
+    // Pulses against grid reads during the passes
+    for (int k = 0; k < 30; k++) begin
+      int word = (k % 2) ? $urandom_range(36 * lanes - 1) : 36 * lanes + $urandom_range(36 * lanes - 1);
+      handshake_point(RESET_APB, 1 + (k * 7) % 60, 20.3 + (k * 37) % 260, 1'b0, word);
+    end
+    for (int k = 0; k < 10; k++) begin
+      int word = $urandom_range(36 * lanes - 1);
+      handshake_point(RESET_CORE, 1 + (k * 13) % 60, 15.7 + (k * 41) % 260, 1'b0, word);
+    end
+    $display("SWEEP %0d points in all, longest APB wait %0d pclk cycles", handshake_points, apb_max_waits);
+    stream_stop = 1'b1;
+    `WAIT_FOR(!stream_running, stream_running)
+  endtask
+
+  // Configuration of a case without CTRL: registers, then the sets, then
+  // the code slots and the covariance store
+  task automatic rewrite_registers(input bit with_sets, input bit with_memories = 1'b0);
+    foreach (init_ops[k]) begin
+      logic [15:0] addr = init_ops[k].addr;
+      if (addr == REG_CTRL)
+        continue;
+      if (addr >= GRID_BASE && addr < COV_BASE && !with_sets)
+        continue;
+      if (((addr >= CODE_BASE && addr < GRID_BASE) || addr >= COV_BASE) && !with_memories)
+        continue;
+      write32(addr, init_ops[k].data);
+    end
+  endtask
+
+  // Expected detection packet of a channel in the case's first epoch
+  function automatic int first_epoch_detection(input int channel);
+    for (int k = 0; k < exp_packet_first.size(); k++) begin
+      logic [31:0] word0 = expect_word[exp_packet_first[k]];
+      if (word0[31:28] == 1 && word0[27:24] == channel && word0[7:0] == 1)
+        return k;
+    end
+    return -1;
+  endfunction
+
+  // Compare a detection packet with the first epoch's, epoch bits aside
+  function automatic bit same_as_first_epoch(input packet_t packet);
+    int index = first_epoch_detection(packet_channel(packet));
+    packet_t copy = packet;
+    if (index < 0)
+      return 1'b0;
+    copy.word[0][7:0] = 8'd1;
+    return packet_matches(copy, index);
+  endfunction
+
+  // Each reset alone in mid-traffic
+  task automatic test_resets();
+    int limit_packet;
+    int break_packet;
+    int first_after;
+    logic [31:0] data;
+    bit err;
+    int waits;
+    realtime released;
+    int restart_first;
+
+    reset_all();
+    read_lanes();
+    fill_scratch();
+    load_case("workload");
+    index_expected_packets();
+
+    // Compare packets up to the end of epoch 0, and more samples after the case's
+    limit_packet = expected_packets;
+    for (int k = 0; k < expected_packets; k++)
+      if (expect_word[exp_packet_first[k]][7:0] >= 2) begin
+        limit_packet = k;
+        break;
+      end
+    check_word_limit = exp_packet_first[limit_packet];
+    for (int k = event_ops.size() - 1; k >= 0; k--)
+      if (event_ops[k].after_packet >= limit_packet)
+        event_ops.delete(k);
+    for (int k = sample_total; k < 5 * BLOCK_SAMPLES; k++)
+      samples[k] = 4'($urandom);
+    sample_total = 5 * BLOCK_SAMPLES;
+    start_case();
+    fork
+      lock_checker();
+    join_none
+
+    // presetn during epoch 0, with a read in flight and a write at release
+    `WAIT_FOR(packets_received >= 2, packets_received)
+    $display("RESET presetn at %0.1f us", now_ns() / 1000.0);
+    fork
+      begin
+        apb_read(grid_address(SCRATCH_FIRST), data, err);
+      end
+      begin
+        #(60.3);
+        presetn = 1'b0;
+        #(137.0);
+        presetn = 1'b1;
+        `WAIT_FOR(!apb_busy, apb_busy)
+        apb_write(grid_address(SCRATCH_FIRST + 1), 32'h1234_5678, err, 4'hF, APB_NOW);
+        if (err)
+          fail("write in the first cycle after presetn: pslverr");
+        else
+          scratch[1] = 32'h1234_5678;
+      end
+    join
+    check_scratch(1, "write after presetn");
+
+    // sample_rst_n during epoch 0: that epoch must still match the model
+    `WAIT_FOR(packets_received >= 4, packets_received)
+    $display("RESET sample_rst_n at %0.1f us", now_ns() / 1000.0);
+    request_reset_cycles = 3;
+    request_idle_cycles = 5;
+    sample_reset_request = 1'b1;
+    `WAIT_FOR(!sample_reset_request, sample_reset_request)
+    released = sample_reset_release_ns[sample_reset_release_ns.size() - 1];
+
+    // The next epoch start reports the break, on a complete new block
+    wait_packet(2, 2);
+    break_packet = find_packet(2, 2);
+    stop_checkers();
+    begin
+      packet_t packet = packets[break_packet];
+      real samples_since = (packet.at_ns - released) / sample_period;
+      $display("RESET break packet %08h %08h, %0.0f sample periods after release", packet.word[0], packet.word[1],
+               samples_since);
+      if (!packet.word[0][9])
+        fail("time-base packet after a sample reset lacks the sample-reset bit");
+      if (!packet.word[0][8])
+        fail("time-base packet after a mid-block sample reset does not flag the interval");
+      if (samples_since < BLOCK_SAMPLES)
+        fail($sformatf("epoch started %0.0f sample periods after the sample reset", samples_since));
+    end
+    read32(REG_CTRL, data);
+    if (data != (CTRL_RUN | CTRL_CAPTURE))
+      fail($sformatf("CTRL reads %08h after the break, expected RUN and CAPTURE only", data));
+    read32(REG_STATUS, data);
+    if (!(data & STATUS_BREAK))
+      fail("STATUS.BREAK clear after the break");
+    write32(REG_STATUS, STATUS_BREAK);
+    read32(REG_STATUS, data);
+    if (data & STATUS_BREAK)
+      fail("STATUS.BREAK not cleared by writing 1");
+
+    // core_rst_n with a packet on the port and a read in flight
+    ready_percent = 20;
+    fork
+      begin
+        int tries = 0;
+        while (partial_length == 0 && tries < 200000) begin
+          @(posedge core_clk);
+          tries++;
+        end
+      end
+    join
+    if (partial_length == 0)
+      fail("no packet on the port to cut");
+    $display("RESET core_rst_n at %0.1f us, %0d words of a packet taken", now_ns() / 1000.0, partial_length);
+    first_after = packets_received;
+    fork
+      begin
+        apb_read(grid_address(SCRATCH_FIRST + 2), data, err);
+        if (!err && data !== scratch[2])
+          fail($sformatf("read cut by core_rst_n returned %08h, the word holds %08h", data, scratch[2]));
+      end
+      begin
+        #(40.1);
+        core_rst_n = 1'b0;
+        `WAIT_FOR(!apb_busy, apb_busy)
+        // Transfers complete at once while the core is in reset
+        apb_access(1'b1, grid_address(SCRATCH_FIRST + 3), 32'hDEAD_BEEF, 4'hF, data, err, APB_NEXT_EDGE, waits);
+        if (!err)
+          fail("write during core_rst_n completed without pslverr");
+        if (waits > 8)
+          fail($sformatf("write during core_rst_n took %0d wait cycles", waits));
+        #(150.0);
+        core_rst_n = 1'b1;
+        write_until_served(grid_address(SCRATCH_FIRST + 4), 32'hCAFE_0004, APB_NOW, 1'b1, "write after core_rst_n");
+        scratch[4] = 32'hCAFE_0004;
+      end
+    join
+    ready_percent = 100;
+    wait_core_ready();
+    check_scratch(3, "write during core_rst_n");
+    check_scratch(4, "write after core_rst_n");
+    check_reset_values("after core_rst_n");
+
+    // Restart on the first block of the case, the filter off: the first
+    // epoch must repeat the model's first detections
+    stream_stop = 1'b1;
+    `WAIT_FOR(!stream_running, stream_running)
+    stream_stop = 1'b0;
+    rewrite_registers(1'b1);
+    write32(REG_CTRL, CTRL_RUN | CTRL_CAPTURE);
+    repeat (4) @(posedge sample_clk);
+    periodic = 1'b1;
+    fresh_samples = 0;
+    restart_first = packets_received;
+    if (restart_first != first_after)
+      fail($sformatf("%0d packets came out after core_rst_n before the restart", restart_first - first_after));
+    fork
+      drive_samples(0, 2 * BLOCK_SAMPLES);
+    join_none
+    `WAIT_FOR(packets_received >= restart_first + 4, packets_received)
+    for (int k = restart_first; k < restart_first + 4; k++) begin
+      packet_t packet = packets[k];
+      if (packet_type(packet) != 1 || packet_epoch(packet) != 1 || !same_as_first_epoch(packet))
+        fail($sformatf("packet %08h %08h %08h %08h after the restart is not the model's first-epoch detection",
+                       packet.word[0], packet.word[1], packet.word[2], packet.word[3]));
+    end
+    if (packets[restart_first].at_ns < block_end_ns[block_end_ns.size() - 1])
+      fail("first epoch after core_rst_n started before a complete new block");
+    stream_stop = 1'b1;
+    `WAIT_FOR(!stream_running, stream_running)
+  endtask
+
+  // Core registers at their reset values
+  task automatic check_reset_values(input string what);
+    expect_read(REG_CTRL, 0, 32'hFFFF_FFFF, what);
+    expect_read(REG_STATUS, 0, 32'hFFFF_FFFF, what);
+    expect_read(REG_CHAN_EN, 0, 32'hFFFF_FFFF, what);
+    for (int c = 0; c < 12; c++)
+      expect_read(REG_CHAN_CFG + 16'(4 * c), 32'h100, 32'hFFFF_FFFF, what);
+    foreach (ZERO_AT_RESET[k])
+      expect_read(ZERO_AT_RESET[k], 0, 32'hFFFF_FFFF, what);
+    for (int i = 0; i < 8; i++)
+      expect_read(REG_Q + 16'(4 * i), 0, 32'hFFFF_FFFF, what);
+  endtask
+
+  // DR-4: resets near a block boundary. Blocks alternate between the case's
+  // first block, whose detections are known, and noise, so that a capture
+  // writing the buffer in use would change a known epoch's results.
+  typedef struct {
+    bit      noise;
+    int      reset_kind;
+    realtime delta;
+    realtime width;
+  } block_plan_t;
+
+  localparam int RESET_NONE = -1;
+
+  block_plan_t plan[$];
+  logic [3:0]  noise_block [BLOCK_SAMPLES];
+  realtime     plan_end_ns[$];
+  bit          plan_noise[$];
+  bit          plan_optional[$];
+  realtime     plan_reset_ns[$];
+  int          plan_reset_kind[$];
+  bit          core_restart_pending = 1'b0;
+  bit          plan_done = 1'b0;
+
+  task automatic drive_plan();
+    foreach (plan[b]) begin
+      realtime last_edge;
+      for (int s = 0; s < BLOCK_SAMPLES; s++) begin
+        @(posedge sample_clk);
+        #(DRIVE_DELAY);
+        sample_valid = 1'b1;
+        {sample_q, sample_i} = plan[b].noise ? noise_block[s] : samples[s];
+      end
+      last_edge = now_ns() - DRIVE_DELAY + sample_period;
+      plan_end_ns.push_back(last_edge);
+      plan_noise.push_back(plan[b].noise);
+      plan_optional.push_back(plan[b].reset_kind != RESET_NONE);
+      if (plan[b].reset_kind == RESET_NONE)
+        continue;
+
+      // Pulse the reset at the given distance from the last sample's edge
+      plan_reset_ns.push_back(last_edge + plan[b].delta);
+      plan_reset_kind.push_back(plan[b].reset_kind);
+      fork
+        begin
+          #(sample_period - DRIVE_DELAY + plan[b].delta);
+          set_reset(plan[b].reset_kind, 1'b0);
+          #(plan[b].width);
+          set_reset(plan[b].reset_kind, 1'b1);
+        end
+      join_none
+      if (plan[b].delta < 0.0)
+        plan_end_ns[plan_end_ns.size() - 1] = -1.0e9;
+      @(posedge sample_clk);
+      #(DRIVE_DELAY);
+      sample_valid = 1'b0;
+      #(plan[b].delta > 0.0 ? plan[b].delta + plan[b].width : plan[b].width);
+      if (plan[b].reset_kind == RESET_CORE) begin
+        core_restart_pending = 1'b1;
+        `WAIT_FOR(!core_restart_pending, core_restart_pending)
+      end
+      repeat (4) @(posedge sample_clk);
+    end
+    @(posedge sample_clk);
+    #(DRIVE_DELAY);
+    sample_valid = 1'b0;
+    plan_done = 1'b1;
+  endtask
+
+  task automatic test_toggle_resets();
+    realtime detection_delay;
+    int known_checked = 0;
+    int time_base_count = 0;
+    int sample_resets_done = 0;
+
+    reset_all();
+    read_lanes();
+    load_case("workload");
+    index_expected_packets();
+    for (int s = 0; s < BLOCK_SAMPLES; s++)
+      noise_block[s] = 4'($urandom);
+
+    // A sample reset and a core reset each near the toggle's change, each
+    // followed by a block that must start an epoch
+    plan = '{
+      '{1'b0, RESET_NONE,   0.0,                   0.0},
+      '{1'b0, RESET_SAMPLE, sample_period + 3.2,   9.0},
+      '{1'b1, RESET_NONE,   0.0,                   0.0},
+      '{1'b0, RESET_CORE,   sample_period + 9.5,   20.0},
+      '{1'b0, RESET_NONE,   0.0,                   0.0}
+    };
+    watchdog_ns = now_ns() + (plan.size() + 2) * 1.1e6;
+
+    // Filter off, so every epoch on the known block repeats the first
+    rewrite_registers(1'b1, 1'b1);
+    write32(REG_CTRL, CTRL_RUN | CTRL_CAPTURE);
+    repeat (4) @(posedge sample_clk);
+    fork
+      drive_plan();
+    join_none
+
+    // Configure again after each core reset
+    while (!plan_done) begin
+      @(posedge core_clk);
+      if (core_restart_pending) begin
+        wait_core_ready();
+        rewrite_registers(1'b0);
+        write32(REG_CTRL, CTRL_RUN | CTRL_CAPTURE);
+        repeat (4) @(posedge sample_clk);
+        core_restart_pending = 1'b0;
+      end
+    end
+    #(700.0e3);
+    wait_engine_idle();
+
+    // Calibrate the delay from a block's end to channel 0's detection
+    if (packets.size() == 0 || packet_type(packets[0]) != 1 || packet_channel(packets[0]) != 0) begin
+      fail("the first epoch did not report channel 0 first");
+      return;
+    end
+    detection_delay = packets[0].at_ns - plan_end_ns[0];
+    $display("TOGGLE channel 0 reports %0.0f cycles after its block ends", detection_delay / core_period);
+
+    // Every epoch stands on a complete block, and known blocks repeat the model
+    foreach (packets[k]) begin
+      int block = -1;
+      realtime start;
+      if (packet_type(packets[k]) == 2) begin
+        time_base_count++;
+        $display("TOGGLE time-base packet %08h %08h at %0.1f us", packets[k].word[0], packets[k].word[1],
+                 packets[k].at_ns / 1000.0);
+        if (!packets[k].word[0][9])
+          fail($sformatf("time-base packet %08h without the sample-reset bit", packets[k].word[0]));
+        continue;
+      end
+      if (packet_type(packets[k]) != 1) begin
+        fail($sformatf("unexpected packet %08h", packets[k].word[0]));
+        continue;
+      end
+      if (packet_channel(packets[k]) != 0)
+        continue;
+      start = packets[k].at_ns - detection_delay;
+      foreach (plan_end_ns[b])
+        if (start > plan_end_ns[b] - 3000.0 && start < plan_end_ns[b] + 3000.0)
+          block = b;
+      if (block < 0) begin
+        fail($sformatf("epoch %0d started at %0.1f us, on no complete block", packet_epoch(packets[k]),
+                       start / 1000.0));
+        continue;
+      end
+      $display("TOGGLE epoch %0d on block %0d (%s)", packet_epoch(packets[k]), block,
+               plan_noise[block] ? "noise" : "known");
+      plan_end_ns[block] = -2.0e9;
+      if (!plan_noise[block]) begin
+        for (int j = k; j < packets.size() && j < k + 12; j++)
+          if (packet_type(packets[j]) == 1) begin
+            known_checked++;
+            if (!same_as_first_epoch(packets[j]))
+              fail($sformatf("detection %08h %08h %08h %08h on block %0d differs from the model's", packets[j].word[0],
+                             packets[j].word[1], packets[j].word[2], packets[j].word[3], block));
+          end
+      end
+    end
+
+    // Every block without a reset at its end must have started an epoch
+    foreach (plan_end_ns[b])
+      if (plan_end_ns[b] > 0.0 && !plan_optional[b])
+        fail($sformatf("block %0d ended at %0.1f us and started no epoch", b, plan_end_ns[b] / 1000.0));
+    foreach (plan_reset_kind[r])
+      if (plan_reset_kind[r] == RESET_SAMPLE)
+        sample_resets_done++;
+    $display("CHECK %0d known detections compared, %0d time-base packets for %0d sample resets", known_checked,
+             time_base_count, sample_resets_done);
+    if (time_base_count != sample_resets_done)
+      fail($sformatf("%0d time-base packets for %0d sample resets", time_base_count, sample_resets_done));
+    if (known_checked < 24)
+      fail($sformatf("only %0d known detections compared", known_checked));
+  endtask
