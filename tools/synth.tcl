@@ -49,7 +49,11 @@ if {$mode eq "count"} {
     exit
 }
 
-synthesize -stages $out_dir/stages
+# Build at high effort
+# At medium effort one correlator lane came out as a ripple of full adders
+# that missed the placed clock, with the tree margin, by 1.1 ns. High effort
+# also builds at medium and keeps the better netlist (0.16 ns short there).
+synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 report_results
 report_results > $out_dir/results.txt
 report_checks -path_count 20 > $out_dir/timing.txt

@@ -8,6 +8,7 @@ PLATFORM := $(FLOW_HOME)/platforms/sky130hd
 # Synthesis
 SYNTH_TOOL := gatesyn
 export SYNTH_THREADS := $(THREADS)
+export SYNTH_EFFORT ?= high
 export SYNTH_LIBS = $(SC_HD)/lib/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIBS)
 export SYNTH_LEFS = $(PLATFORM)/lef/sky130_fd_sc_hd.tlef $(PLATFORM)/lef/sky130_fd_sc_hd_merged.lef $(SRAM_LEFS)
 export SYNTH_DONT_USE := \
