@@ -60,17 +60,15 @@ foreach inst [$block getInsts] {
 keep_net_layers [lsort -unique $macro_nets] met1-met4
 puts "route: [llength [lsort -unique $macro_nets]] SRAM input nets kept to met1-met4"
 
-# Reserve routing room
-# The lower layers carry the cell pins and the dense local wiring, so their
-# capacity is derated more than the upper ones. Where the global router
-# runs short of tracks it can route upper layers off them, which left 40%
-# of the wire off the tracks after detailed routing, so the hook bars that
-# and the derating is kept light.
-set_global_routing_layer_adjustment met1 0.2
-set_global_routing_layer_adjustment met2 0.2
-set_global_routing_layer_adjustment met3 0.1
-set_global_routing_layer_adjustment met4 0.1
-set_global_routing_layer_adjustment met5 0.1
+# Leave every layer its full capacity
+# Derated layers made the global router run short of tracks beside the
+# macros, although the die uses under a fifth of its routing. It then either
+# routed the upper layers off the tracks (40% of the wire after detailed
+# routing) or, kept to the tracks by the hook, stopped on congestion.
+# Detailed routing closes the crowded spots without the reserve.
+foreach layer {met1 met2 met3 met4 met5} {
+    set_global_routing_layer_adjustment $layer 0.0
+}
 
 # Route globally
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
