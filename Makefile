@@ -76,7 +76,7 @@ signoff: gds
 
 # Layout picture
 image: doc/layout.png
-doc/layout.png: $(PNR_DIR)/final.def scripts/layout_image.tcl
+doc/layout.png: $(PNR_DIR)/eco.done scripts/layout_image.tcl
 	DEF=$(PNR_DIR)/final.def VIEWS=$(VIEWS) IMAGE=$(PNR_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit scripts/layout_image.tcl
 	convert $(PNR_DIR)/layout_full.png -resize 900x -colors 64 $@

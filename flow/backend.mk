@@ -26,26 +26,28 @@ finish: $(PNR_DIR)/final.def
 $(PNR_DIR)/final.def: $(PNR_DIR)/route.odb flow/finish.tcl $(BACKEND_FILES)
 	$(PNR) flow/finish.tcl $(call STAGE_LOG,finish)
 
-# Stream
-gds: $(PNR_DIR)/final.gds
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def scripts/gds.py
-	python3 scripts/gds.py $< $@ --views $(VIEWS) --top $(TOP) 2>&1 | tee $(PNR_DIR)/gds.log; \
-		test $${PIPESTATUS[0]} -eq 0
-
-# Scripted ECO on the routed layout, then finishing again from it
-eco: $(PNR_DIR)/final.def flow/eco.tcl
+# Timing ECO round on the extracted layout, then finishing again from it
+# The round repairs what extraction shows after detailed routing (hold at
+# the slow, aged corner on the scan inputs), and final.def is its result.
+eco: $(PNR_DIR)/eco.done
+$(PNR_DIR)/eco.done: $(PNR_DIR)/final.def flow/eco.tcl $(BACKEND_FILES)
 	$(PNR) flow/eco.tcl $(call STAGE_LOG,eco)
 	FINISH_FROM=eco $(PNR) flow/finish.tcl $(call STAGE_LOG,finish_eco)
-	python3 scripts/gds.py $(PNR_DIR)/final.def $(PNR_DIR)/final.gds --views $(VIEWS) --top $(TOP) 2>&1 | \
-		tee $(PNR_DIR)/gds.log; test $${PIPESTATUS[0]} -eq 0
+	touch $@
+
+# Stream
+gds: $(PNR_DIR)/final.gds
+$(PNR_DIR)/final.gds: $(PNR_DIR)/eco.done scripts/gds.py
+	python3 scripts/gds.py $(PNR_DIR)/final.def $@ --views $(VIEWS) --top $(TOP) 2>&1 | tee $(PNR_DIR)/gds.log; \
+		test $${PIPESTATUS[0]} -eq 0
 
 # Hand-off views: abstract and timing models at the slow, aged corner and
 # the fast one, each corner in a session of its own
 handoff-views: $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib
-$(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/final.def flow/views.tcl constraints/common.tcl $(BACKEND_FILES)
+$(PNR_DIR)/$(TOP)_%.lib: $(PNR_DIR)/eco.done flow/views.tcl constraints/common.tcl $(BACKEND_FILES)
 	VIEW_CORNER=$* $(PNR) flow/views.tcl $(call STAGE_LOG,views_$*)
 $(PNR_DIR)/$(TOP).lef: $(PNR_DIR)/$(TOP)_ss.lib
-$(PNR_DIR)/final.v $(foreach corner,$(CORNER_NAMES),$(PNR_DIR)/final_$(corner).spef): $(PNR_DIR)/final.def
+$(PNR_DIR)/final.v $(foreach corner,$(CORNER_NAMES),$(PNR_DIR)/final_$(corner).spef): $(PNR_DIR)/eco.done
 
 # Trunk layers, width and spacing on the routed layout
 check-trunk: $(PNR_DIR)/final.def
