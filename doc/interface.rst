@@ -144,7 +144,8 @@ Ports
      - the receiver takes a word
 
 A word moves on the result stream at each rising ``core_clk`` edge at which
-``result_valid`` and ``result_ready`` are both 1. ``result_data`` and
+``result_valid`` and ``result_ready`` are both 1. Once raised,
+``result_valid`` stays 1 until its word is taken, except at a core reset. ``result_data`` and
 ``result_last`` are stable while ``result_valid`` is 1 and ``result_ready``
 is 0. ``result_valid`` is driven from a register, and ``result_ready`` goes
 only to registers.
@@ -208,8 +209,8 @@ given.
    * - 0x04
      - ``CTRL``
      - RW
-     - 0 ``RUN``, 1 ``CAPTURE``, 2 ``FILTER_EN`` (reads 1 while the filter
-       is enabled or an enable is pending)
+     - 0 ``RUN``, 1 ``CAPTURE`` (reset value 1), 2 ``FILTER_EN`` (reads 1
+       while the filter is enabled or an enable is pending)
    * - 0x08
      - ``STATUS``
      - RO, bit 1 W1C
@@ -222,7 +223,8 @@ given.
    * - 0x10 + 4c
      - ``CHAN_CFG[c]``
      - RW
-     - 3:0 ``SLOT``, 12:8 ``NONCOH`` (reset value 1)
+     - 3:0 ``SLOT``, 12:8 ``NONCOH`` (reset value 1; reads back as
+       written, and the engine takes 0 as 1 and values over 20 as 20)
    * - 0x40
      - ``BIN_STEP``
      - RW

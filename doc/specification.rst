@@ -80,7 +80,8 @@ You bring the engine up in this order:
 2. Write the code slots, the channel settings, the filter settings, the
    covariance P and the measurement rows, and the prediction sets of
    area 0 and area 1 (see Prediction sets).
-3. Set ``CTRL.CAPTURE``. The capture starts filling a sample buffer.
+3. Start the sample stream. ``CTRL.CAPTURE`` is 1 from reset, so the
+   capture starts filling a sample buffer with the first valid sample.
 4. Set ``CTRL.RUN``. Each complete block now starts an epoch.
 5. Set ``CTRL.FILTER_EN``. From the next epoch start the filter runs at the
    end of every epoch and writes the predictions.
@@ -102,9 +103,16 @@ held in bits ``4j+3:4j``, with I in bits ``4j+1:4j`` and Q in bits
 ``4j+3:4j+2``. A block is 512 words (4,096 samples, 1.001 ms). Words are
 written to addresses 0 to 511 of one sample buffer in order.
 
+After ``sample_rst_n`` is released, the capture takes samples from the
+fifth rising ``sample_clk`` edge on: two edges release the reset
+synchroniser and two more refill the capture-enable synchroniser.
+
 When word 511 of a block has been written, the capture records the buffer
 index in its block index register, inverts its block toggle, and continues
-with the other buffer. After a sample-domain reset, or when ``CTRL.CAPTURE``
+with the other buffer. The toggle changes at the first ``sample_clk`` edge
+after the block's last sample, so a sample-domain reset that lands on that
+edge or the next one discards the block: a block counts as complete only
+when a sample reset comes two or more samples after its last sample. After a sample-domain reset, or when ``CTRL.CAPTURE``
 has been 0, the capture starts at word 0 of the buffer that the core does
 not own. A partial block is discarded when capture is disabled or the
 sample domain is reset.
@@ -157,7 +165,10 @@ each epoch start it declares a time-base break if either of these holds:
   epoch start.
 
 The first epoch after a core reset, and the first after ``CTRL.RUN`` is set,
-make no interval check, but the second condition still applies.
+make no interval check, but the second condition still applies, so release
+the sample-domain reset before the core reset at power-up to avoid a break
+in the first epoch. A block toggle that arrives while ``CTRL.RUN`` is 0
+starts no epoch, but it still updates ``INTERVAL``.
 
 A break has these effects, all at the epoch start:
 

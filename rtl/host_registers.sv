@@ -383,10 +383,12 @@ module host_registers #(
   assign reg_write = (state == DECODE) && hit_reg && write;
 
   // Control bits
+  // CAPTURE resets to 1, so that a core reset leaves a running capture
+  // undisturbed and the block time base survives it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       cfg_run     <= 1'b0;
-      cfg_capture <= 1'b0;
+      cfg_capture <= 1'b1;
     end else if (reg_write && (offset == CTRL) && strb[0]) begin
       cfg_run     <= wdata[0];
       cfg_capture <= wdata[1];

@@ -373,7 +373,7 @@ module host_interface_tb;
   rw_reg_t rw_regs [$];
 
   task automatic build_register_list();
-    rw_regs.push_back('{16'h0004, 32'h0000_0003, 32'h0});
+    rw_regs.push_back('{16'h0004, 32'h0000_0003, 32'h2});
     rw_regs.push_back('{16'h000C, 32'h0000_0FFF, 32'h0});
     for (int c = 0; c < 12; c++) begin
       rw_regs.push_back('{16'(16'h0010 + 4 * c), 32'h0000_1F0F, 32'h0000_0100});
