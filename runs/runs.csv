@@ -8,3 +8,15 @@ first-route ECO,2026-12-20,ECO and GDS (extracted),-0.111,-0.43,0.058,as first-r
 lanes24-placement,2026-12-20,placement (ideal clocks),0.179,0.000,0.143,not routed,not routed,496979
 lanes24-placement +1.1 ns,2026-12-20,placement (ideal clocks; 1.1 ns more setup uncertainty),-0.921,-5.011,0.143,not routed,not routed,496979
 lanes24-placement trial tree,2026-12-20,trial clock tree (propagated clocks),-2.078,-53.407,-4.588,not routed,not routed,
+lanes24-route,2026-12-20,placement (ideal clocks; 1.1 ns more setup uncertainty),-1.126,-7.874,0.141,not routed,not routed,491086
+lanes24-route,2026-12-20,global route after repair (ss; hold ff),1.163,0.00,0.100,"3,283 gcell edges over derated capacity by 3,734 tracks, none over real capacity; upper layers off tracks (GRT-9013)",not routed,
+lanes24-route,2026-12-20,GDS and hand-off views (extracted; hold ss aged),1.036,0.00,-0.010,as global route,"0 router violations, 8 antenna nets, 42.3% of wire off tracks",527563
+route-tracks lighter adjustments,2026-12-20,detailed route (global route estimate),0.825,0.00,0.101,"576 gcell edges over derated capacity by 677 tracks",0 (9 antenna nets; 12.6% off tracks),
+route-tracks on tracks,2026-12-20,detailed route (global route estimate),1.059,0.00,0.101,"266 gcell edges over derated capacity by 338 tracks",0 (0 antenna nets; 0.3% off tracks),
+synthesis-target,2026-12-20,placement (ideal clocks; 1.1 ns more setup uncertainty),-0.155,-0.200,0.142,not routed,not routed,486244
+synthesis-target,2026-12-20,clock tree after repair (ss; hold ss),1.298,0.00,0.127,not routed,not routed,
+synthesis-target,2026-12-20,global route stopped on congestion (GRT-0116; tracks kept; lighter adjustments),,,,"3% of die over what detailed routing fills, up to 152%; trunk rule dropped on 2 nets",not routed,
+route-tracks full capacity,2026-12-20,detailed route (global route estimate),0.336,0.00,0.088,"no gcell edge over capacity; tightest spot 138% of what detailed routing fills",0 (0 antenna nets; 0.6% off tracks),
+lanes24-gds,2026-12-20,global route after repair (ss; hold ff),0.336,0.00,0.088,"no gcell edge over capacity; tightest spot 138% of what detailed routing fills",not routed,
+lanes24-gds,2026-12-20,detailed route (extracted; hold ss aged),0.385,0.00,-0.259,as global route,"0 router violations, 0 antenna nets, 0.6% of wire off tracks",
+lanes24-gds ECO,2026-12-20,ECO round and GDS (extracted; hold ss aged),0.385,0.00,0.109,as global route,"0 router violations, 0 antenna nets",513155
