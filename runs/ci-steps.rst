@@ -1,0 +1,72 @@
+CI steps and their summary
+==========================
+
+``make ci`` runs ``scripts/ci.sh``, which runs these steps in order, each
+with its log in ``build/ci/logs``, and ends with one line
+``ci: N passed, M failed``. It exits non-zero if any step failed. A step
+that cannot run because an earlier one failed counts as failed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Command
+     - Time (s)
+   * - model
+     - ``python3 -m pytest -q tests/model``
+     - 7
+   * - signoff
+     - ``signoff run ... --only lock,design,bench,mutants -j 8``; PASS, OPEN
+       or PARTIAL passes
+     - 333
+   * - flow
+     - ``make ci-flow``: synthesis, floorplan, global placement with the
+       scan chains, the flow's constraint, macro and supply checks
+     - 78
+   * - eqcheck
+     - ``make eqcheck`` on the netlist of the flow
+     - 16
+   * - early
+     - ``signoff run ... --early build/ci/pnr/global.def``
+     - 108
+   * - floorplan
+     - ``scripts/check_floorplan.py`` on the floorplan and placed DEFs
+     - 4
+   * - xcheck
+     - ``make xcheck-rtl``
+     - 1
+
+The whole run took 9 minutes 7 seconds on 8 threads pinned to 8 cores of
+the 15, in the working tree of the repository::
+
+    ci: step eqcheck passed in 16 s
+    ci: step early: SIGNOFF PARTIAL vector_tracker (not signed off): 5 passed; ...
+    ci: failed steps: signoff
+    ci: 6 passed, 1 failed
+
+The signoff step failed on the testbench, not on the flow: three bench runs
+fail on this RTL (``test=resets`` and ``test=apb_map`` read 0x00000002 from
+the CTRL register at reset where the testbench expects 0, and
+``test=timebase`` differs from the model at packet 27), so the mutant run
+cannot start, and the pending row for ``test=timebase`` covers a run that
+fails in another way than it states. The testbench files were being edited
+at the time, uncommitted.
+
+A broken constraint
+-------------------
+
+A copy of the working tree with the result stream's input delay on a port
+that does not exist (``get_ports result_ready_in`` in
+``constraints/func.sdc``) was run the same way::
+
+    input result_ready has no delay
+    Error: run_ci.tcl, 19 checks: the constraints leave gaps
+    ci: step eqcheck FAILED, it cannot run without the flow's netlist
+    ci: step early FAILED, it cannot run without the placed DEF
+    ci: step floorplan FAILED, it cannot run without the placed DEF
+    ci: failed steps: signoff flow eqcheck early floorplan
+    ci: 2 passed, 5 failed
+
+``make ci`` exited with status 2. In the copy the lock check had nothing to
+compare and was not applicable, and the signoff step failed on the same
+bench runs as above.
