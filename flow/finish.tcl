@@ -21,6 +21,18 @@ set fill_cells {
 filler_placement -prefix FILL_ $fill_cells
 global_connect
 
+# Rename nets that share a cell's name
+# Sign-off reads the netlist with Yosys, which refuses a net and a cell of
+# one name. Buffers that insert_buffer names after their net can have one.
+set block [ord::get_db_block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] ne "NULL"} {
+        $net rename ${name}_net
+        puts "finish: net $name renamed ${name}_net, the name of a cell"
+    }
+}
+
 # Check placement, supplies and antennas
 check_placement -verbose -report_file_name $report_dir/placement.rpt
 foreach net {VPWR VGND} {

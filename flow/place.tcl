@@ -75,12 +75,17 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
+# Buffer the ports
+# Every port that switches gets a buffer of its own between it and the
+# logic. Clock ports and ports under case analysis are left out.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout
-# scan_en is held by case analysis in this mode, so -case_ports is needed
-# for its buffer tree to the SCE pins.
+# The hook repairs the nets under case analysis too, which gives scan_en
+# its buffer tree to the SCE pins.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_design -case_ports
+repair_all_nets
 
 # Legalize
 detailed_placement
