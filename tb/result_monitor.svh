@@ -12,7 +12,6 @@
   int      words_received = 0;
   logic [31:0] partial_word [4];
   int      partial_length = 0;
-  longint  core_cycle = 0;
 
   // Expected words, compared as they arrive
   logic [31:0] expect_word[$];
@@ -26,11 +25,21 @@
   bit ready_hold_low = 1'b0;
   int ready_percent  = 100;
 
-  always @(posedge core_clk) begin
-    core_cycle <= core_cycle + 1;
-    #(DRIVE_DELAY);
-    result_ready = !ready_hold_low && ($urandom_range(99) < ready_percent);
+  // Drive result_ready after the edge, and only while it can change
+  // A process woken in every cycle costs a time step of its own per cycle.
+  initial begin
+    forever begin
+      @(posedge core_clk);
+      #(DRIVE_DELAY);
+      result_ready = !ready_hold_low && ($urandom_range(99) < ready_percent);
+      if (result_ready && ready_percent >= 100)
+        @(ready_hold_low or ready_percent);
+    end
   end
+
+  function automatic longint core_cycle();
+    return longint'(now_ns() / core_period);
+  endfunction
 
   function automatic int packet_length(input logic [31:0] word0);
     case (word0[31:28])
@@ -76,7 +85,7 @@
         for (int k = 0; k < 4; k++)
           packet.word[k] = (k < partial_length) ? partial_word[k] : 32'h0;
         packet.at_ns = now_ns();
-        packet.at_cycle = core_cycle;
+        packet.at_cycle = core_cycle();
         packets.push_back(packet);
       end
       packets_received++;

@@ -65,24 +65,37 @@ module sky130_sram_1kbyte_1rw1r_32x256_8 (
 
   // Write or read port 0 at the falling edge
   // The output holds only until the next falling edge, like the macro's,
-  // so a design that reads it a cycle late sees unknown data.
+  // so a design that reads it a cycle late sees unknown data. It is made
+  // unknown once after a read, not at every idle edge, because a new random
+  // value at each edge costs simulation time in every cycle.
+  logic dout0_live = 1'b0;
+  logic dout1_live = 1'b0;
+
   always @(negedge clk0) begin
     if (csb0_q === 1'b0 && web0_q === 1'b0) begin
       for (int b = 0; b < MASKS; b++)
         if (wmask0_q[b])
           mem[addr0_q][b*BYTE +: BYTE] = din0_q[b*BYTE +: BYTE];
-      dout0 <= 'x;
-    end else if (csb0_q === 1'b0) begin
+    end
+    if (csb0_q === 1'b0 && web0_q !== 1'b0) begin
       dout0 <= mem[addr0_q];
-    end else begin
+      dout0_live = 1'b1;
+    end else if (dout0_live) begin
       dout0 <= 'x;
+      dout0_live = 1'b0;
     end
     write_open = 1'b0;
   end
 
   // Read port 1 at the falling edge
   always @(negedge clk1) begin
-    dout1 <= (csb1_q === 1'b0) ? mem[addr1_q] : 'x;
+    if (csb1_q === 1'b0) begin
+      dout1 <= mem[addr1_q];
+      dout1_live = 1'b1;
+    end else if (dout1_live) begin
+      dout1 <= 'x;
+      dout1_live = 1'b0;
+    end
     read_open = 1'b0;
   end
 
