@@ -72,7 +72,11 @@ set scan_out_gate sky130_fd_sc_hd__and2_2
 set scan_sync_patterns [list {*.stage\[*\]*}]
 
 # Placement
-set place_density 0.55
+# The cells fill an eighth of the free core, so a low target density costs
+# little wire. At 0.55 the logic between the middle and east macro columns
+# asked up to 174% of what detailed routing can fill, and global routing
+# stopped there.
+set place_density 0.35
 set place_seed 1
 set max_fanout 24
 set clock_loss_margin 1.1
