@@ -8,23 +8,30 @@ define_corner_scenes {ss ff}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set trunk_inverter sky130_fd_sc_hd__clkinv_16
-set tap_cell sky130_fd_sc_hd__clkbuf_16
-set leaf_cells {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
-set trunk_segment_length 1200.0
+set tap_inverter sky130_fd_sc_hd__clkinv_16
+set leaf_inverter sky130_fd_sc_hd__clkinv_16
+set leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set tap_rows 4
 set tap_columns 4
-set leaf_options {-sink_clustering_size 48 -sink_clustering_max_diameter 300}
-set gate_cell sky130_fd_sc_hd__sdlclkp_4
-set gate_group_size 24
-set gate_group_span 120.0
-set balance_window 0.3
-set balance_rounds 8
-set balance_split_cell sky130_fd_sc_hd__clkbuf_8
-set balance_cells [dict create \
-    sky130_fd_sc_hd__clkdlybuf4s50_1 0.85 \
-    sky130_fd_sc_hd__clkbuf_2 0.3 \
-    sky130_fd_sc_hd__clkbuf_1 0.15]
+set spine_share 0.6
+set group_size 16
+set group_span 80.0
+set leaf_size 24
+set leaf_span 200.0
+set tap_fanout 4
+set branch_fanout 4
+set root_fanout 4
+set sram_buffer sky130_fd_sc_hd__clkbuf_2
 set hold_margin 0.1
+
+# Price the trunk wires at their real width
+# The platform's values are for met4 and met5 at minimum width on typical
+# extraction. Trunk wires are double width and double spacing, and measured
+# 0.19 to 0.30 fF/um on the slow extraction (the most over the SRAMs), so
+# the estimate takes 0.26 fF/um and half the sheet resistance per um.
+set_layer_rc -layer met4 -capacitance 2.6e-04 -resistance 7.8e-05
+set_layer_rc -layer met5 -capacitance 2.6e-04 -resistance 8.9e-06
 
 proc microns {value} {
     global dbu
@@ -37,6 +44,20 @@ proc cell_is {inst property} {
         return 0
     }
     return [get_property [lindex [get_lib_cells [$master getName]] 0] $property]
+}
+
+proc pin_location {iterm} {
+    set box [$iterm getBBox]
+    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            return $iterm
+        }
+    }
+    error "cts: [$inst getName] has no output"
 }
 
 # Find the sinks of a clock port
@@ -86,6 +107,71 @@ proc gated_nets {sinks} {
     return $nets
 }
 
+# Split located items into local groups
+# Items are {object x y}. They are binned on a square grid of the given
+# span, and each bin is cut along x into groups of at most the given size.
+# With merging, a group of under a quarter of that size, which would run
+# ahead of the others, joins the nearest group that has room for it.
+proc local_groups {items span size {merge 0}} {
+    set bins [dict create]
+    foreach item $items {
+        lassign $item object x y
+        dict lappend bins "[expr {int($x / $span)}] [expr {int($y / $span)}]" $item
+    }
+    set groups {}
+    dict for {key members} $bins {
+        set members [lsort -real -index 1 $members]
+        set count [expr {int(ceil([llength $members] / double($size)))}]
+        set per [expr {int(ceil([llength $members] / double($count)))}]
+        for {set start 0} {$start < [llength $members]} {incr start $per} {
+            lappend groups [lrange $members $start [expr {$start + $per - 1}]]
+        }
+    }
+    set small [expr {$merge ? max(2, $size / 4) : 0}]
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+        set group [lindex $groups $index]
+        if {[llength $group] == 0 || [llength $group] >= $small} {
+            continue
+        }
+        lassign [centroid $group] x y
+        set best -1
+        set best_distance [expr {2.0 * $span}]
+        for {set other 0} {$other < [llength $groups]} {incr other} {
+            set candidate [lindex $groups $other]
+            if {$other == $index || [llength $candidate] == 0 || [llength $candidate] + [llength $group] > $size} {
+                continue
+            }
+            lassign [centroid $candidate] ox oy
+            set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+            if {$distance < $best_distance} {
+                set best $other
+                set best_distance $distance
+            }
+        }
+        if {$best >= 0} {
+            lset groups $best [concat [lindex $groups $best] $group]
+            lset groups $index {}
+        }
+    }
+    set result {}
+    foreach group $groups {
+        if {[llength $group] > 0} {
+            lappend result $group
+        }
+    }
+    return $result
+}
+
+proc centroid {items} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach item $items {
+        set sum_x [expr {$sum_x + [lindex $item 1]}]
+        set sum_y [expr {$sum_y + [lindex $item 2]}]
+    }
+    return [list [expr {$sum_x / [llength $items]}] [expr {$sum_y / [llength $items]}]]
+}
+
 # Keep the core_clk pin on met4
 # The trunk must stay on met4 and met5 at double width from the port on, so
 # the pin moves up to met4 at the same spot of the south edge, as wide as a
@@ -104,19 +190,21 @@ if {$clock_layer ni {met4 met5} || $pin_width < 0.6} {
 }
 
 # Collect the sinks
-set port_net_name [[$clock_term getNet] getName]
+set port_net [[$clock_term getNet] getName]
 set core_sinks [clock_port_sinks core_clk]
 set core_gated [gated_nets $core_sinks]
 puts "cts: core_clk has [llength $core_sinks] sinks, [llength $core_gated] of them clock gates"
 
-# Find free places for trunk cells
-# Trunk buffers stand in the rows, so a point over a macro or its halo moves
+# Find free places for clock cells
+# Clock cells stand in the rows, so a point over a macro or its halo moves
 # to the nearest free spot outside it.
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
 set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
+set core_width [expr {$core_x1 - $core_x0}]
+set core_height [expr {$core_y1 - $core_y0}]
 set keep_out [expr {$macro_halo + 4.0}]
 set blocked {}
 foreach inst [$block getInsts] {
@@ -171,35 +259,40 @@ proc free_spot {x y} {
     error "cts: no free spot near $x $y"
 }
 
-# Add one trunk stage
-proc add_trunk_stage {name cell input_net output_net x y} {
-    global trunk_cells trunk_nets
+# Add one clock cell
+# The cell is placed at the nearest free spot, takes its input from the
+# given net and drives a new net of the given name.
+set clock_cells {}
+proc add_clock_cell {name cell input_net output_net x y} {
+    global clock_cells block
     lassign [free_spot $x $y] fx fy
-    set output_pin [expr {[string match *inv* $cell] ? "Y" : "X"}]
     make_net $output_net
     make_instance $name $cell
-    connect_pin $input_net $name/A
-    connect_pin $output_net $name/$output_pin
-    place_inst -name $name -location [list $fx $fy] -status PLACED
-    lappend trunk_cells $name
-    if {$input_net ni $trunk_nets} {
-        lappend trunk_nets $input_net
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set pin [[$iterm getMTerm] getName]
+        if {[$iterm getIoType] eq "INPUT"} {
+            connect_pin $input_net $name/$pin
+        } elseif {[$iterm getIoType] eq "OUTPUT"} {
+            connect_pin $output_net $name/$pin
+        }
     }
+    place_inst -name $name -location [list $fx $fy] -status PLACED
+    lappend clock_cells $name
     return [list $fx $fy]
 }
 
-set trunk_cells {}
-set trunk_nets {}
-
-# Assign the sinks to taps by location
-# The core is cut into a 4 x 4 grid of tap regions. Each sink goes to the
-# region it stands in, and each tap stands at the centre of its sinks.
-set core_width [expr {$core_x1 - $core_x0}]
-set core_height [expr {$core_y1 - $core_y0}]
-
-proc pin_location {iterm} {
-    set box [$iterm getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
+proc move_loads {loads net_name} {
+    global block
+    set net [$block findNet $net_name]
+    foreach load $loads {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
 }
 
 proc tap_region {x y} {
@@ -210,47 +303,40 @@ proc tap_region {x y} {
 }
 
 # Copy clock gates down to the leaves
-# A gate whose registers spread wide needs a deep tree of its own behind
-# it, which would put gated registers levels behind free ones. The gated
-# registers are split instead into local groups of at most 24 within a tap
-# region, and each group gets its own copy of the gate on the same enables,
-# which drives it directly. A gated register then sits as many levels below
-# its tap as a free one.
+# A gate whose registers spread wide would need a tree of its own behind it.
+# Its registers are split instead into local groups of at most 16 within
+# 80 um, and each group gets its own copy of the gate on the same enables,
+# which drives the group directly. The gate is then the second and last
+# leaf level.
 set cloned 0
+set nested 0
 foreach iterm $core_sinks {
     set gate [$iterm getInst]
     if {![cell_is $gate is_clock_gate]} {
         continue
     }
-    foreach pin [$gate getITerms] {
-        if {[$pin getIoType] eq "OUTPUT"} {
-            set output $pin
-        }
-    }
-    set groups [dict create]
+    set output [output_pin $gate]
+    set loads {}
     foreach load [[$output getNet] getITerms] {
         if {[$load getIoType] eq "INPUT"} {
+            if {[cell_is [$load getInst] is_clock_gate] || [cell_is [$load getInst] is_buffer]} {
+                incr nested
+            }
             lassign [pin_location $load] x y
-            set key "[tap_region $x $y] [expr {int($x / $gate_group_span)}] [expr {int($y / $gate_group_span)}]"
-            dict lappend groups $key [list $load $x $y]
+            lappend loads [list $load $x $y]
         }
     }
     set parts {}
-    dict for {key loads} $groups {
-        set loads [lsort -real -index 1 $loads]
-        for {set start 0} {$start < [llength $loads]} {incr start $gate_group_size} {
-            lappend parts [lrange $loads $start [expr {$start + $gate_group_size - 1}]]
-        }
+    set regions [dict create]
+    foreach load $loads {
+        dict lappend regions [tap_region [lindex $load 1] [lindex $load 2]] $load
+    }
+    dict for {region members} $regions {
+        set parts [concat $parts [local_groups $members $group_span $group_size]]
     }
     set index 0
-    foreach loads $parts {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach load $loads {
-            set sum_x [expr {$sum_x + [lindex $load 1]}]
-            set sum_y [expr {$sum_y + [lindex $load 2]}]
-        }
-        lassign [free_spot [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]] gx gy
+    foreach part $parts {
+        lassign [free_spot {*}[centroid $part]] gx gy
         if {$index == 0} {
             replace_cell $gate $gate_cell
             place_inst -name [$gate getName] -location [list $gx $gy] -status PLACED
@@ -272,136 +358,248 @@ foreach iterm $core_sinks {
                 $target connect [$pin getNet]
             }
         }
-        foreach load $loads {
-            [lindex $load 0] disconnect
-            [lindex $load 0] connect [$block findNet $copy_net]
-        }
+        move_loads $part $copy_net
         place_inst -name $copy -location [list $gx $gy] -status PLACED
         incr index
         incr cloned
     }
 }
+if {$nested > 0} {
+    error "cts: $nested clock gate outputs drive further gates or buffers"
+}
 set core_sinks [clock_port_sinks core_clk]
 puts "cts: $cloned clock gate copies, core_clk now has [llength $core_sinks] sinks"
 
-set region_sinks [dict create]
-foreach iterm $core_sinks {
-    lassign [pin_location $iterm] x y
-    dict lappend region_sinks [tap_region $x $y] [list $iterm $x $y]
-}
-
 # Take the sinks off the port net
-set port_net [[$clock_term getNet] getName]
 foreach iterm $core_sinks {
     $iterm disconnect
 }
 
-# Build the spine from the port to the core centre
-# The spine runs east along the south edge, under the macros, and then north
-# to the root at the centre. Its segments stay near 1.2 mm, so that one
-# inverter drives each within the clock transition limit, and their count
-# is even, so that the clock reaches the taps uninverted.
-set centre_x [expr {($core_x0 + $core_x1) / 2}]
-set centre_y [expr {($core_y0 + $core_y1) / 2}]
+# Give free registers and SRAMs their leaf buffers
+# Registers without a gate get a clock buffer for each local group, as
+# strong as a gate copy and as heavily loaded, so that both arrive together.
+# Each SRAM clock pin gets a buffer of its own next to it.
+set second_level {}
+set free_registers {}
+set sram_pins 0
+foreach iterm $core_sinks {
+    set inst [$iterm getInst]
+    lassign [pin_location $iterm] x y
+    if {[cell_is $inst is_clock_gate]} {
+        lappend second_level [list $iterm $x $y]
+    } elseif {[[$inst getMaster] isBlock]} {
+        set name clock_leaf_sram_$sram_pins
+        add_clock_cell $name $sram_buffer $port_net ${name}_net $x $y
+        move_loads [list [list $iterm $x $y]] ${name}_net
+        set buffer [$block findInst $name]
+        lappend second_level [list [$buffer findITerm A] {*}[pin_location [$buffer findITerm A]]]
+        incr sram_pins
+    } else {
+        lappend free_registers [list $iterm $x $y]
+    }
+}
+set buffer_count 0
+set regions [dict create]
+foreach register $free_registers {
+    dict lappend regions [tap_region [lindex $register 1] [lindex $register 2]] $register
+}
+dict for {region members} $regions {
+    foreach part [local_groups $members $group_span $group_size] {
+        set name clock_leaf_buffer_$buffer_count
+        add_clock_cell $name $leaf_buffer $port_net ${name}_net {*}[centroid $part]
+        move_loads $part ${name}_net
+        set buffer [$block findInst $name]
+        lappend second_level [list [$buffer findITerm A] {*}[pin_location [$buffer findITerm A]]]
+        incr buffer_count
+    }
+}
+foreach item $second_level {
+    [lindex $item 0] disconnect
+}
+puts "cts: [llength $free_registers] free registers under $buffer_count leaf buffers, $sram_pins SRAM clock pins"
+puts "cts: [llength $second_level] second-level leaf cells"
+
+# Give the second level its first-level inverters
+set first_level [dict create]
+set inverter_count 0
+set regions [dict create]
+foreach item $second_level {
+    dict lappend regions [tap_region [lindex $item 1] [lindex $item 2]] $item
+}
+dict for {region members} $regions {
+    foreach part [local_groups $members $leaf_span $leaf_size 1] {
+        set name clock_leaf_$inverter_count
+        add_clock_cell $name $leaf_inverter $port_net ${name}_net {*}[centroid $part]
+        move_loads $part ${name}_net
+        set inverter [$block findInst $name]
+        dict lappend first_level $region [list [$inverter findITerm A] {*}[pin_location [$inverter findITerm A]]]
+        incr inverter_count
+    }
+}
+foreach {region members} $first_level {
+    foreach item $members {
+        [lindex $item 0] disconnect
+    }
+}
+puts "cts: $inverter_count first-level leaf inverters"
+
+# Build the trunk
+# Two inverters carry the spine from the port to the root near the core
+# centre. Below the root every H-tree branch has its own inverter, because a
+# clkinv_16 that drives a whole split passes 0.5 ns of transition at the
+# slow corner. Root, branch and tap inverters come one for every four
+# inverters below them, so crowded regions get more of each.
+set trunk_nets [list $port_net]
+proc add_trunk_stage {name input_net output_net x y} {
+    global trunk_inverter trunk_nets
+    set location [add_clock_cell $name $trunk_inverter $input_net $output_net $x $y]
+    if {$output_net ni $trunk_nets} {
+        lappend trunk_nets $output_net
+    }
+    return $location
+}
+
+set centre_x [expr {$core_x0 + $core_width / 2}]
+set centre_y [expr {$core_y0 + $core_height / 2}]
 lassign [free_spot $port_x [expr {$core_y0 + 8.0}]] start_x start_y
 lassign [free_spot $centre_x $centre_y] root_x root_y
 set spine_length [expr {abs($root_x - $start_x) + abs($root_y - $start_y)}]
-set segments [expr {2 * max(1, int(ceil($spine_length / $trunk_segment_length / 2.0)))}]
-set step [expr {$spine_length / $segments}]
-puts [format "cts: spine %.0f um in %d segments, root at %.1f %.1f" $spine_length $segments $root_x $root_y]
-
-add_trunk_stage clock_trunk_port $trunk_inverter $port_net clock_trunk_spine_0 $start_x $start_y
-set input_net clock_trunk_spine_0
 set east [expr {abs($root_x - $start_x)}]
-for {set segment 1} {$segment < $segments} {incr segment} {
-    set along [expr {$segment * $step}]
-    if {$along <= $east} {
-        set x [expr {$start_x + ($root_x > $start_x ? 1 : -1) * $along}]
-        set y $start_y
-    } else {
-        set x $root_x
-        set y [expr {$start_y + ($root_y > $start_y ? 1 : -1) * ($along - $east)}]
-    }
-    add_trunk_stage clock_trunk_spine_$segment $trunk_inverter $input_net clock_trunk_spine_$segment $x $y
-    set input_net clock_trunk_spine_$segment
+set along [expr {$spine_length * $spine_share}]
+if {$along <= $east} {
+    set spine_x [expr {$start_x + ($root_x > $start_x ? 1 : -1) * $along}]
+    set spine_y $start_y
+} else {
+    set spine_x $root_x
+    set spine_y [expr {$start_y + ($root_y > $start_y ? 1 : -1) * ($along - $east)}]
 }
-add_trunk_stage clock_trunk_root $trunk_inverter $input_net clock_trunk_h0 $root_x $root_y
+puts [format "cts: spine %.0f um, inverter at %.1f %.1f, root at %.1f %.1f" $spine_length $spine_x $spine_y $root_x $root_y]
+add_trunk_stage clock_trunk_port $port_net clock_trunk_spine_0 $start_x $start_y
+add_trunk_stage clock_trunk_spine clock_trunk_spine_0 clock_trunk_spine_1 $spine_x $spine_y
 
-# Build the H-tree
-# Each level splits its region in two, across x first and then across y,
-# and an inverter at the centre of each half drives the next level. After
-# three levels below the root, each net reaches the two taps of its region.
-# A branch whose regions hold no sink is left out.
-proc region_has_sinks {column_lo column_hi row_lo row_hi} {
-    global region_sinks
-    dict for {key sinks} $region_sinks {
-        lassign $key column row
-        if {$column >= $column_lo && $column < $column_hi && $row >= $row_lo && $row < $row_hi} {
-            return 1
+set tap_cells {}
+set tap_nets {}
+for {set quadrant_column 0} {$quadrant_column < 2} {incr quadrant_column} {
+    for {set quadrant_row 0} {$quadrant_row < 2} {incr quadrant_row} {
+        set quadrant_regions {}
+        for {set column [expr {2 * $quadrant_column}]} {$column < 2 * $quadrant_column + 2} {incr column} {
+            for {set row [expr {2 * $quadrant_row}]} {$row < 2 * $quadrant_row + 2} {incr row} {
+                if {[dict exists $first_level "$column $row"]} {
+                    lappend quadrant_regions [list $column $row]
+                }
+            }
+        }
+        if {[llength $quadrant_regions] == 0} {
+            continue
+        }
+        set quadrant_x [expr {$core_x0 + (2 * $quadrant_column + 1) * $core_width / 4}]
+        set quadrant_y [expr {$core_y0 + (2 * $quadrant_row + 1) * $core_height / 4}]
+        set quadrant_branches 0
+        foreach region $quadrant_regions {
+            set taps [expr {int(ceil([llength [dict get $first_level $region]] / double($tap_fanout)))}]
+            incr quadrant_branches [expr {int(ceil($taps / double($branch_fanout)))}]
+        }
+        set root_count [expr {int(ceil($quadrant_branches / double($root_fanout)))}]
+        for {set root 0} {$root < $root_count} {incr root} {
+            set root_name clock_trunk_root_${quadrant_column}_${quadrant_row}_$root
+            add_trunk_stage $root_name clock_trunk_spine_1 ${root_name}_net $root_x $root_y
+        }
+        set branch_index 0
+        foreach region $quadrant_regions {
+            lassign $region column row
+            set tap_x [expr {$core_x0 + ($column + 0.5) * $core_width / $tap_columns}]
+            set tap_y [expr {$core_y0 + ($row + 0.5) * $core_height / $tap_rows}]
+            set inverters [dict get $first_level $region]
+            set tap_count [expr {int(ceil([llength $inverters] / double($tap_fanout)))}]
+            set branch_count [expr {int(ceil($tap_count / double($branch_fanout)))}]
+            for {set branch 0} {$branch < $branch_count} {incr branch} {
+                set branch_name clock_trunk_branch_${column}_${row}_$branch
+                set root_name clock_trunk_root_${quadrant_column}_${quadrant_row}_[expr {$branch_index % $root_count}]
+                add_trunk_stage $branch_name ${root_name}_net ${branch_name}_net $quadrant_x $quadrant_y
+                incr branch_index
+            }
+            # split the region's inverters into sectors around the tap point
+            set sorted {}
+            foreach item $inverters {
+                lappend sorted [list {*}$item [expr {atan2([lindex $item 2] - $tap_y, [lindex $item 1] - $tap_x)}]]
+            }
+            set sorted [lsort -real -index 3 $sorted]
+            set per [expr {int(ceil([llength $sorted] / double($tap_count)))}]
+            for {set index 0} {$index < $tap_count} {incr index} {
+                set share [lrange $sorted [expr {$index * $per}] [expr {($index + 1) * $per - 1}]]
+                if {[llength $share] == 0} {
+                    continue
+                }
+                set branch_name clock_trunk_branch_${column}_${row}_[expr {$index % $branch_count}]
+                set tap clock_tap_${column}_${row}_$index
+                lassign [add_clock_cell $tap $tap_inverter ${branch_name}_net ${tap}_net $tap_x $tap_y] placed_x placed_y
+                move_loads $share ${tap}_net
+                lappend tap_cells $tap
+                lappend tap_nets ${tap}_net
+                puts [format "cts: tap %-16s at %7.1f %7.1f drives %2d leaf inverters" $tap $placed_x $placed_y [llength $share]]
+            }
         }
     }
-    return 0
+}
+puts "cts: trunk has [llength $trunk_nets] nets, [llength $tap_cells] taps, [llength $clock_cells] clock cells"
+
+# Walk the core clock tree
+# Each sink comes back with its driver, the number of inverters on its path
+# from the port and the clock cells on that path.
+proc core_clock_sinks {} {
+    global block
+    set result {}
+    set pending [list [list [[$block findBTerm core_clk] getNet] 0 {}]]
+    while {[llength $pending] > 0} {
+        lassign [lindex $pending 0] net inversions path
+        set pending [lrange $pending 1 end]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "OUTPUT"} {
+                set driver [[$iterm getInst] getName]
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set inverter [cell_is $inst is_inverter]
+            if {$inverter || [cell_is $inst is_buffer] || [cell_is $inst is_clock_gate]} {
+                if {[cell_is $inst is_clock_gate] && $inversions % 2 != 0} {
+                    error "cts: clock gate [$inst getName] sees an inverted clock"
+                }
+                set net_out [[output_pin $inst] getNet]
+                if {$net_out ne "NULL"} {
+                    lappend pending [list $net_out [expr {$inversions + $inverter}] [concat $path [list [$inst getName]]]]
+                }
+            } else {
+                lappend result [list "[$inst getName]/[[$iterm getMTerm] getName]" $driver $inversions $path]
+            }
+        }
+    }
+    return $result
 }
 
-proc add_tap {input_net column row} {
-    global region_sinks tap_cell tap_nets tap_cells block
-    set sinks [dict get $region_sinks "$column $row"]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach sink $sinks {
-        set sum_x [expr {$sum_x + [lindex $sink 1]}]
-        set sum_y [expr {$sum_y + [lindex $sink 2]}]
-    }
-    set tap clock_tap_${column}_${row}
-    set tap_net ${tap}_net
-    lassign [add_trunk_stage $tap $tap_cell $input_net $tap_net \
-        [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]] tap_x tap_y
-    set net [$block findNet $tap_net]
-    foreach sink $sinks {
-        [lindex $sink 0] connect $net
-    }
-    lappend tap_nets $tap_net
-    lappend tap_cells $tap
-    puts [format "cts: tap %-14s at %7.1f %7.1f drives %4d sinks" $tap $tap_x $tap_y [llength $sinks]]
-}
-
-proc build_branch {name input_net column_lo column_hi row_lo row_hi level} {
-    global core_x0 core_y0 core_width core_height tap_columns tap_rows region_sinks trunk_inverter
-    if {![region_has_sinks $column_lo $column_hi $row_lo $row_hi]} {
-        return
-    }
-    if {$column_hi - $column_lo == 1 && $row_hi - $row_lo == 1} {
-        add_tap $input_net $column_lo $row_lo
-        return
-    }
-    set x [expr {$core_x0 + ($column_lo + $column_hi) / 2.0 / $tap_columns * $core_width}]
-    set y [expr {$core_y0 + ($row_lo + $row_hi) / 2.0 / $tap_rows * $core_height}]
-    set output_net ${name}_net
-    add_trunk_stage $name $trunk_inverter $input_net $output_net $x $y
-    if {$level % 2 == 1} {
-        set middle [expr {($row_lo + $row_hi) / 2}]
-        build_branch ${name}0 $output_net $column_lo $column_hi $row_lo $middle [expr {$level + 1}]
-        build_branch ${name}1 $output_net $column_lo $column_hi $middle $row_hi [expr {$level + 1}]
-    } else {
-        set middle [expr {($column_lo + $column_hi) / 2}]
-        build_branch ${name}0 $output_net $column_lo $middle $row_lo $row_hi [expr {$level + 1}]
-        build_branch ${name}1 $output_net $middle $column_hi $row_lo $row_hi [expr {$level + 1}]
+# Check the clock polarity
+# Registers capture on the rising edge and the gates' latches are open while
+# the clock is low, so every path from the port must pass an even number of
+# inverters.
+set odd 0
+set sink_count 0
+foreach sink [core_clock_sinks] {
+    incr sink_count
+    if {[lindex $sink 2] % 2 != 0} {
+        incr odd
     }
 }
+if {$odd > 0} {
+    error "cts: $odd of $sink_count core_clk sinks see an inverted clock"
+}
+puts "cts: $sink_count core_clk sinks, each behind an even number of inverters"
 
-set tap_nets {}
-set tap_cells {}
-set middle [expr {$tap_columns / 2}]
-build_branch clock_trunk_h1_0 clock_trunk_h0 0 $middle 0 $tap_rows 1
-build_branch clock_trunk_h1_1 clock_trunk_h0 $middle $tap_columns 0 $tap_rows 1
-puts "cts: trunk has [llength $trunk_cells] cells on [llength $trunk_nets] nets, [llength $tap_cells] taps"
-
-# Legalize and hold the trunk
+# Legalize the clock cells
 detailed_placement
-foreach name $trunk_cells {
-    [$block findInst $name] setPlacementStatus FIRM
-}
-set_dont_touch [get_cells $trunk_cells]
 
 # Give the trunk its wires
 # Trunk nets take double width and double spacing on met4 and met5 and may
@@ -416,176 +614,153 @@ foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk_guides -net $net
 }
 set_net_routing -layers met4-met5 [get_nets $trunk_nets]
-
-# Report the trunk latency
-# Before the leaves are built the tap inputs see the trunk alone.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set latest 0.0
-set earliest 1e9
-foreach tap $tap_cells {
-    set arrival [get_property [get_pins $tap/A] arrival_max_rise]
-    set latest [expr {max($latest, $arrival)}]
-    set earliest [expr {min($earliest, $arrival)}]
-    puts [format "cts: trunk latency to %-14s %.3f ns (ss)" $tap $arrival]
+foreach name $clock_cells {
+    [[output_pin [$block findInst $name]] getNet] setSigType CLOCK
 }
-set port_arrival [get_property [get_pins clock_trunk_port/A] arrival_max_rise]
-puts [format "cts: trunk latency port %.3f ns, taps %.3f to %.3f ns, spread %.3f ns (ss)" \
-    $port_arrival $earliest $latest [expr {$latest - $earliest}]]
 
-# Build the leaves
-# Each tap net gets a tree of its own. The core gates drive their small
-# groups directly, while the gated nets of pclk and sample_clk, which get
-# small trees from their ports, are listed too.
+# Build the small trees of pclk and sample_clk
 set pclk_sinks [clock_port_sinks pclk]
 set sample_sinks [clock_port_sinks sample_clk]
-set leaf_nets [concat $tap_nets \
+set small_nets [concat \
     [[[$block findBTerm pclk] getNet] getName] [gated_nets $pclk_sinks] \
     [[[$block findBTerm sample_clk] getNet] getName] [gated_nets $sample_sinks]]
-clock_tree_synthesis -clk_nets $leaf_nets -buf_list $leaf_cells -root_buf sky130_fd_sc_hd__clkbuf_16 \
-    -apply_ndr none {*}$leaf_options
+clock_tree_synthesis -clk_nets $small_nets -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
+    -root_buf sky130_fd_sc_hd__clkbuf_8 -apply_ndr none
 set ::clock_tree_built 1
 read_corner_constraints {ss ff}
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# Find the core_clk sinks and their drivers
-proc leaf_sinks {} {
-    global block
-    set result {}
-    set pending [list [[$block findBTerm core_clk] getNet]]
-    set seen [dict create]
-    while {[llength $pending] > 0} {
-        set net [lindex $pending 0]
-        set pending [lrange $pending 1 end]
-        if {[dict exists $seen [$net getName]]} {
-            continue
-        }
-        dict set seen [$net getName] 1
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                set driver [$iterm getInst]
-            }
-        }
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            if {[cell_is $inst is_buffer] || [cell_is $inst is_inverter] || [cell_is $inst is_clock_gate]} {
-                foreach out [$inst getITerms] {
-                    if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-                        lappend pending [$out getNet]
-                    }
-                }
-                if {$driver ne ""} {
-                    lappend result [list "" $driver]
-                }
-            } else {
-                lappend result [list "[$inst getName]/[[$iterm getMTerm] getName]" $driver]
-            }
-        }
-    }
-    return $result
-}
+save_stage cts_tree
 
-proc measure_sinks {label} {
+# Report the tree at the slow corner
+proc report_core_tree {label} {
     set latest -1e9
     set earliest 1e9
-    foreach sink [leaf_sinks] {
-        if {[lindex $sink 0] eq ""} {
-            continue
+    foreach sink [core_clock_sinks] {
+        set pin [lindex $sink 0]
+        set arrival [get_property [get_pins $pin] arrival_max_rise]
+        if {$arrival > $latest} {
+            set latest $arrival
+            set latest_pin $pin
         }
-        set arrival [get_property [get_pins [lindex $sink 0]] arrival_max_rise]
-        set latest [expr {max($latest, $arrival)}]
-        set earliest [expr {min($earliest, $arrival)}]
+        if {$arrival < $earliest} {
+            set earliest $arrival
+            set earliest_pin $pin
+        }
     }
     puts [format "cts: %s: core_clk sinks from %.3f to %.3f ns, skew %.3f ns (ss)" $label $earliest $latest [expr {$latest - $earliest}]]
-    return [list $earliest $latest]
+    puts "cts: latest sink $latest_pin, earliest $earliest_pin"
+    return [list $earliest_pin $latest_pin]
 }
 
-# Balance the leaves
-# The tree builder balances each listed net on its own, so leaves of
-# different taps arrive apart. Sinks more than the window ahead of the
-# latest sink of the clock are delayed, for a few rounds: a leaf driver
-# whose loads are all early sinks gets a delay cell in front of its input,
-# and the early sinks of any other net are split off behind a buffer of
-# their own, which a later round can then delay as a whole.
-measure_sinks "leaves built"
-for {set round 1} {$round <= $balance_rounds} {incr round} {
-    set driver_sinks [dict create]
-    set mixed [dict create]
+set taps_latest 0.0
+set taps_earliest 1e9
+foreach tap $tap_cells {
+    set arrival [get_property [get_pins $tap/A] arrival_max_rise]
+    set taps_latest [expr {max($taps_latest, $arrival)}]
+    set taps_earliest [expr {min($taps_earliest, $arrival)}]
+}
+puts [format "cts: tap inputs from %.3f to %.3f ns (ss)" $taps_earliest $taps_latest]
+lassign [report_core_tree "tree built"] earliest_pin latest_pin
+foreach pin [list $latest_pin $earliest_pin] {
+    report_checks -from [get_pins $pin] -scenes ss -path_delay max -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3
+}
+
+# Balance the leaves by cell size
+# A leaf cell whose sinks all arrive over 0.3 ns before the latest takes the
+# next slower size, level by level, so no delay cell is added. A change that
+# brings its sinks within 0.1 ns of the latest or its slew over 0.38 ns is
+# taken back, since the routed wires add to both. Taps keep their size,
+# because a slowed tap became the latest path once routed.
+set cell_steps {
+    {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
+    {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
+    {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+}
+set balance_window 0.3
+set balance_guard 0.1
+set slew_limit 0.38
+
+proc next_size {master} {
+    global cell_steps
+    foreach steps $cell_steps {
+        set index [lsearch -exact $steps $master]
+        if {$index >= 0 && $index + 1 < [llength $steps]} {
+            return [lindex $steps [expr {$index + 1}]]
+        }
+    }
+    return ""
+}
+
+proc output_slew {name} {
+    global block
+    set inst [$block findInst $name]
+    return [get_property [get_pins $name/[[[output_pin $inst] getMTerm] getName]] slew_max]
+}
+
+foreach {level depth} {"first level" 6 "second level" 7 "second level" 7} {
+    set subtree_late [dict create]
+    set subtree_pins [dict create]
     set latest -1e9
-    foreach sink [leaf_sinks] {
-        lassign $sink pin driver
-        if {$driver eq ""} {
-            continue
-        }
-        set name [$driver getName]
-        if {$pin eq ""} {
-            dict set mixed $name 1
-            continue
-        }
+    foreach sink [core_clock_sinks] {
+        lassign $sink pin driver inversions path
         set arrival [get_property [get_pins $pin] arrival_max_rise]
         set latest [expr {max($latest, $arrival)}]
-        dict lappend driver_sinks $name [list $pin $arrival]
+        set cell [lindex $path [expr {$depth - 1}]]
+        if {$cell eq ""} {
+            set cell $driver
+        }
+        if {![dict exists $subtree_late $cell] || $arrival > [dict get $subtree_late $cell]} {
+            dict set subtree_late $cell $arrival
+        }
+        dict lappend subtree_pins $cell $pin
     }
-    set smallest [lindex [dict values $balance_cells] end]
-    set inserted 0
-    dict for {name sinks} $driver_sinks {
-        if {[string match clock_trunk_* $name]} {
+    set changed {}
+    dict for {cell late} $subtree_late {
+        if {$latest - $late <= $balance_window} {
             continue
         }
-        set early {}
-        set early_latest -1e9
-        set all_latest -1e9
-        foreach sink $sinks {
-            lassign $sink pin arrival
-            set all_latest [expr {max($all_latest, $arrival)}]
-            if {$latest - $balance_window - $arrival >= $smallest} {
-                lappend early $pin
-                set early_latest [expr {max($early_latest, $arrival)}]
-            }
+        set inst [$block findInst $cell]
+        set master [[$inst getMaster] getName]
+        set next [next_size $master]
+        if {$next ne ""} {
+            replace_cell $inst $next
+            lappend changed [list $cell $master]
         }
-        if {[llength $early] == 0} {
-            continue
-        }
-        set deficit [expr {$latest - $balance_window - $early_latest}]
-        dict for {cell delay} $balance_cells {
-            if {$delay <= $deficit} {
-                break
-            }
-        }
-        set driver [$block findInst $name]
-        if {[llength $early] == [llength $sinks] && ![dict exists $mixed $name]} {
-            set input ""
-            foreach iterm [$driver getITerms] {
-                if {[$iterm getIoType] eq "INPUT" && [[$iterm getMTerm] getName] in {A CLK}} {
-                    set input $iterm
-                }
-            }
-            if {$input eq ""} {
-                continue
-            }
-            set loads [get_pins "$name/[[$input getMTerm] getName]"]
-            lassign [pin_location $input] x y
-        } else {
-            set cell $balance_split_cell
-            set loads [get_pins $early]
-            lassign [pin_location [lindex [$driver getITerms] 0]] x y
-        }
-        insert_buffer -buffer_cell $cell -load_pins $loads -location [list $x $y] \
-            -buffer_name clock_balance -net_name clock_balance_net
-        incr inserted
     }
-    detailed_placement
     estimate_parasitics -placement
-    measure_sinks "balance round $round, $inserted cells"
-    if {$inserted == 0} {
-        break
+    set undone 0
+    foreach change $changed {
+        lassign $change cell master
+        set late -1e9
+        foreach pin [dict get $subtree_pins $cell] {
+            set late [expr {max($late, [get_property [get_pins $pin] arrival_max_rise])}]
+        }
+        if {[output_slew $cell] > $slew_limit || $late > $latest - $balance_guard} {
+            replace_cell [$block findInst $cell] $master
+            incr undone
+        }
     }
+    if {$undone > 0} {
+        estimate_parasitics -placement
+    }
+    report_core_tree "balance $level, [expr {[llength $changed] - $undone}] cells slower"
+}
+
+# Legalize and hold the clock cells
+detailed_placement
+foreach name $clock_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $clock_cells]
+estimate_parasitics -placement
+lassign [report_core_tree "balanced"] earliest_pin latest_pin
+foreach pin [list $latest_pin $earliest_pin] {
+    report_checks -from [get_pins $pin] -scenes ss -path_delay max -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3
 }
 report_corner_slack {ss ff} "cts: after the tree"
 
@@ -595,8 +770,7 @@ repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement
 report_corner_slack {ss ff} "cts: after repair"
-report_clock_skew
-report_clock_latency
+report_core_tree "after repair"
 
 # Put the full trunk rule back
 foreach net $trunk_nets {
