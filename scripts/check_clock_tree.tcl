@@ -9,6 +9,7 @@ set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$pn
 set late_pin_ns [expr {[info exists ::env(CHECK_LATE_PIN_NS)] ? $::env(CHECK_LATE_PIN_NS) : 0.0}]
 set skew_limit 0.6
 set insertion_limit 3.5
+set transition_limit 0.5
 set clock_name core_clk
 
 # Load the layout at one corner
@@ -42,6 +43,7 @@ proc lib_property {master property} {
 }
 
 set sinks {}
+set tree_pins {}
 set pending [list [[$block findBTerm $clock_name] getNet]]
 set seen [dict create]
 while {[llength $pending] > 0} {
@@ -58,6 +60,7 @@ while {[llength $pending] > 0} {
         set inst [$iterm getInst]
         set master [$inst getMaster]
         if {[lib_property $master is_buffer] || [lib_property $master is_inverter] || [lib_property $master is_clock_gate]} {
+            lappend tree_pins "[$inst getName]/[[$iterm getMTerm] getName]"
             foreach out [$inst getITerms] {
                 if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
                     lappend pending [$out getNet]
@@ -108,10 +111,23 @@ foreach name $sinks {
 }
 set skew [expr {$latest - $earliest}]
 
+# Measure the clock transition
+# Every sink and every input along the tree is held to the clock limit.
+set worst_slew 0.0
+set worst_slew_pin ""
+foreach name [concat $sinks $tree_pins] {
+    set slew [get_property [get_pins $name] slew_max]
+    if {$slew > $worst_slew} {
+        set worst_slew $slew
+        set worst_slew_pin $name
+    }
+}
+
 # Judge the tree
 puts [format "check_clock_tree: %s: insertion %.3f ns at %s (limit %.1f)" $corner $latest $latest_pin $insertion_limit]
 puts [format "check_clock_tree: %s: earliest %.3f ns at %s" $corner $earliest $earliest_pin]
 puts [format "check_clock_tree: %s: skew %.3f ns (limit %.1f)" $corner $skew $skew_limit]
+puts [format "check_clock_tree: %s: transition %.3f ns at %s (limit %.1f)" $corner $worst_slew $worst_slew_pin $transition_limit]
 set failures {}
 if {$unclocked > 0} {
     lappend failures "$unclocked sinks without a clock arrival"
@@ -122,6 +138,13 @@ if {$latest > $insertion_limit} {
 if {$skew > $skew_limit} {
     lappend failures [format "skew %.3f ns" $skew]
 }
+if {$worst_slew > $transition_limit} {
+    lappend failures [format "transition %.3f ns" $worst_slew]
+}
+
+# Show the clock path to the latest sink stage by stage
+report_checks -from [get_pins $latest_pin] -path_delay max -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 -group_path_count 1
 if {[llength $failures] > 0} {
     puts "check_clock_tree: $corner: FAIL ([join $failures {, }])"
     exit 1
