@@ -20,5 +20,7 @@ route-tracks full capacity,2026-12-20,detailed route (global route estimate),0.3
 lanes24-gds,2026-12-20,global route after repair (ss; hold ff),0.336,0.00,0.088,"no gcell edge over capacity; tightest spot 138% of what detailed routing fills",not routed,
 lanes24-gds,2026-12-20,detailed route (extracted; hold ss aged),0.385,0.00,-0.259,as global route,"0 router violations, 0 antenna nets, 0.6% of wire off tracks",
 lanes24-gds ECO,2026-12-20,ECO round and GDS (extracted; hold ss aged),0.385,0.00,0.109,as global route,"0 router violations, 0 antenna nets",513155
+placement-density 0.55,2026-12-20,global route stopped on congestion (GRT-0116),0.783,0.00,0.223,"4% of die over what detailed routing fills, up to 174%",not routed,
+placement-density 0.35,2026-12-20,detailed route (global route estimate; hold ff),1.189,0.00,0.106,"tightest spot 157%, 2.4% of die over 100%","0 router violations, 0 antenna nets, 0.1% off tracks",
 clock-tree-rebuild,2026-12-20,clock tree after repair (placement estimate; hold ff),0.250,0.00,0.100,not routed,not routed,
 clock-tree-rebuild,2026-12-20,detailed route and finishing (extracted; hold ff),0.176,0.00,0.089,"1 gcell edge short of tracks after global routing","0 router violations, 0 antenna violations",523598
