@@ -23,15 +23,3 @@ proc route_globally {args} {
         global_route {*}$args
     }
 }
-
-# Repair slew, load and fanout, also on nets under case analysis
-# scan_en and scan_mode are held by case analysis in functional mode, and
-# laypnr leaves their nets unbuffered without -case_ports, although they
-# switch in scan shift. OpenROAD has no such option.
-proc repair_all_nets {args} {
-    if {[llength [info commands set_net_routing]]} {
-        repair_design -case_ports {*}$args
-    } else {
-        repair_design {*}$args
-    }
-}
