@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted wires
 global_route -start_incremental
-repair_all_nets
+repair_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 

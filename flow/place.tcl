@@ -81,11 +81,9 @@ foreach blockage [$block getBlockages] {
 buffer_ports -inputs -outputs
 
 # Repair slew, load and fanout
-# The hook repairs the nets under case analysis too, which gives scan_en
-# its buffer tree to the SCE pins.
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
-repair_all_nets
+repair_nets
 
 # Legalize
 detailed_placement

@@ -78,7 +78,7 @@ report_corner_slack {ss ff} "route: global route"
 
 # Repair timing on the global routes
 global_route -start_incremental
-repair_all_nets
+repair_nets
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -292,7 +292,7 @@ proc reconnect {iterm net} {
 
 # Wire one chain from scan_in[i] to scan_out[i]
 proc stitch_chain {index atoms} {
-    global scan_out_gate
+    global scan_out_gate scan_out_buffer
     set block [ord::get_db_block]
     set flops [concat {*}$atoms]
     set previous [scan_port_net "scan_in\[$index\]"]
@@ -311,15 +311,25 @@ proc stitch_chain {index atoms} {
     set gate [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_gate] "scan_out_gate_$index"]
     [$gate findITerm A] connect $previous
     [$gate findITerm B] connect [scan_port_net scan_mode]
-    set output [odb::dbNet_create $block "scan_out_gated_$index"]
-    [$gate findITerm X] connect $output
+    set gated [odb::dbNet_create $block "scan_out_gated_$index"]
+    [$gate findITerm X] connect $gated
+
+    # Drive the port from a buffer of its own
+    # Port buffering leaves scan_out out, since case analysis makes it
+    # constant in functional mode.
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $scan_out_buffer] "scan_out_buffer_$index"]
+    [$buffer findITerm A] connect $gated
+    set output [odb::dbNet_create $block "scan_out_port_$index"]
+    [$buffer findITerm X] connect $output
     $port connect $output
 
-    # Seat the gate at the core edge next to its pin
+    # Seat both cells at the core edge next to the pin
     set pin_box [[lindex [$port getBPins] 0] getBBox]
     set core [$block getCoreArea]
-    $gate setLocation [$pin_box xMin] [$core yMin]
-    $gate setPlacementStatus PLACED
+    foreach inst [list $gate $buffer] {
+        $inst setLocation [$pin_box xMin] [$core yMin]
+        $inst setPlacementStatus PLACED
+    }
     return [llength $flops]
 }
 

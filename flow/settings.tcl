@@ -69,6 +69,7 @@ set scan_chains_core 14
 set scan_chain_pclk 14
 set scan_chain_sample 15
 set scan_out_gate sky130_fd_sc_hd__and2_2
+set scan_out_buffer sky130_fd_sc_hd__buf_2
 set scan_sync_patterns [list {*.stage\[*\]*}]
 
 # Placement

@@ -46,3 +46,15 @@ proc save_stage {stage} {
     write_def $pnr_dir/$stage.def
     puts "flow: saved $pnr_dir/$stage.odb and $stage.def"
 }
+
+# Repair slew, load and fanout with the scan ports free
+# Case analysis holds scan_en and scan_mode at 0 in functional mode, and the
+# timer then sees no transition on their nets, although both switch in scan
+# shift (1.56 ns at an SCE pin where it read 0.34 ns). They are freed for
+# the repair and held again after it.
+proc repair_nets {} {
+    set scan_ports [get_ports {scan_en scan_mode}]
+    unset_case_analysis $scan_ports
+    repair_design
+    set_case_analysis 0 $scan_ports
+}
