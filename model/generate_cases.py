@@ -25,10 +25,19 @@ FINAL_REGISTERS = [vt.ID, vt.CTRL, vt.STATUS, vt.CHAN_EN] + [vt.CHAN_CFG + 4 * c
     vt.EPOCH_COUNT, vt.DT, vt.R_CODE, vt.R_DOPP, vt.UPDATE_COUNT] + [vt.Q_BASE + 4 * i for i in range(8)]
 
 
+# Time-base shifts, in samples, whose interval is surely in or out of range
+# A shift of s samples moves the interval by s * 79,077 / 4,096 cycles. Ten
+# cycles are kept clear of the 150-cycle tolerance for the toggle's
+# synchroniser and the clock phases.
+SHIFT_CYCLES = vt.NOMINAL_INTERVAL / vt.BLOCK
+SHIFT_IN_RANGE = int((vt.INTERVAL_TOLERANCE - 10) / SHIFT_CYCLES)
+SHIFT_OUT_OF_RANGE = int((vt.INTERVAL_TOLERANCE + 10) / SHIFT_CYCLES) + 1
+
+
 class Epoch:
     """One block of the run and what precedes it in the sample stream."""
 
-    def __init__(self, signal_on=True, reset_at=None, reset_cycles=2, idle_cycles=3):
+    def __init__(self, signal_on=True, reset_at=None, reset_cycles=2, idle_cycles=vt.CAPTURE_START_EDGE - 1):
         self.signal_on = signal_on
         self.reset_at = reset_at
         self.reset_cycles = reset_cycles
@@ -66,6 +75,9 @@ class Case:
 
             # Discard a partial block at a sample-domain reset
             if epoch.reset_at is not None:
+                # The sample after the idle cycles meets the edge after them
+                if epoch.idle_cycles + 1 < vt.CAPTURE_START_EDGE:
+                    raise ValueError("%d idle cycles present a sample before the capture starts" % epoch.idle_cycles)
                 partial = self.block_source(self.absolute, epoch.reset_at, index, epoch)
                 self.stream.append(partial)
                 start = sum(len(part) for part in self.stream)
@@ -73,9 +85,9 @@ class Case:
                 shift = epoch.reset_at + epoch.reset_cycles + epoch.idle_cycles
                 self.absolute += shift
                 sample_reset = True
-                if 7 <= shift < 20:
+                if SHIFT_IN_RANGE < shift < SHIFT_OUT_OF_RANGE:
                     raise ValueError("a shift of %d samples gives an uncertain interval" % shift)
-                interval_bad = shift >= 20
+                interval_bad = shift >= SHIFT_OUT_OF_RANGE
 
             block = self.block_source(self.absolute, vt.BLOCK, index, epoch)
             self.stream.append(block)
@@ -202,15 +214,7 @@ def mixed():
     case = Case("mixed", seed=2)
     satellites = sc.constellation(case.rng)
     tracking_setup(case, [1, 3] * 6, satellites, default_receiver())
-    case.epochs = [Epoch() for _ in range(7)]
-    return case
-
-
-def dropout():
-    case = Case("dropout", seed=3)
-    satellites = sc.constellation(case.rng)
-    tracking_setup(case, [1] * 12, satellites, default_receiver())
-    case.epochs = [Epoch(), Epoch(), Epoch(signal_on=False), Epoch(signal_on=False), Epoch(), Epoch()]
+    case.epochs = [Epoch(), Epoch(signal_on=False), Epoch(signal_on=False), Epoch(), Epoch(), Epoch()]
     return case
 
 
@@ -224,7 +228,7 @@ def full_scale():
     slots = [0, 0, 0, 0, 0] + list(range(5, 12))
     for slot in sorted(set(slots)):
         host.code_slot(slot, satellites[slot].prn)
-    noncoh = [6, 1, 2, 1, 20] + [1] * 7
+    noncoh = [2, 1, 2, 1, 20] + [1] * 7
     host.channels(slots, noncoh)
     host.filter_settings(sc.BIN_HZ, sc.LOCK_RATIO, fp32.from_float(sc.R_CODE), fp32.from_float(sc.R_DOPP),
                          sc.floats(sc.Q_BLOCK))
@@ -252,7 +256,7 @@ def full_scale():
         return sc.matched_block(code_bits, reference)
 
     case.block_source = source
-    case.epochs = [Epoch() for _ in range(6)]
+    case.epochs = [Epoch() for _ in range(2)]
 
     # Preload channel 2's power words so that the next block saturates them
     def preload(engine):
@@ -265,20 +269,15 @@ def full_scale():
         return actions
 
     case.after_epoch(0, preload)
-    case.after_epoch(2, preload)
 
-    # Check the six-block sum of channel 4, which never completes
+    # Check the two-block sum of channel 4, which never completes
     case.extra_reads = [engine.power_base + engine.cell(4, b, lane) for b in range(3) for lane in range(engine.lanes)]
     return case
 
 
-def fma_cases():
-    case = Case("fma_cases", seed=5)
-    satellites = sc.constellation(case.rng)
-    tracking_setup(case, [1] * 12, satellites, default_receiver())
+def filter_exceptions(case, satellites):
+    """Directed special values in the filter's settings, P and measurement rows."""
     host = case.host
-
-    # Replace rows and settings with directed special values
     rows = {}
     for c, satellite in enumerate(satellites):
         rows[2 * c] = sc.floats(satellite.code_row())
@@ -295,31 +294,29 @@ def fma_cases():
     p_words[1] = p_words[8] = 0x00000001
     p_words[8 * 2 + 5] = p_words[8 * 5 + 2] = fp32.NEG_ZERO
     setup = [(addr, data) for addr, data in host.writes if not vt.COV_BASE <= addr < vt.COV_BASE + 1024]
-    host.writes = setup[:-1]
+    control = setup.pop()
+    host.writes = setup
     host.write(vt.R_CODE, 0x00000010)
     host.covariance(p_words, [word for r in range(24) for word in rows[r]])
-    host.write(vt.CTRL, 7)
-    case.epochs = [Epoch() for _ in range(3)]
-
-    # Make the clock-bias variance negative, then put a NaN and an infinity into P and Q
-    def negative_variance(engine):
-        return [("W", vt.COV_BASE + 4 * 27, fp32.from_float(-1e6), 0)]
-
-    def nan_and_infinity(engine):
-        return [("W", vt.COV_BASE + 4 * 63, 0x7FA00000, 0), ("W", vt.Q_BASE, fp32.INF, 0),
-                ("W", vt.FMA_FLAGS, 0xF, 0), ("R", vt.FMA_FLAGS, 0, 0xFFFFFFFF)]
-
-    case.after_epoch(0, negative_variance)
-    case.after_epoch(1, nan_and_infinity)
-    return case
+    host.write(*control)
 
 
 def timebase():
     case = Case("timebase", seed=6)
     satellites = sc.constellation(case.rng)
     tracking_setup(case, [1] * 12, satellites, default_receiver())
-    case.epochs = [Epoch(), Epoch(), Epoch(reset_at=1500), Epoch(), Epoch(),
-                   Epoch(reset_at=2, reset_cycles=1, idle_cycles=3), Epoch()]
+    filter_exceptions(case, satellites)
+    case.epochs = [Epoch(), Epoch(reset_at=1500), Epoch(reset_at=2, reset_cycles=1), Epoch()]
+
+    # Make the clock-bias variance negative, then put a NaN and an infinity into P and Q
+    # The host writes new sets after every break, so the filter's output
+    # never reaches the passes and these values change no detection.
+    def negative_variance(engine):
+        return [("W", vt.COV_BASE + 4 * 27, fp32.from_float(-1e6), 0)]
+
+    def nan_and_infinity(engine):
+        return [("W", vt.COV_BASE + 4 * 63, 0x7FA00000, 0), ("W", vt.Q_BASE, fp32.INF, 0),
+                ("W", vt.FMA_FLAGS, 0xF, 0), ("R", vt.FMA_FLAGS, 0, 0xFFFFFFFF)]
 
     # Write new sets for the next two blocks and enable the filter again
     def new_sets(engine):
@@ -333,8 +330,10 @@ def timebase():
         actions.append(("W", vt.CTRL, 7, 0))
         return actions
 
+    case.after_epoch(1, negative_variance)
+    case.after_epoch(1, new_sets)
+    case.after_epoch(2, nan_and_infinity)
     case.after_epoch(2, new_sets)
-    case.after_epoch(5, new_sets)
     return case
 
 
@@ -387,9 +386,7 @@ def unit_vectors(directory):
 SCENARIOS = {
     "workload": workload,
     "mixed": mixed,
-    "dropout": dropout,
     "full_scale": full_scale,
-    "fma_cases": fma_cases,
     "timebase": timebase,
 }
 

@@ -11,6 +11,9 @@ PHASE_MODULUS = HALF_CHIPS << 32
 SET_MODULUS = HALF_CHIPS << 21
 NOMINAL_INTERVAL = 79077
 INTERVAL_TOLERANCE = 150
+
+# The capture takes samples from this sample_clk edge after sample_rst_n is released
+CAPTURE_START_EDGE = 5
 CHANNELS = 12
 GRID_WORDS = 2560
 COV_WORDS = 256
@@ -170,7 +173,7 @@ class Engine:
 
         # Host registers
         self.run = 0
-        self.capture = 0
+        self.capture = 1
         self.chan_en = 0
         self.slot = [0] * CHANNELS
         self.noncoh = [1] * CHANNELS

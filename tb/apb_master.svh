@@ -4,6 +4,7 @@
 
   bit apb_busy = 1'b0;
   bit apb_reset_seen = 1'b0;
+  realtime apb_end_ns = -1.0;
   int apb_transfers = 0;
   int apb_max_waits = 0;
 
@@ -23,7 +24,9 @@
     apb_reset_seen = (presetn !== 1'b1);
 
     // Drive the setup phase
-    if (start == APB_NOW) begin
+    // A transfer that follows another in the same cycle starts at once, back
+    // to back, as APB allows.
+    if (start == APB_NOW || now_ns() - apb_end_ns < 0.5) begin
       psel    = 1'b1;
       penable = 1'b0;
       pwrite  = write;
@@ -70,6 +73,7 @@
     psel    = 1'b0;
     penable = 1'b0;
     apb_busy = 1'b0;
+    apb_end_ns = now_ns();
   endtask
 
   task automatic apb_write(input logic [15:0] addr, input logic [31:0] data, output bit err,
@@ -160,7 +164,10 @@
   endtask
 
   // Front end in reset: no transfer completes
+  // Out of reset, a transfer completes only in its access phase.
   always @(posedge pclk) begin
     if (presetn === 1'b0 && (pready !== 1'b0 || pslverr !== 1'b0))
       fail($sformatf("pready %b pslverr %b while presetn is asserted", pready, pslverr));
+    else if (presetn === 1'b1 && pready === 1'b1 && !(psel && penable))
+      fail($sformatf("pready high with psel %b penable %b", psel, penable));
   end

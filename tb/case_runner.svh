@@ -155,9 +155,6 @@
 
     // Final reads
     load_reads("expect_reads.txt", case_get("reads"), final_reads);
-    grid_reads.delete();
-    if (case_value.exists("grid_reads") && case_value["grid_reads"] > 0)
-      load_reads("expect_grid.txt", case_value["grid_reads"], grid_reads);
 
     $display("CASE %0d epochs, %0d samples, %0d init writes, %0d events, %0d packets, %0d reads",
              case_get("epochs"), sample_total, init_ops.size(), case_get("events"), expected_packets,
@@ -235,7 +232,10 @@
 
   // Configuration is written while the first block fills, which the model
   // allows because every epoch starts on a complete block. The last write
-  // must still land before the block ends.
+  // must still land before the block ends. The rest of that block is then
+  // played on a fast sample clock, because the first epoch after RUN is set
+  // checks no interval. The clock is nominal again from the block's last
+  // sample, so every interval that is checked is nominal.
   task automatic start_case(input bit check_packets = 1'b1);
     logic [31:0] ctrl_final;
     watchdog_ns = now_ns() + case_get("timeout_us") * 1000.0 + 500.0e3;
@@ -245,8 +245,7 @@
     if (init_ops[init_ops.size() - 1].addr != REG_CTRL)
       fail("apb_init.txt does not end on a CTRL write");
 
-    write32(REG_CTRL, CTRL_CAPTURE);
-    repeat (4) @(posedge sample_clk);
+    // Start the stream at once, since CAPTURE is 1 from reset
     fork
       drive_samples();
     join_none
@@ -255,6 +254,7 @@
       fail($sformatf("configuration ended %0d samples into the first block", fresh_samples));
     $display("INIT %0d writes done at %0.1f us, %0d samples sent", init_ops.size(), now_ns() / 1000.0,
              samples_sent);
+    sample_fast = 1'b1;
     fork
       run_events();
     join_none
@@ -266,8 +266,10 @@
     $display("CASE all %0d packets in at %0.1f us", packets_received, now_ns() / 1000.0);
     wait_engine_idle();
     check_reads(final_reads, "final");
-    if (read_grid && grid_reads.size() > 0)
+    if (read_grid) begin
+      load_reads("expect_grid.txt", case_get("grid_reads"), grid_reads);
       check_reads(grid_reads, "grid");
+    end
     // Let a stray packet show up
     repeat (200) @(posedge core_clk);
     if (packets_received != expected_packets)

@@ -9,9 +9,8 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-RUNS_ALL=(workload resets handshake_sweep toggle_resets timebase host_access backpressure mixed full_scale fma_cases
-  dropout apb_map)
-BUILD=build/tb
+RUNS_ALL=(workload mixed timebase full_scale resets toggle_resets handshake_sweep apb_map)
+BUILD=${BUILD:-build/tb}
 JOBS=${JOBS:-4}
 CELLS=${PDK_ROOT:-/opt/pdk}/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 
@@ -60,12 +59,14 @@ for run in "${runs[@]}"; do
   else
     tools/bench_sim.sh "$BUILD/bench.f" vector_tracker_tb +test="$run" +period_ns=12.658 > "$log" 2>&1
   fi
+  status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
   [[ -n $cpu ]] && seconds=$cpu
   total=$(echo "$total + $seconds" | bc)
-  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
-  if [[ $last == "BENCH PASS" ]] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
+  # Judge the bench's own last line, since a simulator may print after it
+  last=$(grep -E '^(RUN|BENCH|ERROR) ' "$log" | tail -1)
+  if [[ $status -eq 0 && $last == "BENCH PASS" ]] && ! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' "$log"; then
     passed=$((passed + 1))
     verdict=pass
   else

@@ -30,11 +30,14 @@
   bit sample_reset_request = 1'b0;
   int request_reset_cycles = 2;
   int request_idle_cycles = 8;
+  bit request_junk = 1'b0;
 
   // Pulse the sample-domain reset between samples
   // It ends on the edge that presents the next sample, so the stream has
-  // exactly reset_cycles + idle_cycles cycles without a sample.
-  task automatic sample_reset_pulse(input int reset_cycles, input int idle_cycles);
+  // exactly reset_cycles + idle_cycles cycles without a sample. With junk,
+  // random samples are presented with sample_valid 1 from the release up to
+  // the capture's start edge, and the capture must not take them.
+  task automatic sample_reset_pulse(input int reset_cycles, input int idle_cycles, input bit junk = 1'b0);
     @(posedge sample_clk);
     #(DRIVE_DELAY);
     sample_valid = 1'b0;
@@ -44,7 +47,15 @@
     sample_rst_n = 1'b1;
     sample_reset_release_ns.push_back(now_ns());
     fresh_samples = 0;
-    repeat (idle_cycles) @(posedge sample_clk);
+    for (int k = 0; k < idle_cycles; k++) begin
+      if (junk) begin
+        sample_valid = (k < CAPTURE_START_EDGE - 1);
+        {sample_q, sample_i} = 4'($urandom);
+      end
+      @(posedge sample_clk);
+      if (junk && k < idle_cycles - 1)
+        #(DRIVE_DELAY);
+    end
   endtask
 
   // Present each sample once, sample_valid 1 throughout
@@ -63,7 +74,7 @@
         on_edge = 1'b1;
       end
       if (sample_reset_request) begin
-        sample_reset_pulse(request_reset_cycles, request_idle_cycles);
+        sample_reset_pulse(request_reset_cycles, request_idle_cycles, request_junk);
         sample_reset_request = 1'b0;
         on_edge = 1'b1;
       end
@@ -76,7 +87,9 @@
       fresh_samples++;
       if (fresh_samples % BLOCK_SAMPLES == 0) begin
         blocks_sent++;
-        block_end_ns.push_back(now_ns() + sample_period);
+        block_end_ns.push_back(now_ns() - DRIVE_DELAY +
+                               (sample_fast ? (fast_sample_period() + sample_period) / 2.0 : sample_period));
+        sample_fast = 1'b0;
       end
     end
     @(posedge sample_clk);

@@ -48,6 +48,7 @@
   localparam realtime DRIVE_DELAY = 1.0;
 
   localparam int BLOCK_SAMPLES   = 4096;
+  localparam int CAPTURE_START_EDGE = 5;
   localparam int NOMINAL_INTERVAL = 79077;
 
   function automatic logic [15:0] grid_address(input int word);

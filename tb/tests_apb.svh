@@ -69,10 +69,13 @@
     // Read-write registers
     check_read_write(REG_CHAN_EN, 32'h0, 32'h0000_0FFF, "CHAN_EN");
     for (int c = 0; c < 12; c++)
-      check_read_write(REG_CHAN_CFG + 16'(4 * c), 32'h100, 32'h0000_1F0F, $sformatf("CHAN_CFG[%0d]", c),
-                       32'hFFFF_E0FF);
+      check_read_write(REG_CHAN_CFG + 16'(4 * c), 32'h100, 32'h0000_1F0F, $sformatf("CHAN_CFG[%0d]", c));
     write32(REG_CHAN_CFG + 16'h4, 32'h0000_1409);
     expect_read(REG_CHAN_CFG + 16'h4, 32'h0000_1409, 32'hFFFF_FFFF, "CHAN_CFG[1] NONCOH 20");
+    write32(REG_CHAN_CFG + 16'h4, 32'h0000_1509);
+    expect_read(REG_CHAN_CFG + 16'h4, 32'h0000_1509, 32'hFFFF_FFFF, "CHAN_CFG[1] NONCOH 21");
+    write32(REG_CHAN_CFG + 16'h4, 32'h0000_0009);
+    expect_read(REG_CHAN_CFG + 16'h4, 32'h0000_0009, 32'hFFFF_FFFF, "CHAN_CFG[1] NONCOH 0");
     write32(REG_CHAN_CFG + 16'h4, 32'h0000_0100);
     check_read_write(REG_BIN_STEP, 32'h0, 32'hFFFF_FFFF, "BIN_STEP");
     check_read_write(REG_LOCK_RATIO, 32'h0, 32'h0000_00FF, "LOCK_RATIO");
@@ -89,7 +92,7 @@
     expect_read(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after writing ones");
 
     // CTRL, and a filter enable that stays pending without epochs
-    expect_read(REG_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL reset value");
+    expect_read(REG_CTRL, CTRL_CAPTURE, 32'hFFFF_FFFF, "CTRL reset value");
     write32(REG_CTRL, CTRL_FILTER_EN);
     expect_read(REG_CTRL, CTRL_FILTER_EN, 32'hFFFF_FFFF, "CTRL with a pending filter enable");
     write32(REG_CTRL, 32'h0);

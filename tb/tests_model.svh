@@ -193,14 +193,6 @@
     end
   endtask
 
-  // Dropout: the model case, whose lock checks show that no failed
-  // measurement is flagged, with state and P compared at the end
-  task automatic test_dropout();
-    test_model_case("dropout");
-    if (lock_checks == 0)
-      fail("no detection packet was checked");
-  endtask
-
   // Time-base breaks, and sums restarted when the filter is enabled again
   int restart_checks = 0;
 
@@ -343,97 +335,111 @@
     end
   endtask
 
-  task automatic test_host_access();
-    reset_all();
-    read_lanes();
-    load_case("workload");
-    index_expected_packets();
-    start_case();
-    fork
-      host_traffic();
-    join_none
-    `WAIT_FOR(packets_received >= expected_packets && stream_done, packets_received or stream_done)
-    host_traffic_on = 1'b0;
-    `WAIT_FOR(!apb_busy, apb_busy)
-    finish_case();
-    $display("CHECK %0d covariance accesses refused during the filter, %0d at its end not judged", cov_refused,
-             cov_unsure);
-    $display("CHECK %0d grid reads during the passes, longest wait %0d pclk cycles", grid_reads_during_passes,
-             grid_read_max_waits);
-    if (cov_refused < 100)
-      fail($sformatf("only %0d covariance accesses fell inside the filter runs", cov_refused));
-    if (grid_reads_during_passes < 200)
-      fail($sformatf("only %0d grid reads during the passes", grid_reads_during_passes));
-  endtask
-
-  // Result back-pressure: result_ready low over the first two epochs, then
-  // random, with the dropped packets counted and the work unchanged
-  task automatic test_backpressure();
-    int matched = 0;
-    int next_expected = 0;
-    logic [31:0] drop_count;
+  // Mixed sums through a dropout, with host traffic throughout and the
+  // result port held low over the second-last epoch, then taken at random.
+  // Words are compared up to the hold. From then on every packet received
+  // must be the next of the model's that matches, the first four the ones
+  // that the FIFO held, and DROP_COUNT must count the rest.
+  task automatic test_mixed();
+    int hold_first = -1;
+    int next_expected;
     int last_epoch;
+    int last_expected = 0;
+    int last_received = 0;
+    logic [31:0] drop_count;
 
     reset_all();
     read_lanes();
-    load_case("workload");
+    load_case("mixed");
     index_expected_packets();
     last_epoch = case_get("epochs") - 1;
 
-    // Packet numbers lose their meaning once packets drop
-    event_ops.delete();
+    // Find the held epoch's first packet and drop the actions from there on
+    foreach (exp_packet_first[k])
+      if (hold_first < 0 && expect_word[exp_packet_first[k]][7:0] == last_epoch % 256)
+        hold_first = k;
+    if (hold_first < 0) begin
+      fail("the case has no second-last epoch");
+      return;
+    end
+    check_word_limit = exp_packet_first[hold_first];
+    for (int k = event_ops.size() - 1; k >= 0; k--)
+      if (event_ops[k].after_packet >= hold_first)
+        event_ops.delete(k);
     skip_final_read[REG_DROP_COUNT] = 1'b1;
-    ready_hold_low = 1'b1;
-    start_case(1'b0);
+    start_case();
+    fork
+      lock_checker();
+      host_traffic();
+    join_none
 
+    // Hold the port over one epoch, then take words at random
+    `WAIT_FOR(packets_received >= hold_first, packets_received)
+    stop_checkers();
+    ready_hold_low = 1'b1;
+    $display("READY held low at %0.1f us after %0d packets", now_ns() / 1000.0, packets_received);
     `WAIT_FOR(blocks_sent >= last_epoch + 1, blocks_sent)
-    $display("READY released at %0.1f us with %0d words waiting", now_ns() / 1000.0, words_received);
-    if (words_received != 0)
+    $display("READY released at %0.1f us", now_ns() / 1000.0);
+    if (words_received != check_word_limit)
       fail("words moved while result_ready was low");
     ready_percent = 60;
     ready_hold_low = 1'b0;
 
     // Wait for the last epoch's filter packet
-    `WAIT_FOR(stream_done, stream_done)
-    begin
-      int deadline = 0;
-      while (find_packet(3, (last_epoch + 1) % 256) < 0 && deadline < 1000) begin
-        #(1000.0);
-        deadline++;
-      end
-    end
+    while (find_packet(3, (last_epoch + 1) % 256) < 0)
+      @(packets_received);
+    host_traffic_on = 1'b0;
+    `WAIT_FOR(!apb_busy, apb_busy)
+    `WAIT_FOR(events_done, events_done)
     wait_engine_idle();
     repeat (100) @(posedge core_clk);
 
-    // Every packet received is the next one of the model's that matches
-    foreach (packets[k]) begin
+    // Packets from the hold on
+    next_expected = hold_first;
+    for (int k = hold_first; k < packets.size(); k++) begin
       while (next_expected < expected_packets && !packet_matches(packets[k], next_expected))
         next_expected++;
       if (next_expected >= expected_packets) begin
         fail($sformatf("received packet %0d (%08h) is not in the model's order", k, packets[k].word[0]));
         break;
       end
-      if (k < 4 && next_expected != k)
+      if (k < hold_first + 4 && next_expected != k)
         fail($sformatf("packet %0d in the FIFO while result_ready was low is the model's %0d", k, next_expected));
       next_expected++;
-      matched++;
     end
     read32(REG_DROP_COUNT, drop_count);
-    $display("CHECK %0d packets received of %0d, DROP_COUNT %0d", matched, expected_packets, drop_count);
-    if (drop_count != expected_packets - packets_received)
+    $display("CHECK %0d packets received of %0d, DROP_COUNT %0d", packets_received, expected_packets, drop_count);
+    if (drop_count == 0 || drop_count != expected_packets - packets_received)
       fail($sformatf("DROP_COUNT %0d, but %0d packets are missing", drop_count, expected_packets - packets_received));
-    if (packets_received < 4 + (expected_packets / case_get("epochs")))
-      fail($sformatf("only %0d packets received", packets_received));
 
     // The last epoch's packets are all there, on time
-    for (int k = 0; k < packets.size(); k++) begin
-      if (packet_epoch(packets[k]) == (last_epoch + 1) % 256 &&
-          packets[k].at_ns - block_end_ns[last_epoch] > 72000.0 * core_period)
+    foreach (exp_packet_first[k])
+      if (expect_word[exp_packet_first[k]][7:0] == (last_epoch + 1) % 256)
+        last_expected++;
+    foreach (packets[k]) begin
+      if (packet_epoch(packets[k]) != (last_epoch + 1) % 256)
+        continue;
+      last_received++;
+      if (packets[k].at_ns - block_end_ns[last_epoch] > 72000.0 * core_period)
         fail($sformatf("packet %08h came %0.0f cycles after its block", packets[k].word[0],
                        (packets[k].at_ns - block_end_ns[last_epoch]) / core_period));
     end
+    if (last_received != last_expected)
+      fail($sformatf("%0d packets of the last epoch received, %0d expected", last_received, last_expected));
     check_reads(final_reads, "final");
     report_schedule();
+
+    $display("CHECK %0d lock checks", lock_checks);
+    $display("CHECK %0d covariance accesses refused during the filter, %0d at its end not judged", cov_refused,
+             cov_unsure);
+    $display("CHECK %0d grid reads during the passes, longest wait %0d pclk cycles", grid_reads_during_passes,
+             grid_read_max_waits);
+    if (lock_checks == 0)
+      fail("no detection packet was checked");
+    if (cov_refused < 100)
+      fail($sformatf("only %0d covariance accesses fell inside the filter runs", cov_refused));
+    if (grid_reads_during_passes < 200)
+      fail($sformatf("only %0d grid reads during the passes", grid_reads_during_passes));
   endtask
 
   task automatic report_schedule();

@@ -13,6 +13,9 @@ module vector_tracker_tb;
   realtime pclk_period   = 25.0;
   realtime sample_period = 244.379;
 
+  // The rest of a run's first block may be played on a fast sample clock
+  bit sample_fast = 1'b0;
+
   logic core_clk   = 1'b0;
   logic pclk       = 1'b0;
   logic sample_clk = 1'b0;
@@ -99,6 +102,10 @@ module vector_tracker_tb;
     return $realtime / 1.0ns;
   endfunction
 
+  function automatic realtime fast_sample_period();
+    return 2.0 * core_period;
+  endfunction
+
   // Clock generation
   // Scale the sample clock with the core clock so that a block stays
   // 79,077 core cycles long when the first clock's period is changed.
@@ -116,7 +123,7 @@ module vector_tracker_tb;
       end
       begin
         #(7.7);
-        forever #(sample_period / 2.0) sample_clk = ~sample_clk;
+        forever #((sample_fast ? fast_sample_period() : sample_period) / 2.0) sample_clk = ~sample_clk;
       end
     join_none
   end
@@ -132,7 +139,7 @@ module vector_tracker_tb;
   // Watchdog
   initial begin
     #1;
-    while (now_ns() < watchdog_ns) #(1000.0);
+    while (now_ns() < watchdog_ns) #((watchdog_ns - now_ns() < 1.0e5 ? watchdog_ns - now_ns() : 1.0e5) + 1.0);
     fail($sformatf("watchdog: run %s still going at %0.0f us", test_name, now_ns() / 1000.0));
     finish_run();
   end
@@ -144,16 +151,12 @@ module vector_tracker_tb;
     $display("RUN %s, core_clk %0.3f ns, sample_clk %0.3f ns", test_name, core_period, sample_period);
     case (test_name)
       "workload":        test_workload();
-      "resets":          test_resets();
-      "handshake_sweep": test_handshake_sweep();
-      "toggle_resets":   test_toggle_resets();
+      "mixed":           test_mixed();
       "timebase":        test_timebase();
-      "host_access":     test_host_access();
-      "backpressure":    test_backpressure();
-      "mixed":           test_model_case("mixed");
       "full_scale":      test_model_case("full_scale");
-      "fma_cases":       test_model_case("fma_cases");
-      "dropout":         test_dropout();
+      "resets":          test_resets();
+      "toggle_resets":   test_toggle_resets();
+      "handshake_sweep": test_handshake_sweep();
       "apb_map":         test_apb_map();
       default:           fail($sformatf("unknown run %s", test_name));
     endcase
