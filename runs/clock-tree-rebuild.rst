@@ -118,6 +118,11 @@ is priced at 0.26 fF/um on the estimate.
      - 3.978
      - 0.887
      - 0.538 (a gate slowed by the balancing)
+   * - 7
+     - the taps of a region spread on a 30 um circle
+     - 4.074
+     - 0.929
+     - 0.551
 
 Results
 -------
@@ -166,7 +171,15 @@ aged::
     u_grid.u_pipe_gate copy 6    sdlclkp_4       0.059    0.294    0.646
     total                                                          3.978
 
-Setup and hold after finishing: setup 0.176 ns and hold 0.186 ns at the slow corner, setup 0.546 ns and hold 0.089 ns at the fast corner. Detailed routing ended with 0
+The kept tree was routed a second time from the same clock tree database
+at the end. The router does not repeat itself exactly on 8 threads, and the
+second layout gave 3.983 ns of insertion and 0.924 ns of skew at the slow
+corner (0.541 ns of transition), 2.020 and 0.438 ns at the typical corner and
+1.367 and 0.293 ns at the fast corner. Its setup slack at the slow corner was
+-0.053 ns (TNS -0.06 ns) against 0.176 ns on the first layout, so the
+routing alone moves setup by about 0.2 ns.
+
+Setup and hold after finishing on the first layout: setup 0.176 ns and hold 0.186 ns at the slow corner, setup 0.546 ns and hold 0.089 ns at the fast corner. Detailed routing ended with 0
 violations. The clock tree step takes about 50 s, of which 34 s is the
 timing repair. Routing takes about 3.5 minutes and finishing about 1 minute.
 
@@ -187,11 +200,17 @@ extracted leaf and trunk loads shift the arrivals by up to 0.3 ns. Balancing
 on the extracted parasitics, which needs a resize round on the routed
 layout, was not done.
 
-The trunk check (``scripts/check_trunk.tcl``) fails on the kept layout with
-9 faults: four 0.03 um slivers on met4 where the router reaches a pin, and
-five single-width pieces of ``clock_trunk_branch_2_1_1_net`` (two on met5 and
+The trunk check (``scripts/check_trunk.tcl``) fails on the first layout of
+the kept tree with 9 faults and on the second with 7. The first has four
+0.03 um slivers on met4 where the router reaches a pin, and five
+single-width pieces of ``clock_trunk_branch_2_1_1_net`` (two on met5 and
 three on met4) where the eight tap inverters of region 2_1 stand together.
-The old tree's layout had faults of the same two kinds.
+The second has three slivers and single-width pieces on two other branch
+nets. The old tree's layout had faults of the same two kinds. Spreading the
+taps of a region on a 30 um circle (attempt 7) also gave 9 faults, on the
+met1 to met3 pin access of the branch inverters at a quadrant centre and on
+another root net, so the faults follow the router's choices rather than the
+cell spacing.
 
 Not run
 -------

@@ -24,3 +24,4 @@ placement-density 0.55,2026-12-20,global route stopped on congestion (GRT-0116),
 placement-density 0.35,2026-12-20,detailed route (global route estimate; hold ff),1.189,0.00,0.106,"tightest spot 157%, 2.4% of die over 100%","0 router violations, 0 antenna nets, 0.1% off tracks",
 clock-tree-rebuild,2026-12-20,clock tree after repair (placement estimate; hold ff),0.250,0.00,0.100,not routed,not routed,
 clock-tree-rebuild,2026-12-20,detailed route and finishing (extracted; hold ff),0.176,0.00,0.089,"1 gcell edge short of tracks after global routing","0 router violations, 0 antenna violations",523598
+clock-tree-rebuild second route,2026-12-20,detailed route and finishing (extracted; hold ff),-0.053,-0.06,0.086,as clock-tree-rebuild,"0 router violations, 0 antenna violations",
