@@ -10,6 +10,12 @@ foreach name {ss ff} {
 }
 set_propagated_clock [all_clocks]
 
+# Free the scan ports
+# The functional constraints hold scan_en and scan_mode at 0, which hides
+# the shift paths from the repairs: the slew of the scan_en tree, and hold
+# from the last flop of each chain through the scan_mode gate to scan_out.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+
 set block [ord::get_db_block]
 set hold_margin 0.05
 set diode_cell sky130_fd_sc_hd__diode_2
@@ -37,7 +43,7 @@ foreach inst [$block getInsts] {
 
 # Repair on the extracted wires
 global_route -start_incremental
-repair_nets
+repair_design
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 
