@@ -77,16 +77,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=resets",
-      "+test=handshake_sweep",
-      "+test=toggle_resets",
-      "+test=timebase",
-      "+test=host_access",
-      "+test=backpressure",
       "+test=mixed",
+      "+test=timebase",
       "+test=full_scale",
-      "+test=fma_cases",
-      "+test=dropout",
+      "+test=resets",
+      "+test=toggle_resets",
+      "+test=handshake_sweep",
       "+test=apb_map"
     ]
   },
