@@ -25,3 +25,5 @@ placement-density 0.35,2026-12-20,detailed route (global route estimate; hold ff
 clock-tree-rebuild,2026-12-20,clock tree after repair (placement estimate; hold ff),0.250,0.00,0.100,not routed,not routed,
 clock-tree-rebuild,2026-12-20,detailed route and finishing (extracted; hold ff),0.176,0.00,0.089,"1 gcell edge short of tracks after global routing","0 router violations, 0 antenna violations",523598
 clock-tree-rebuild second route,2026-12-20,detailed route and finishing (extracted; hold ff),-0.053,-0.06,0.086,as clock-tree-rebuild,"0 router violations, 0 antenna violations",
+scan-paths slew repair only,2026-12-20,ECO round and GDS (extracted; hold ss aged),1.014,0.00,0.093,"tightest spot 129%, 2.4% of die over 100%","0 router violations, 0 antenna nets",529702
+scan-paths,2026-12-20,ECO round and GDS (sign-off: setup ss 1.252; hold ff 0.039),1.015,0.00,0.100,"tightest spot 129%, 2.4% of die over 100%","0 router violations, 0 antenna nets",530249
