@@ -67,8 +67,8 @@ This build took the clock trees of the newest committed ``flow/cts.tcl``.
 The sign-off command passed 14 of the 15 groups that it ran: structure,
 crossings, placement, macros, grid, routing (0 violations), antenna,
 electrical, slack (setup 1.252 ns at ss, hold 0.039 ns at ff), sdc,
-constrained, exceptions, power (117 mW, 85.6 mW of it the SRAMs' 5 mW
-charge) and IR drop (0.47%, 8.4 mV). It failed clocks::
+constrained, exceptions, power (117 mW, 85.6 mW of it in the SRAMs
+and IR drop (0.47%, 8.4 mV). It failed clocks::
 
     fail port_skew/func/ss_100C_1v60/pclk: 1.1148 ns (at most 0.75), 4 of 87 port registers over
     fail slew/func/tt_025C_1v80: 259.68 ps (at most 150), 4312 of 8843 pins over
