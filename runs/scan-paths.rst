@@ -67,7 +67,7 @@ This build took the clock trees of the newest committed ``flow/cts.tcl``.
 The sign-off command passed 14 of the 15 groups that it ran: structure,
 crossings, placement, macros, grid, routing (0 violations), antenna,
 electrical, slack (setup 1.252 ns at ss, hold 0.039 ns at ff), sdc,
-constrained, exceptions, power (117 mW, 85.6 mW of it in the SRAMs
+constrained, exceptions, power (117 mW, 85.6 mW of it in the SRAMs)
 and IR drop (0.47%, 8.4 mV). It failed clocks::
 
     fail port_skew/func/ss_100C_1v60/pclk: 1.1148 ns (at most 0.75), 4 of 87 port registers over
