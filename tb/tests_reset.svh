@@ -324,10 +324,12 @@
     // Restart with the filter off while the capture goes on. The stream has
     // kept its block alignment through the core reset, so the first block
     // that ends once RUN is set must start an epoch that repeats the
-    // model's first detections.
+    // model's first detections. That epoch checks no interval, so the rest
+    // of its block is played fast.
     rewrite_registers(1'b1);
     write32(REG_CTRL, CTRL_RUN | CTRL_CAPTURE);
     run_set_ns = now_ns();
+    sample_fast = 1'b1;
     restart_first = packets_received;
     if (restart_first != first_after)
       fail($sformatf("%0d packets came out after core_rst_n before the restart", restart_first - first_after));
@@ -395,6 +397,9 @@
   task automatic drive_plan();
     foreach (plan[b]) begin
       realtime last_edge;
+      // Play a block fast after a core reset, as its epoch checks no interval
+      if (b > 0 && plan[b - 1].reset_kind == RESET_CORE && plan[b].reset_kind == RESET_NONE)
+        sample_fast = 1'b1;
       for (int s = 0; s < BLOCK_SAMPLES; s++) begin
         @(posedge sample_clk);
         #(DRIVE_DELAY);
