@@ -36,7 +36,8 @@ First review
      - The covariance store belongs to the filter from start to end; host
        accesses then complete with ``pslverr``. The same holds for a code slot
        in use.
-     - bench run ``test=host_access``
+     - bench run ``test=mixed`` (covariance accesses refused throughout every
+       filter run, model-exact filter output)
    * - DR-3
      - A short ``core_rst_n`` pulse missed by ``pclk`` hung the bus; a short
        ``presetn`` let an abandoned read's acknowledge complete the next write.
@@ -100,12 +101,13 @@ First review
      - minor
      - Sticky flags, invalid variances skipped and counted, filter enabled by
        the host after it writes P.
-     - bench run ``test=fma_cases``
+     - bench run ``test=timebase`` (the filter's directed exception cases)
    * - DR-13
      - A detector that waited for FIFO room could eat the filter's margin.
      - minor
      - Whole packets dropped and counted.
-     - bench run ``test=backpressure``
+     - bench run ``test=mixed`` (``result_ready`` low over an epoch, drops
+       counted, last epoch on time)
    * - DR-14
      - The detector's errors and the NCO words are fixed point.
      - minor
@@ -116,7 +118,8 @@ First review
      - A host read could meet the dump's write of the same word.
      - minor
      - Host grid reads wait out a dump and its read-modify-write tail.
-     - bench run ``test=host_access`` with the SRAM model's collision error
+     - bench run ``test=mixed`` (grid reads during the passes) with the SRAM
+       models' collision error
    * - DR-16
      - The unit estimates put the design at the 24-lane floor.
      - minor
@@ -159,8 +162,8 @@ Second reading
      - serious
      - The new-measurement flag is set only when the lock test passes, so the
        filter coasts on its predictions during a dropout.
-     - bench run ``test=dropout`` (no update while locks fail; model-exact
-       state and P)
+     - bench run ``test=mixed`` (no signal in blocks 1 and 2: no update
+       while locks fail, model-exact state and P, reacquisition after)
    * - R2-2
      - A correction made in epoch n first reaches the set for block n+2, so
        the detector reports the same error again for block n+1 and the filter

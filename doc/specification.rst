@@ -110,9 +110,10 @@ synchroniser and two more refill the capture-enable synchroniser.
 When word 511 of a block has been written, the capture records the buffer
 index in its block index register, inverts its block toggle, and continues
 with the other buffer. The toggle changes at the first ``sample_clk`` edge
-after the block's last sample, so a sample-domain reset that lands on that
-edge or the next one discards the block: a block counts as complete only
-when a sample reset comes two or more samples after its last sample. After a sample-domain reset, or when ``CTRL.CAPTURE``
+after the block's last sample. A sample-domain reset asserted before that
+edge, or within three ``core_clk`` cycles after it, can discard the block,
+because the in-reset status may then reach the core before the toggle. A
+reset asserted later leaves the block complete. After a sample-domain reset, or when ``CTRL.CAPTURE``
 has been 0, the capture starts at word 0 of the buffer that the core does
 not own. A partial block is discarded when capture is disabled or the
 sample domain is reset.
