@@ -283,9 +283,13 @@ def filter_exceptions(case, satellites):
         rows[2 * c] = sc.floats(satellite.code_row())
         rows[2 * c + 1] = sc.floats(satellite.doppler_row())
     rows[0] = [fp32.ZERO] * 7 + [fp32.NEG_ZERO]
+    # Scale channel 0's Doppler row so that the first update's S falls in
+    # seed entry 99, which no other case reaches
+    rows[1] = sc.floats([3.88 * value for value in satellites[0].doppler_row()])
     rows[2][0] = 0x00400000
     rows[2][3] = 0x80000001
     rows[5][4] = fp32.from_float(1e30)
+    rows[17][4] = fp32.from_float(-1e30)
     rows[6] = [fp32.from_float(1e-25)] * 4 + [fp32.ZERO] * 4
     rows[11][2] = 0x7F800001
     rows[12][1] = fp32.INF
@@ -308,6 +312,14 @@ def timebase():
     filter_exceptions(case, satellites)
     case.epochs = [Epoch(), Epoch(reset_at=1500), Epoch(reset_at=2, reset_cycles=1), Epoch()]
 
+    # Give channel 5 a set at phase and rate 0 in the area that the first
+    # filter run reads, so that its negative code correction wraps the phase
+    # below 0. Epoch 1 runs on that area after a break, and no channel locks
+    # there.
+    control = case.host.writes.pop()
+    case.host.prediction_set(case.engine, 1, 5, [0, 0] + satellites[5].predicted_set(vt.BLOCK)[2:])
+    case.host.write(*control)
+
     # Make the clock-bias variance negative, then put a NaN and an infinity into P and Q
     # The host writes new sets after every break, so the filter's output
     # never reaches the passes and these values change no detection.
@@ -327,9 +339,24 @@ def timebase():
             for c, satellite in enumerate(satellites):
                 for w, value in enumerate(satellite.predicted_set(start)):
                     actions.append(("W", vt.GRID_BASE + 4 * engine.set_word(area, c, w), value, 0))
+        if engine.epoch_count == 3:
+            # Channel 0's phase and rate at their tops in the set that the
+            # last filter run reads, so its phase needs three reductions
+            area = (engine.active + 1) % 3
+            actions.append(("W", vt.GRID_BASE + 4 * engine.set_word(area, 0, 0), 0xFFBFFFFF, 0))
+            actions.append(("W", vt.GRID_BASE + 4 * engine.set_word(area, 0, 1), 0xFFFFFFFF, 0))
         actions.append(("W", vt.CTRL, 7, 0))
         return actions
 
+    # Read back the first run's output sets and carried corrections, which
+    # the sets written after the breaks replace
+    def first_run_output(engine):
+        area = (engine.active + 2) % 3
+        words = [engine.set_word(area, c, w) for c in range(vt.CHANNELS) for w in range(4)]
+        words += [engine.correction_word(c, k) for c in range(vt.CHANNELS) for k in range(2)]
+        return [("R", vt.GRID_BASE + 4 * n, 0, 0xFFFFFFFF) for n in words]
+
+    case.after_epoch(0, first_run_output)
     case.after_epoch(1, negative_variance)
     case.after_epoch(1, new_sets)
     case.after_epoch(2, nan_and_infinity)
