@@ -113,6 +113,142 @@
     check_scratch(other, what);
   endtask
 
+  // Replicas under a constant sample
+  // Channel 0 moves its code from half-chip 2047, which is 1, through the
+  // code's wrap, channel 1 turns its carrier one octant a sample, so its
+  // wipe-off sums to 0 over every eight samples, and channel 2 holds its
+  // code at half-chip 2046, which is 0.
+  localparam int  STILL_SLOT   = 9;
+  localparam logic [3:0] STILL_SAMPLE = 4'b1001;  // I = +3, Q = -1
+
+  logic [7:0]  still_code [128];
+  logic [31:0] still_phase [3]  = '{32'hFFE0_0000, 32'h1234_5678, 32'hFFC0_0000};
+  logic [31:0] still_rate [3]   = '{32'h7FFF_FFFF, 32'h0, 32'h0};
+  logic [31:0] still_freq [3]   = '{32'h0, 32'h2000_0000, 32'h0};
+  logic [31:0] still_cphase [3] = '{32'h0, 32'h0, 32'h2000_0000};
+
+  // Write the slot, the sets of area 0 and the channels
+  task automatic setup_still_channels();
+    for (int k = 0; k < 128; k++) begin
+      still_code[k] = 8'($urandom);
+      write32(code_address(STILL_SLOT, k), {24'h0, still_code[k]});
+    end
+    for (int c = 0; c < 3; c++) begin
+      write32(grid_address(72 * lanes + 4 * c), still_phase[c]);
+      write32(grid_address(72 * lanes + 4 * c + 1), still_rate[c]);
+      write32(grid_address(72 * lanes + 4 * c + 2), still_freq[c]);
+      write32(grid_address(72 * lanes + 4 * c + 3), still_cphase[c]);
+      write32(REG_CHAN_CFG + 16'(4 * c), 32'h0000_0100 | STILL_SLOT);
+    end
+    write32(REG_BIN_STEP, 32'h0);
+    write32(REG_LOCK_RATIO, 32'd16);
+    write32(REG_CHAN_EN, 32'h0000_0007);
+  endtask
+
+  // Expected I and Q of every lane of a channel, the same in its three bins
+  task automatic still_sums(input int c, output longint i_sum [32], output longint q_sum [32]);
+    int cos_table [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
+    int sin_table [8] = '{1, 2, 2, 1, -1, -2, -2, -1};
+    int octant = still_cphase[c][31:29];
+    int wipe_i = 3 * cos_table[octant] - sin_table[octant];
+    int wipe_q = -cos_table[octant] - 3 * sin_table[octant];
+    longint modulus = 64'd2046 << 32;
+    longint start = {21'd0, still_phase[c], 11'd0} % modulus;
+    for (int lane = 0; lane < 32; lane++) begin
+      i_sum[lane] = 0;
+      q_sum[lane] = 0;
+    end
+    if (c == 1)
+      return;
+    for (int k = 0; k < BLOCK_SAMPLES; k++) begin
+      int half = int'(((start + longint'(k) * longint'(still_rate[c])) % modulus) >> 32);
+      for (int lane = 0; lane < lanes; lane++) begin
+        int chip = ((half + lane - lanes / 2 + 2046) % 2046) >> 1;
+        int replica = still_code[chip >> 3][chip & 7] ? -1 : 1;
+        i_sum[lane] += replica * wipe_i;
+        q_sum[lane] += replica * wipe_q;
+      end
+    end
+  endtask
+
+  function automatic longint interpolate(input longint low, input longint peak, input longint high);
+    longint divisor = 2 * (2 * peak - low - high);
+    return (divisor == 0) ? 0 : ((high - low) * 65536) / divisor;
+  endfunction
+
+  // Detection packet from the channel's power words
+  function automatic void expected_detection(input int c, input longint power [3][32],
+                                             output logic [31:0] words [4]);
+    int peak_bin = 0;
+    int peak_lane = 0;
+    longint peak = -1;
+    longint total = 0;
+    longint early;
+    longint late;
+    longint below;
+    longint above;
+    bit lock;
+    for (int b = 0; b < 3; b++)
+      for (int lane = 0; lane < lanes; lane++) begin
+        total += power[b][lane];
+        if (power[b][lane] > peak) begin
+          peak = power[b][lane];
+          peak_bin = b;
+          peak_lane = lane;
+        end
+      end
+    early = (peak_lane > 0) ? power[peak_bin][peak_lane - 1] : 0;
+    late  = (peak_lane < lanes - 1) ? power[peak_bin][peak_lane + 1] : 0;
+    below = (peak_bin > 0) ? power[peak_bin - 1][peak_lane] : 0;
+    above = (peak_bin < 2) ? power[peak_bin + 1][peak_lane] : 0;
+    lock = peak * (3 * lanes - 1) * 16 > 16 * (total - peak);
+    words[0] = {4'd1, 4'(c), lock, 2'(peak_bin), 5'd1, 8'(peak_lane), 8'd1};
+    words[1] = 32'(((longint'(peak_lane) - lanes / 2) <<< 16) + interpolate(early, peak, late));
+    words[2] = 32'(((longint'(peak_bin) - 1) <<< 16) + interpolate(below, peak, above));
+    words[3] = 32'(peak);
+  endfunction
+
+  // Cells and detections of the three channels, against the bench's sums
+  task automatic check_still_channels();
+    int checked = 0;
+    wait_packet(1, 1, 2);
+    for (int c = 0; c < 3; c++) begin
+      longint i_sum [32];
+      longint q_sum [32];
+      longint power [3][32];
+      logic [31:0] expected [4];
+      int k = find_packet(1, 1, c);
+      still_sums(c, i_sum, q_sum);
+      for (int lane = 0; lane < lanes; lane++)
+        for (int b = 0; b < 3; b++)
+          power[b][lane] = (i_sum[lane] * i_sum[lane] + q_sum[lane] * q_sum[lane]) >> 4;
+      expected_detection(c, power, expected);
+      for (int w = 0; w < 4; w++)
+        if (packets[k].word[w] !== expected[w])
+          fail($sformatf("channel %0d on a constant sample: detection word %0d %08h, expected %08h", c, w,
+                         packets[k].word[w], expected[w]));
+
+      // Bin 1 of every lane, and the first and last lanes of the other bins
+      for (int b = 0; b < 3; b++)
+        for (int lane = 0; lane < lanes; lane++) begin
+          int word = (3 * c + b) * lanes + lane;
+          logic [31:0] data;
+          if (b != 1 && lane != 0 && lane != lanes - 1)
+            continue;
+          read32(grid_address(word), data);
+          if (data !== {16'(i_sum[lane] >>> 2), 16'(q_sum[lane] >>> 2)})
+            fail($sformatf("channel %0d bin %0d lane %0d on a constant sample: I/Q word %08h, expected I %0d Q %0d",
+                           c, b, lane, data, i_sum[lane], q_sum[lane]));
+          read32(grid_address(36 * lanes + word), data);
+          if (data !== 32'(power[b][lane]))
+            fail($sformatf("channel %0d bin %0d lane %0d on a constant sample: power %0d, expected %0d", c, b, lane,
+                           data, power[b][lane]));
+          checked++;
+        end
+    end
+    $display("SWEEP constant sample: 3 detections and %0d cells checked", checked);
+  endtask
+
   // DR-3 and R2-5: reset pulses of 1 to 60 ns against the APB handshake
   task automatic test_handshake_sweep();
     int epoch_wait = 0;
@@ -131,7 +267,10 @@
     $display("SWEEP core_rst_n: %0d points done at %0.1f us", handshake_points, now_ns() / 1000.0);
 
     // Start capture and run, then presetn pulses while the first block fills
-    random_samples(3 * BLOCK_SAMPLES);
+    setup_still_channels();
+    for (int k = 0; k < 3 * BLOCK_SAMPLES; k++)
+      samples[k] = STILL_SAMPLE;
+    sample_total = 3 * BLOCK_SAMPLES;
     write32(REG_CTRL, CTRL_RUN | CTRL_CAPTURE);
     repeat (4) @(posedge sample_clk);
     fork
@@ -174,6 +313,7 @@
       int word = (k % 2) ? $urandom_range(36 * lanes - 1) : 36 * lanes + $urandom_range(36 * lanes - 1);
       handshake_point(RESET_APB, 1 + (k * 7) % 60, 20.3 + (k * 37) % 260, 1'b0, word);
     end
+    check_still_channels();
     for (int k = 0; k < 10; k++) begin
       int word = $urandom_range(36 * lanes - 1);
       handshake_point(RESET_CORE, 1 + (k * 13) % 60, 15.7 + (k * 41) % 260, 1'b0, word);
