@@ -145,5 +145,28 @@
 
     // The core is still at rest
     expect_read(REG_EPOCH_COUNT, 32'h0, 32'hFFFF_FFFF, "EPOCH_COUNT at the end");
+
+    // Reset the three domains with scan_mode high, which passes the reset
+    // ports straight to the registers
+    write32(REG_BIN_STEP, 32'h2468_ACE0);
+    write32(REG_CHAN_EN, 32'h0000_0A5A);
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b1;
+    core_rst_n = 1'b0;
+    presetn = 1'b0;
+    sample_rst_n = 1'b0;
+    #(100.0);
+    sample_rst_n = 1'b1;
+    presetn = 1'b1;
+    core_rst_n = 1'b1;
+    wait_core_ready();
+    check_reset_values("after resets in scan mode");
+    write32(REG_BIN_STEP, 32'h1357_9BDF);
+    expect_read(REG_BIN_STEP, 32'h1357_9BDF, 32'hFFFF_FFFF, "BIN_STEP written in scan mode");
+    @(posedge pclk);
+    #(DRIVE_DELAY);
+    scan_mode = 1'b0;
+    expect_read(REG_BIN_STEP, 32'h1357_9BDF, 32'hFFFF_FFFF, "BIN_STEP after scan mode");
     $display("CHECK %0d APB transfers, longest wait %0d pclk cycles", apb_transfers, apb_max_waits);
   endtask
