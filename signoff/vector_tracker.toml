@@ -197,6 +197,27 @@ from = ["core_rst_n", "presetn", "sample_rst_n"]
 modes = ["shift"]
 reason = "In scan shift scan_mode selects the raw reset ports in place of the synchronisers, and the tester holds them released"
 
+# Coverage: branches that no input reaches at the built parameters
+[[coverage.exclude]]
+module = "kalman_filter"
+text = ["end else if (filt_wr_gnt) begin"]
+reason = "The filter writes its sets only after the epoch's last dump and its read-modify-write tail have ended, and host writes rank below it, so every filter write is granted in the cycle it is asked for"
+
+[[coverage.exclude]]
+module = "replica_generator"
+text = ["if (fill_count != 5'd31) begin"]
+reason = "The fill ends once the chip window is full, at a count of 7 plus half the window's chips (14 at 24 lanes), so the count never reaches its limit of 31"
+
+[[coverage.exclude]]
+module = "replica_generator"
+text = ["take = (fill_left == 5'd1) ? 2'd1 : 2'd2;"]
+reason = "At 24 lanes the chip window holds 14 chips, an even count filled two a cycle, so a single chip is never left over; only 26 and 30 lanes reach this arm"
+
+[[coverage.exclude]]
+module = "result_stream"
+text = ["4'b00_11: write_word = sched_pkt_word3;", "default:  write_word = filt_pkt_word3;"]
+reason = "Time-base and filter packets are two words long, so the word index stops at 2 for their sources, and no source has the code 3"
+
 [power]
 workload = "test=workload"
 
