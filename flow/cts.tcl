@@ -10,13 +10,15 @@ set dbu [$block getDbUnitsPerMicron]
 set trunk_inverter sky130_fd_sc_hd__clkinv_16
 set tap_inverter sky130_fd_sc_hd__clkinv_16
 set leaf_inverter sky130_fd_sc_hd__clkinv_16
-set leaf_buffer sky130_fd_sc_hd__clkbuf_4
+set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
+set small_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set tap_rows 4
 set tap_columns 4
 set spine_share 0.6
-set group_size 16
-set group_span 80.0
+set gate_group_size 8
+set buffer_group_size 12
+set group_span 50.0
 set leaf_size 24
 set leaf_span 200.0
 set tap_fanout 4
@@ -304,69 +306,121 @@ proc tap_region {x y} {
 
 # Copy clock gates down to the leaves
 # A gate whose registers spread wide would need a tree of its own behind it.
-# Its registers are split instead into local groups of at most 16 within
-# 80 um, and each group gets its own copy of the gate on the same enables,
-# which drives the group directly. The gate is then the second and last
-# leaf level.
-set cloned 0
-set nested 0
-foreach iterm $core_sinks {
-    set gate [$iterm getInst]
-    if {![cell_is $gate is_clock_gate]} {
-        continue
-    }
-    set output [output_pin $gate]
-    set loads {}
-    foreach load [[$output getNet] getITerms] {
-        if {[$load getIoType] eq "INPUT"} {
-            if {[cell_is [$load getInst] is_clock_gate] || [cell_is [$load getInst] is_buffer]} {
-                incr nested
-            }
-            lassign [pin_location $load] x y
-            lappend loads [list $load $x $y]
-        }
-    }
-    set parts {}
-    set regions [dict create]
-    foreach load $loads {
-        dict lappend regions [tap_region [lindex $load 1] [lindex $load 2]] $load
-    }
-    dict for {region members} $regions {
-        set parts [concat $parts [local_groups $members $group_span $group_size]]
-    }
-    set index 0
-    foreach part $parts {
-        lassign [free_spot {*}[centroid $part]] gx gy
-        if {$index == 0} {
-            replace_cell $gate $gate_cell
-            place_inst -name [$gate getName] -location [list $gx $gy] -status PLACED
-            incr index
+# Its registers are split instead into local groups of at most 8 within
+# 50 um, and each group gets its own copy of the gate on the same enables,
+# which drives the group directly. The gate is then the last leaf level.
+# A sdlclkp_4 on more than about 35 fF passes 150 ps of clock-pin slew at
+# the typical corner, so its groups are kept this small.
+proc copy_clock_gates {sinks} {
+    global block gate_cell group_span gate_group_size
+    set cloned 0
+    set nested 0
+    foreach iterm $sinks {
+        set gate [$iterm getInst]
+        if {![cell_is $gate is_clock_gate]} {
             continue
         }
-        set copy "[$gate getName]_copy_$index"
-        set copy_net "${copy}_gclk"
-        make_instance $copy $gate_cell
-        make_net $copy_net
-        set copy_inst [$block findInst $copy]
-        foreach pin [$gate getITerms] {
-            set target [$copy_inst findITerm [[$pin getMTerm] getName]]
-            if {[$pin getSigType] in {POWER GROUND} || [$pin getNet] eq "NULL"} {
-                continue
-            } elseif {$pin eq $output} {
-                $target connect [$block findNet $copy_net]
-            } else {
-                $target connect [$pin getNet]
+        set output [output_pin $gate]
+        set loads {}
+        foreach load [[$output getNet] getITerms] {
+            if {[$load getIoType] eq "INPUT"} {
+                if {[cell_is [$load getInst] is_clock_gate] || [cell_is [$load getInst] is_buffer]} {
+                    incr nested
+                }
+                lassign [pin_location $load] x y
+                lappend loads [list $load $x $y]
             }
         }
-        move_loads $part $copy_net
-        place_inst -name $copy -location [list $gx $gy] -status PLACED
-        incr index
-        incr cloned
+        set parts {}
+        set regions [dict create]
+        foreach load $loads {
+            dict lappend regions [tap_region [lindex $load 1] [lindex $load 2]] $load
+        }
+        dict for {region members} $regions {
+            set parts [concat $parts [local_groups $members $group_span $gate_group_size]]
+        }
+        set index 0
+        foreach part $parts {
+            lassign [free_spot {*}[centroid $part]] gx gy
+            if {$index == 0} {
+                replace_cell $gate $gate_cell
+                place_inst -name [$gate getName] -location [list $gx $gy] -status PLACED
+                incr index
+                continue
+            }
+            set copy "[$gate getName]_copy_$index"
+            set copy_net "${copy}_gclk"
+            make_instance $copy $gate_cell
+            make_net $copy_net
+            set copy_inst [$block findInst $copy]
+            foreach pin [$gate getITerms] {
+                set target [$copy_inst findITerm [[$pin getMTerm] getName]]
+                if {[$pin getSigType] in {POWER GROUND} || [$pin getNet] eq "NULL"} {
+                    continue
+                } elseif {$pin eq $output} {
+                    $target connect [$block findNet $copy_net]
+                } else {
+                    $target connect [$pin getNet]
+                }
+            }
+            move_loads $part $copy_net
+            place_inst -name $copy -location [list $gx $gy] -status PLACED
+            incr index
+            incr cloned
+        }
     }
+    if {$nested > 0} {
+        error "cts: $nested clock gate outputs drive further gates or buffers"
+    }
+    return $cloned
 }
-if {$nested > 0} {
-    error "cts: $nested clock gate outputs drive further gates or buffers"
+
+# Give free registers and SRAMs their leaf buffers
+# Registers without a gate get a clkbuf_8 for each local group of at most
+# 12 within 50 um, which passes about 100 ps at the typical corner. Each
+# SRAM clock pin gets a buffer of its own next to it. The sinks must already
+# be off the clock net, and the new buffers take their input from it.
+proc add_leaf_buffers {sinks input_net prefix} {
+    global block leaf_buffer sram_buffer group_span buffer_group_size
+    set second_level {}
+    set free_registers {}
+    set sram_pins 0
+    foreach iterm $sinks {
+        set inst [$iterm getInst]
+        lassign [pin_location $iterm] x y
+        if {[cell_is $inst is_clock_gate]} {
+            lappend second_level [list $iterm $x $y]
+        } elseif {[[$inst getMaster] isBlock]} {
+            set name ${prefix}_sram_$sram_pins
+            add_clock_cell $name $sram_buffer $input_net ${name}_net $x $y
+            move_loads [list [list $iterm $x $y]] ${name}_net
+            set buffer [$block findInst $name]
+            lappend second_level [list [$buffer findITerm A] {*}[pin_location [$buffer findITerm A]]]
+            incr sram_pins
+        } else {
+            lappend free_registers [list $iterm $x $y]
+        }
+    }
+    set buffer_count 0
+    set regions [dict create]
+    foreach register $free_registers {
+        dict lappend regions [tap_region [lindex $register 1] [lindex $register 2]] $register
+    }
+    dict for {region members} $regions {
+        foreach part [local_groups $members $group_span $buffer_group_size] {
+            set name ${prefix}_buffer_$buffer_count
+            add_clock_cell $name $leaf_buffer $input_net ${name}_net {*}[centroid $part]
+            move_loads $part ${name}_net
+            set buffer [$block findInst $name]
+            lappend second_level [list [$buffer findITerm A] {*}[pin_location [$buffer findITerm A]]]
+            incr buffer_count
+        }
+    }
+    puts "cts: $prefix: [llength $free_registers] free registers under $buffer_count leaf buffers, $sram_pins SRAM clock pins"
+    return $second_level
 }
+
+set cloned [copy_clock_gates $core_sinks]
 set core_sinks [clock_port_sinks core_clk]
 puts "cts: $cloned clock gate copies, core_clk now has [llength $core_sinks] sinks"
 
@@ -375,48 +429,11 @@ foreach iterm $core_sinks {
     $iterm disconnect
 }
 
-# Give free registers and SRAMs their leaf buffers
-# Registers without a gate get a clock buffer for each local group, as
-# strong as a gate copy and as heavily loaded, so that both arrive together.
-# Each SRAM clock pin gets a buffer of its own next to it.
-set second_level {}
-set free_registers {}
-set sram_pins 0
-foreach iterm $core_sinks {
-    set inst [$iterm getInst]
-    lassign [pin_location $iterm] x y
-    if {[cell_is $inst is_clock_gate]} {
-        lappend second_level [list $iterm $x $y]
-    } elseif {[[$inst getMaster] isBlock]} {
-        set name clock_leaf_sram_$sram_pins
-        add_clock_cell $name $sram_buffer $port_net ${name}_net $x $y
-        move_loads [list [list $iterm $x $y]] ${name}_net
-        set buffer [$block findInst $name]
-        lappend second_level [list [$buffer findITerm A] {*}[pin_location [$buffer findITerm A]]]
-        incr sram_pins
-    } else {
-        lappend free_registers [list $iterm $x $y]
-    }
-}
-set buffer_count 0
-set regions [dict create]
-foreach register $free_registers {
-    dict lappend regions [tap_region [lindex $register 1] [lindex $register 2]] $register
-}
-dict for {region members} $regions {
-    foreach part [local_groups $members $group_span $group_size] {
-        set name clock_leaf_buffer_$buffer_count
-        add_clock_cell $name $leaf_buffer $port_net ${name}_net {*}[centroid $part]
-        move_loads $part ${name}_net
-        set buffer [$block findInst $name]
-        lappend second_level [list [$buffer findITerm A] {*}[pin_location [$buffer findITerm A]]]
-        incr buffer_count
-    }
-}
+# Add the leaf buffers
+set second_level [add_leaf_buffers $core_sinks $port_net clock_leaf]
 foreach item $second_level {
     [lindex $item 0] disconnect
 }
-puts "cts: [llength $free_registers] free registers under $buffer_count leaf buffers, $sram_pins SRAM clock pins"
 puts "cts: [llength $second_level] second-level leaf cells"
 
 # Give the second level its first-level inverters
@@ -474,8 +491,8 @@ if {$along <= $east} {
     set spine_y [expr {$start_y + ($root_y > $start_y ? 1 : -1) * ($along - $east)}]
 }
 puts [format "cts: spine %.0f um, inverter at %.1f %.1f, root at %.1f %.1f" $spine_length $spine_x $spine_y $root_x $root_y]
-add_trunk_stage clock_trunk_port $port_net clock_trunk_spine_0 $start_x $start_y
-add_trunk_stage clock_trunk_spine clock_trunk_spine_0 clock_trunk_spine_1 $spine_x $spine_y
+add_trunk_stage clock_trunk_port $port_net clock_trunk_port_net $start_x $start_y
+add_trunk_stage clock_trunk_spine clock_trunk_port_net clock_trunk_spine_net $spine_x $spine_y
 
 set tap_cells {}
 set tap_nets {}
@@ -502,7 +519,7 @@ for {set quadrant_column 0} {$quadrant_column < 2} {incr quadrant_column} {
         set root_count [expr {int(ceil($quadrant_branches / double($root_fanout)))}]
         for {set root 0} {$root < $root_count} {incr root} {
             set root_name clock_trunk_root_${quadrant_column}_${quadrant_row}_$root
-            add_trunk_stage $root_name clock_trunk_spine_1 ${root_name}_net $root_x $root_y
+            add_trunk_stage $root_name clock_trunk_spine_net ${root_name}_net $root_x $root_y
         }
         set branch_index 0
         foreach region $quadrant_regions {
@@ -613,19 +630,43 @@ foreach net $trunk_nets {
     [$block findNet $net] setSigType CLOCK
     assign_ndr -ndr clock_trunk_guides -net $net
 }
-set_net_routing -layers met4-met5 [get_nets $trunk_nets]
+keep_net_layers $trunk_nets met4-met5
+
+# Build the small trees of pclk and sample_clk
+# Each takes the same leaves as core_clk, gate copies and leaf buffers, under
+# one clkbuf_16 for each 200 um group of them, all fed from a root buffer
+# next to the port. The tree builder balanced the gated branches apart from
+# the free registers, 1.3 ns later on pclk and 3.9 ns on sample_clk.
+foreach port {pclk sample_clk} {
+    set sinks [clock_port_sinks $port]
+    set cloned [copy_clock_gates $sinks]
+    set sinks [clock_port_sinks $port]
+    set net [[[$block findBTerm $port] getNet] getName]
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    set leaves [add_leaf_buffers $sinks $net ${port}_leaf]
+    foreach item $leaves {
+        [lindex $item 0] disconnect
+    }
+    set port_box [[$block findBTerm $port] getBBox]
+    add_clock_cell ${port}_root $small_tree_buffer $net ${port}_root_net \
+        [microns [$port_box xMin]] [microns [$port_box yMin]]
+    set group_count 0
+    foreach part [local_groups $leaves $leaf_span $leaf_size 1] {
+        set name ${port}_branch_$group_count
+        add_clock_cell $name $small_tree_buffer ${port}_root_net ${name}_net {*}[centroid $part]
+        move_loads $part ${name}_net
+        incr group_count
+    }
+    puts "cts: $port: [llength $sinks] sinks with $cloned gate copies, [llength $leaves] leaf cells under $group_count branch buffers"
+}
+
+# Mark the clock cells' nets
 foreach name $clock_cells {
     [[output_pin [$block findInst $name]] getNet] setSigType CLOCK
 }
 
-# Build the small trees of pclk and sample_clk
-set pclk_sinks [clock_port_sinks pclk]
-set sample_sinks [clock_port_sinks sample_clk]
-set small_nets [concat \
-    [[[$block findBTerm pclk] getNet] getName] [gated_nets $pclk_sinks] \
-    [[[$block findBTerm sample_clk] getNet] getName] [gated_nets $sample_sinks]]
-clock_tree_synthesis -clk_nets $small_nets -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8} \
-    -root_buf sky130_fd_sc_hd__clkbuf_8 -apply_ndr none
 set ::clock_tree_built 1
 read_corner_constraints {ss ff}
 set_propagated_clock [all_clocks]
@@ -638,9 +679,11 @@ save_stage cts_tree
 proc report_core_tree {label} {
     set latest -1e9
     set earliest 1e9
+    set worst_slew 0.0
     foreach sink [core_clock_sinks] {
         set pin [lindex $sink 0]
         set arrival [get_property [get_pins $pin] arrival_max_rise]
+        set worst_slew [expr {max($worst_slew, [get_property [get_pins $pin] slew_max])}]
         if {$arrival > $latest} {
             set latest $arrival
             set latest_pin $pin
@@ -651,7 +694,7 @@ proc report_core_tree {label} {
         }
     }
     puts [format "cts: %s: core_clk sinks from %.3f to %.3f ns, skew %.3f ns (ss)" $label $earliest $latest [expr {$latest - $earliest}]]
-    puts "cts: latest sink $latest_pin, earliest $earliest_pin"
+    puts [format "cts: latest sink %s, earliest %s, sink slew up to %.3f ns" $latest_pin $earliest_pin $worst_slew]
     return [list $earliest_pin $latest_pin]
 }
 
@@ -672,17 +715,21 @@ foreach pin [list $latest_pin $earliest_pin] {
 # Balance the leaves by cell size
 # A leaf cell whose sinks all arrive over 0.3 ns before the latest takes the
 # next slower size, level by level, so no delay cell is added. A change that
-# brings its sinks within 0.1 ns of the latest or its slew over 0.38 ns is
-# taken back, since the routed wires add to both. Taps keep their size,
-# because a slowed tap became the latest path once routed.
+# brings its sinks within 0.1 ns of the latest, its output slew over 0.38 ns
+# or a sink's slew over 0.21 ns is taken back, since the routed wires add to
+# all three. 0.21 ns here is about 125 ps at the typical corner, under its
+# 150 ps clock-pin limit. Taps keep their size, because a slowed tap became
+# the latest path once routed.
 set cell_steps {
     {sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4}
-    {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
-    {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1}
+    {sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4}
+    {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
+    {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
 }
 set balance_window 0.3
 set balance_guard 0.1
 set slew_limit 0.38
+set sink_slew_limit 0.21
 
 proc next_size {master} {
     global cell_steps
@@ -736,10 +783,12 @@ foreach {level depth} {"first level" 6 "second level" 7 "second level" 7} {
     foreach change $changed {
         lassign $change cell master
         set late -1e9
+        set sink_slew 0.0
         foreach pin [dict get $subtree_pins $cell] {
             set late [expr {max($late, [get_property [get_pins $pin] arrival_max_rise])}]
+            set sink_slew [expr {max($sink_slew, [get_property [get_pins $pin] slew_max])}]
         }
-        if {[output_slew $cell] > $slew_limit || $late > $latest - $balance_guard} {
+        if {[output_slew $cell] > $slew_limit || $sink_slew > $sink_slew_limit || $late > $latest - $balance_guard} {
             replace_cell [$block findInst $cell] $master
             incr undone
         }
