@@ -11,6 +11,7 @@ set skew_limit 0.6
 set insertion_limit 3.5
 set transition_limit 0.5
 set clock_name core_clk
+set pin_slew_limits {tt 0.150}
 
 # Load the layout at one corner
 foreach file [list $def_file $spef_file] {
@@ -123,6 +124,29 @@ foreach name [concat $sinks $tree_pins] {
     }
 }
 
+# Measure the clock-pin slew
+# At the typical corner every register and SRAM clock pin of every clock is
+# held to the sign-off limit of 150 ps.
+set pin_slew_over 0
+set worst_pin_slew 0.0
+set worst_pin_slew_pin ""
+if {[dict exists $pin_slew_limits $corner]} {
+    set pin_slew_limit [dict get $pin_slew_limits $corner]
+    set clock_pins [all_registers -clock_pins]
+    foreach pin $clock_pins {
+        set slew [get_property $pin slew_max]
+        if {$slew > $pin_slew_limit} {
+            incr pin_slew_over
+        }
+        if {$slew > $worst_pin_slew} {
+            set worst_pin_slew $slew
+            set worst_pin_slew_pin [get_full_name $pin]
+        }
+    }
+    puts [format "check_clock_tree: %s: clock-pin slew %.3f ns at %s (limit %.3f), %d of %d pins over" \
+        $corner $worst_pin_slew $worst_pin_slew_pin $pin_slew_limit $pin_slew_over [llength $clock_pins]]
+}
+
 # Judge the tree
 puts [format "check_clock_tree: %s: insertion %.3f ns at %s (limit %.1f)" $corner $latest $latest_pin $insertion_limit]
 puts [format "check_clock_tree: %s: earliest %.3f ns at %s" $corner $earliest $earliest_pin]
@@ -140,6 +164,9 @@ if {$skew > $skew_limit} {
 }
 if {$worst_slew > $transition_limit} {
     lappend failures [format "transition %.3f ns" $worst_slew]
+}
+if {$pin_slew_over > 0} {
+    lappend failures [format "clock-pin slew %.3f ns on %d pins" $worst_pin_slew $pin_slew_over]
 }
 
 # Show the clock path to the latest sink stage by stage
