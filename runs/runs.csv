@@ -27,3 +27,5 @@ clock-tree-rebuild,2026-12-20,detailed route and finishing (extracted; hold ff),
 clock-tree-rebuild second route,2026-12-20,detailed route and finishing (extracted; hold ff),-0.053,-0.06,0.086,as clock-tree-rebuild,"0 router violations, 0 antenna violations",
 scan-paths slew repair only,2026-12-20,ECO round and GDS (extracted; hold ss aged),1.014,0.00,0.093,"tightest spot 129%, 2.4% of die over 100%","0 router violations, 0 antenna nets",529702
 scan-paths,2026-12-20,ECO round and GDS (sign-off: setup ss 1.252; hold ff 0.039),1.015,0.00,0.100,"tightest spot 129%, 2.4% of die over 100%","0 router violations, 0 antenna nets",530249
+clock-leaves,2026-12-20,ECO round and GDS (sign-off: setup ss 1.391; hold ff 0.063),1.192,0.00,0.066,"4 gcell edges short of tracks after global routing","0 router violations, 0 antenna violations",
+clock-leaves split spine,2026-12-20,ECO round and GDS (sign-off: setup ss 1.217; hold ff 0.072; electrical fails),1.024,0.00,0.073,as clock-leaves,"0 router violations",
