@@ -113,13 +113,20 @@
     check_scratch(other, what);
   endtask
 
-  // Replicas under a constant sample
+  // Replicas on a stream of period eight
   // Channel 0 moves its code from half-chip 2047, which is 1, through the
-  // code's wrap, channel 1 turns its carrier one octant a sample, so its
-  // wipe-off sums to 0 over every eight samples, and channel 2 holds its
-  // code at half-chip 2046, which is 0.
-  localparam int  STILL_SLOT   = 9;
-  localparam logic [3:0] STILL_SAMPLE = 4'b1001;  // I = +3, Q = -1
+  // code's wrap, channel 1 holds its code and turns its carrier one octant a
+  // sample, so its wipe-off sums to 0 over every eight samples, and channel
+  // 2 holds its code at half-chip 2046, which is 0. I differs between
+  // samples four apart, so a sample that takes the wrong chip shows.
+  localparam int  STILL_SLOT = 9;
+  localparam int  STILL_I [8] = '{1, 1, 1, 1, -3, 3, 3, -3};
+  localparam int  STILL_Q     = -1;
+
+  function automatic logic [3:0] still_sample(input int k);
+    int value = STILL_I[k % 8];
+    return {2'b10, value < 0, value == 3 || value == -3};
+  endfunction
 
   logic [7:0]  still_code [128];
   logic [31:0] still_phase [3]  = '{32'hFFE0_0000, 32'h1234_5678, 32'hFFC0_0000};
@@ -149,18 +156,17 @@
   task automatic still_sums(input int c, output longint i_sum [32], output longint q_sum [32]);
     int cos_table [8] = '{2, 1, -1, -2, -2, -1, 1, 2};
     int sin_table [8] = '{1, 2, 2, 1, -1, -2, -2, -1};
-    int octant = still_cphase[c][31:29];
-    int wipe_i = 3 * cos_table[octant] - sin_table[octant];
-    int wipe_q = -cos_table[octant] - 3 * sin_table[octant];
     longint modulus = 64'd2046 << 32;
     longint start = {21'd0, still_phase[c], 11'd0} % modulus;
     for (int lane = 0; lane < 32; lane++) begin
       i_sum[lane] = 0;
       q_sum[lane] = 0;
     end
-    if (c == 1)
-      return;
     for (int k = 0; k < BLOCK_SAMPLES; k++) begin
+      logic [31:0] carrier = still_cphase[c] + 32'(k) * still_freq[c];
+      int octant = carrier[31:29];
+      int wipe_i = STILL_I[k % 8] * cos_table[octant] + STILL_Q * sin_table[octant];
+      int wipe_q = STILL_Q * cos_table[octant] - STILL_I[k % 8] * sin_table[octant];
       int half = int'(((start + longint'(k) * longint'(still_rate[c])) % modulus) >> 32);
       for (int lane = 0; lane < lanes; lane++) begin
         int chip = ((half + lane - lanes / 2 + 2046) % 2046) >> 1;
@@ -222,10 +228,14 @@
       for (int lane = 0; lane < lanes; lane++)
         for (int b = 0; b < 3; b++)
           power[b][lane] = (i_sum[lane] * i_sum[lane] + q_sum[lane] * q_sum[lane]) >> 4;
+      if (c == 1)
+        for (int lane = 0; lane < lanes; lane++)
+          if (power[1][lane] != 0)
+            fail("the stream leaves channel 1 with power, so its divisions are not by zero");
       expected_detection(c, power, expected);
       for (int w = 0; w < 4; w++)
         if (packets[k].word[w] !== expected[w])
-          fail($sformatf("channel %0d on a constant sample: detection word %0d %08h, expected %08h", c, w,
+          fail($sformatf("channel %0d on the periodic stream: detection word %0d %08h, expected %08h", c, w,
                          packets[k].word[w], expected[w]));
 
       // Bin 1 of every lane, and the first and last lanes of the other bins
@@ -237,16 +247,16 @@
             continue;
           read32(grid_address(word), data);
           if (data !== {16'(i_sum[lane] >>> 2), 16'(q_sum[lane] >>> 2)})
-            fail($sformatf("channel %0d bin %0d lane %0d on a constant sample: I/Q word %08h, expected I %0d Q %0d",
+            fail($sformatf("channel %0d bin %0d lane %0d on the periodic stream: I/Q word %08h, expected I %0d Q %0d",
                            c, b, lane, data, i_sum[lane], q_sum[lane]));
           read32(grid_address(36 * lanes + word), data);
           if (data !== 32'(power[b][lane]))
-            fail($sformatf("channel %0d bin %0d lane %0d on a constant sample: power %0d, expected %0d", c, b, lane,
+            fail($sformatf("channel %0d bin %0d lane %0d on the periodic stream: power %0d, expected %0d", c, b, lane,
                            data, power[b][lane]));
           checked++;
         end
     end
-    $display("SWEEP constant sample: 3 detections and %0d cells checked", checked);
+    $display("SWEEP periodic stream: 3 detections and %0d cells checked", checked);
   endtask
 
   // DR-3 and R2-5: reset pulses of 1 to 60 ns against the APB handshake
@@ -269,7 +279,7 @@
     // Start capture and run, then presetn pulses while the first block fills
     setup_still_channels();
     for (int k = 0; k < 3 * BLOCK_SAMPLES; k++)
-      samples[k] = STILL_SAMPLE;
+      samples[k] = still_sample(k);
     sample_total = 3 * BLOCK_SAMPLES;
     write32(REG_CTRL, CTRL_RUN | CTRL_CAPTURE);
     repeat (4) @(posedge sample_clk);
