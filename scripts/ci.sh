@@ -45,7 +45,7 @@ skipped() {
 step model python3 -m pytest -q tests/model
 
 # Sign-off of the sources and the testbench
-step signoff signoff run "signoff/$top.toml" --only lock,design,bench,mutants --out "$ci_build/signoff" -j "$threads"
+step signoff signoff run "signoff/$top.toml" --only lock,design,bench,coverage,mutants --out "$ci_build/signoff" -j "$threads"
 
 # Flow through global placement
 make_ci="make BUILD_DIR=$ci_build THREADS=$threads"
