@@ -47,6 +47,9 @@ step model python3 -m pytest -q tests/model
 # Sign-off of the sources and the testbench
 step signoff signoff run "signoff/$top.toml" --only lock,design,bench,coverage,mutants --out "$ci_build/signoff" -j "$threads"
 
+# Run-time SRAM views where the sign-off configuration names them
+step views make views
+
 # Flow through global placement
 make_ci="make BUILD_DIR=$ci_build THREADS=$threads"
 step flow $make_ci ci-flow && flow_ok=1
