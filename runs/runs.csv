@@ -29,3 +29,5 @@ scan-paths slew repair only,2026-12-20,ECO round and GDS (extracted; hold ss age
 scan-paths,2026-12-20,ECO round and GDS (sign-off: setup ss 1.252; hold ff 0.039),1.015,0.00,0.100,"tightest spot 129%, 2.4% of die over 100%","0 router violations, 0 antenna nets",530249
 clock-leaves,2026-12-20,ECO round and GDS (sign-off: setup ss 1.391; hold ff 0.063),1.192,0.00,0.066,"4 gcell edges short of tracks after global routing","0 router violations, 0 antenna violations",
 clock-leaves split spine,2026-12-20,ECO round and GDS (sign-off: setup ss 1.217; hold ff 0.072; electrical fails),1.024,0.00,0.073,as clock-leaves,"0 router violations",
+first-signoff run 1,2026-12-20,whole sign-off (SIGNOFF FAIL: gatesim power ir clocks record),1.252,0.00,0.039,as lanes24 build,"0 router violations, 0 DRC markers",530250
+first-signoff run 2,2026-12-20,whole sign-off (SIGNOFF PASS; own clock and trunk checks fail),1.391,0.00,0.063,as clock-leaves,"0 router violations, 0 DRC markers",550054
