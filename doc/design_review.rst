@@ -67,24 +67,29 @@ First review
      - serious
      - Pipelined to about 9.7 ns, and to 8.6 ns with the clock-tree margin of
        R2-6.
-     - placed timing with ideal clocks, then the trial clock tree (runs/)
+     - placed timing with ideal clocks (runs/lanes24-placement.rst), the
+       trial tree, and routed slack at sign-off: +1.391 ns at ss aged
+       (runs/first-signoff.rst)
    * - DR-7
      - A trunk to the sink centroid gave 3.6 to 4.4 ns of insertion against
        3.5 ns.
      - serious
      - Trunk to the core centre, H-tree to 16 taps, leaves of two levels.
-     - trial clock tree latency (runs/), then the insertion and skew script
+     - trunk latency before the leaves (runs/clock-tree-rebuild.rst) and
+       ``make check-clock-tree``: 3.91 ns at ss aged, still open in
+       signoff/pending; tt and ff pass
    * - DR-8
      - Capture registers in the logic bands broke the 27.6 fF limit on the
        SRAM ``dout`` pins.
      - serious
      - Capture registers in rows within about 100 um of each read-port edge.
-     - capacitance report after global placement, sign-off electrical group
+     - capture registers within 34 um of their pins after placement
+       (runs/first-placement.rst); sign-off electrical passes
    * - DR-9
      - The 98 ns sample budget exceeds the 50 ns shift period.
      - serious
      - The shift constraints give functional ports the same shares of 50 ns.
-     - sign-off timing items setup/shift at the slow and fast corners
+     - sign-off slack setup/shift: +3.611 ns at ss, +9.050 ns at ff
    * - DR-10
      - The first pass's tap-line fill had no dump to hide behind.
      - minor
@@ -125,12 +130,14 @@ First review
      - minor
      - Prediction sets in spare grid words; ``LANES`` set from the first
        synthesis.
-     - per-module cell counts of the first synthesis (runs/)
+     - per-module cell counts of the first synthesis
+       (runs/first-placement-cells.txt): 42,224 cells at 32 lanes, so
+       ``LANES`` is 24
    * - DR-17
      - The sparsely filled core brings many taps and fill cells.
      - minor
      - Largest fill and decap cells; a whole sign-off run measured.
-     - the first whole sign-off run's record (runs/)
+     - runs/first-signoff.rst: about 35 minutes and 9.4 GB for a whole run
    * - DR-18
      - Sign-off's ``utilisation_pct`` counts taps and later cells.
      - minor
@@ -203,4 +210,5 @@ Second reading
      - serious
      - The placed trial netlist must meet setup with 1.1 ns more uncertainty,
        so the RTL is pipelined to about 8.6 ns a stage.
-     - placement timing report with the margin (runs/)
+     - placed report with the margin: -0.180 ns at 24 lanes
+       (runs/placement-density.rst); routed slack +1.391 ns after the tree
