@@ -210,5 +210,7 @@ Second reading
      - serious
      - The placed trial netlist must meet setup with 1.1 ns more uncertainty,
        so the RTL is pipelined to about 8.6 ns a stage.
-     - placed report with the margin: -0.180 ns at 24 lanes
-       (runs/placement-density.rst); routed slack +1.391 ns after the tree
+     - placed report with the margin: -0.180 ns at 24 lanes, so the
+       criterion was missed by 0.18 ns at RTL freeze
+       (runs/placement-density.rst); the routed layout with its real tree
+       has +1.391 ns at ss aged
