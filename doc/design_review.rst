@@ -1,9 +1,8 @@
 Design review
 =============
 
-The plan was reviewed against the requirements alone, by readers who had no
-part in it, in three readings: ordinary operation, limits and mode changes,
-and budgets. A second reading of the plan added the cases R2-1 to R2-6. Each
+The plan was reviewed against the requirements alone, in three readings:
+ordinary operation, limits and mode changes, and budgets. A second reading of the plan added the cases R2-1 to R2-6. Each
 row gives the failing case, its severity, the fix now in the specification or
 the flow, and the test or run that covers it. A covering test named here
 stands in the bench or in the flow; where its result is still open, the
