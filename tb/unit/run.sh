@@ -1,5 +1,5 @@
 #!/bin/sh
-# Run a unit bench in Verilator, or in the simulator with SIM=poppy
+# Run a unit bench in Verilator, or in the simulator with SIM=simulator
 # usage: tb/unit/run.sh correlator|scheduler|capture
 set -e
 cd "$(dirname "$0")/../.."
@@ -30,9 +30,9 @@ case $unit in
 esac
 
 echo "building $top"
-if [ "${SIM:-verilator}" = poppy ]; then
+if [ "${SIM:-verilator}" = simulator ]; then
   printf '%s\n' $files $common > "$build/files.f"
-  poppy sim -f "$build/files.f" --top "$top" | tee "$build/sim.log"
+  tools/bench_sim.sh "$build/files.f" "$top" | tee "$build/sim.log"
 else
   verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTH -Wno-UNUSED \
     --top-module "$top" -Mdir "$build/obj" $files $common > "$build/build.log" 2>&1 \
@@ -42,6 +42,6 @@ fi
 grep -q "^PASS $top" "$build/sim.log"
 
 # Compare the correlator's lanes with the reference model
-if [ "$unit" = correlator ] && [ "${SIM:-verilator}" != poppy ]; then
+if [ "$unit" = correlator ] && [ "${SIM:-verilator}" != simulator ]; then
   python3 tb/unit/check_correlator_model.py "$build/record.txt"
 fi

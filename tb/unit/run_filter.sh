@@ -54,10 +54,10 @@ case $simulator in
       : >run.log
       for seed in ${SEEDS:-1 2 3 4 5}; do
         python3 "$root/tb/unit/kalman_case.py" case$seed.hex "$seed"
-        poppy sim -f files.f --top "$top" +case=case$seed.hex | tee -a run.log
+        "$root/tools/bench_sim.sh" files.f "$top" +case=case$seed.hex | tee -a run.log
       done
     else
-      poppy sim -f files.f --top "$top" $plusargs | tee run.log
+      "$root/tools/bench_sim.sh" files.f "$top" $plusargs | tee run.log
     fi
     ;;
   *)

@@ -51,7 +51,7 @@ if [ "$which" != verilator ]; then
   printf '%s\n' $files > "$build/files.f"
   echo "$runs" | while read -r args; do
     echo "-- $args"
-    poppy sim -f "$build/files.f" --top "${unit}_tb" --seed "$seed" $args | tee "$build/simulator.log"
+    tools/bench_sim.sh "$build/files.f" "${unit}_tb" seed="$seed" $args | tee "$build/simulator.log"
     grep -q "^PASS" "$build/simulator.log"
   done
 fi

@@ -41,9 +41,8 @@ fi
 # Run in the simulator
 if [ "$which" != verilator ]; then
   echo "== $unit: simulator"
-  printf '%s\n' $files > "$build/files.f"
-  poppy sim --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -f "$build/files.f" --top "${unit}_tb" \
-    > "$build/simulator.log" 2>&1 || true
+  printf '%s\n' +define+FUNCTIONAL +define+UNIT_DELAY= $files > "$build/files.f"
+  tools/bench_sim.sh "$build/files.f" "${unit}_tb" timescale=1ns/1ps > "$build/simulator.log" 2>&1 || true
   grep -v -e " Reading " -e " Writing " "$build/simulator.log" | tail -n 40
   grep -q "^BENCH PASS" "$build/simulator.log" && ! grep -q "BENCH FAIL" "$build/simulator.log" || { echo "$unit failed in the simulator"; exit 1; }
 fi
