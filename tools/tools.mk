@@ -30,6 +30,7 @@ OPENROAD := openroad
 # Equivalence
 EQUIV_TOOL := eqcheck
 EQUIVALENCE = $(EQUIV_TOOL) --config
+PROVE_EQUIVALENCE = tools/eqcheck.sh
 
 # Simulation
 SIM_TOOL := poppy
