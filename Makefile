@@ -16,7 +16,7 @@ export BUILD_DIR THREADS
 SRAM_LIBS = $(wildcard $(VIEWS)/sky130_sram_*.lib)
 SRAM_LEFS = $(wildcard $(VIEWS)/sky130_sram_*.lef)
 
-.PHONY: all views synth floorplan place cts-trial handoff signoff image eqcheck \
+.PHONY: all views synth floorplan place cts-trial handoff signoff image equivalence \
 	ci ci-flow ci-early ci-floorplan check-floorplan check-floorplan-fails clean
 
 all: gds handoff
@@ -83,8 +83,8 @@ doc/layout.png: $(PNR_DIR)/eco.done scripts/layout_image.tcl
 	test $$(stat -c %s $@) -le 300000
 
 # Equivalence of the last CI netlist with the RTL
-eqcheck: $(PNR_DIR)/global.odb
-	tools/eqcheck.sh $(TOP) $(PNR_DIR) $(SYNTH_DIR) $(RTL_FILES)
+equivalence: $(PNR_DIR)/global.odb
+	$(PROVE_EQUIVALENCE) $(TOP) $(PNR_DIR) $(SYNTH_DIR) $(RTL_FILES)
 
 # CI: every step in its own folder, with one summary line
 ci:

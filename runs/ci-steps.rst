@@ -23,8 +23,8 @@ that cannot run because an earlier one failed counts as failed.
      - ``make ci-flow``: synthesis, floorplan, global placement with the
        scan chains, the flow's constraint, macro and supply checks
      - 78
-   * - eqcheck
-     - ``make eqcheck`` on the netlist of the flow
+   * - equivalence
+     - ``make equivalence`` on the netlist of the flow
      - 16
    * - early
      - ``signoff run ... --early build/ci/pnr/global.def``
@@ -37,9 +37,9 @@ that cannot run because an earlier one failed counts as failed.
      - 1
 
 The whole run took 9 minutes 7 seconds on 8 threads pinned to 8 cores of
-the 15, in the working tree of the repository::
+the 15, in the working tree of the repository. The equivalence step passed
+in 16 s, and the run ended with::
 
-    ci: step eqcheck passed in 16 s
     ci: step early: SIGNOFF PARTIAL vector_tracker (not signed off): 5 passed; ...
     ci: failed steps: signoff
     ci: 6 passed, 1 failed
@@ -59,27 +59,30 @@ threads::
     ci: step signoff: SIGNOFF PARTIAL vector_tracker (not signed off): 4 passed; ...
     ci: step signoff passed in 471 s
     ci: step flow passed in 62 s
-    ci: step eqcheck passed in 18 s
     ci: step early passed in 95 s
     ci: 7 passed, 0 failed
 
-Lock, design, bench and mutants passed in the signoff step.
+The equivalence step passed in 18 s. Lock, design, bench and mutants passed
+in the signoff step.
 
 A broken constraint
 -------------------
 
 A copy of the working tree with the result stream's input delay on a port
 that does not exist (``get_ports result_ready_in`` in
-``constraints/func.sdc``) was run the same way::
+``constraints/func.sdc``) was run the same way. The flow stopped in its
+constraint check (``checks: the constraints leave gaps``), so the
+equivalence, early and floorplan steps could not run and counted as failed::
 
     input result_ready has no delay
-    Error: run_ci.tcl, 19 checks: the constraints leave gaps
-    ci: step eqcheck FAILED, it cannot run without the flow's netlist
     ci: step early FAILED, it cannot run without the placed DEF
     ci: step floorplan FAILED, it cannot run without the placed DEF
-    ci: failed steps: signoff flow eqcheck early floorplan
     ci: 2 passed, 5 failed
 
-``make ci`` exited with status 2. In the copy the lock check had nothing to
+``make ci`` exited with status 2, with signoff, flow, equivalence, early and
+floorplan listed as the failed steps. In the copy the lock check had nothing to
 compare and was not applicable, and the signoff step failed on the same
 bench runs as above.
+
+The step was called after its tool at the time of these runs. The lines
+that name it are kept as printed in *CI log excerpts* in the tools folder.

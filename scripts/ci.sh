@@ -56,12 +56,12 @@ step flow $make_ci ci-flow && flow_ok=1
 
 # Equivalence of the last netlist, the early sign-off and the floorplan check
 if [ $flow_ok -eq 1 ]; then
-    step eqcheck $make_ci eqcheck
+    step equivalence $make_ci equivalence
     step early signoff run "signoff/$top.toml" --early "$ci_build/pnr/global.def" --out "$ci_build/signoff-early" -j "$threads"
     step floorplan env BUILD_DIR="$ci_build" python3 scripts/check_floorplan.py \
         "$ci_build/pnr/floorplan.def" "$ci_build/pnr/global.def"
 else
-    skipped eqcheck "the flow's netlist"
+    skipped equivalence "the flow's netlist"
     skipped early "the placed DEF"
     skipped floorplan "the placed DEF"
 fi
