@@ -37,8 +37,8 @@ proc load_constraints {} {
 }
 
 # Save a stage
-# laypnr keeps its own database, so each stage also writes a DEF for the
-# open tools and sign-off.
+# The place-and-route database is not readable by the open tools, so each
+# stage also writes a DEF for them and for sign-off.
 proc save_stage {stage} {
     global pnr_dir
     file mkdir $pnr_dir
