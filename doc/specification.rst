@@ -10,9 +10,9 @@ and Doppler errors to an eight-state error-state extended Kalman filter. The
 filter's predictions place the correlators for the block two epochs later.
 
 The block is closed flat on sky130hd at 79 MHz to the long-life grade, with
-ten SRAM macros and about 38,000 placed standard cells. The ports, register
-map, packet formats and the outcome of every access are in the
-vector_tracker interface description. This document describes what the
+ten SRAM macros and 47,650 placed standard cells (see Cell count). The
+ports, register map, packet formats and the outcome of every access are in
+the vector_tracker interface description. This document describes what the
 engine computes, in enough detail that a bit-exact model can be written from
 it (the reference model under ``model/`` is one), and how it is built.
 
@@ -66,10 +66,10 @@ The engine is made of these units. Each is one module in one file.
 
 The parameter ``LANES`` sets the number of correlator lanes, and with it the
 search window of ``LANES/2`` chips. Its legal range is 24 to 32, even values
-only. Its default is 24: the first synthesis at 32 lanes counted 42,224
-standard cells, about 316 of them for each lane, so 24 lanes come nearest to
-the planned 38,000 placed cells. Every figure below that depends on ``LANES``
-is given as a formula and, in brackets, its value at 24.
+only. Its default is 24, the smallest legal value and so the smallest
+block: the first synthesis at 32 lanes counted 42,224 standard cells, about
+316 of them for each lane. Every figure below that depends on ``LANES`` is
+given as a formula and, in brackets, its value at 24.
 
 Normal operation
 ----------------
@@ -785,3 +785,71 @@ aged: the 12.658 ns period less clock-to-output, setup, the 0.38 ns
 uncertainty, the 0.6 ns skew and the derate on unshared clock paths. The
 placed trial netlist must meet setup with a further 1.1 ns held back for the
 clock tree, so the RTL is pipelined to about 8.6 ns of logic a stage.
+
+Cell count
+~~~~~~~~~~
+
+At ``LANES`` = 24 the block has 36,631 standard cells at synthesis and
+47,650 placed, besides the ten SRAMs. Both figures are from the build of
+commit a09cc24 and the whole sign-off run on it (First whole sign-off runs,
+Second run). The synthesized netlist holds the whole function. Place and
+route add the clock trees and the buffers of their repairs, and scan adds
+only its output gates, because each flip-flop becomes a scan flip-flop in
+place. Most of the added cells are buffers that timing-driven placement
+puts on the worst paths. The clock gate copies come next: each drives at
+most 8 registers within 50 um, so that every clock pin stays under 150 ps
+of slew at the typical corner. Well taps, decoupling and fill cells are
+not counted.
+
+.. cell table start
+
+Counted by ``scripts/cell_growth.py`` from the synthesized netlist and the
+final DEF of the build of commit a09cc24. Added cells are grouped by the
+names that each flow step gives them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - synthesized standard cells
+     - 36,631
+   * - removed or replaced after synthesis
+     - -458
+   * - clock tree buffers and inverters
+     - +768
+   * - clock gate copies
+     - +1,759
+   * - buffers from timing-driven placement
+     - +7,593
+   * - slew, load and fanout repair
+     - +617
+   * - port buffers
+     - +144
+   * - cells remapped by setup repair
+     - +317
+   * - hold buffers
+     - +112
+   * - antenna diodes and buffers
+     - +119
+   * - scan output gates and buffers
+     - +32
+   * - tie cells
+     - +16
+   * - placed standard cells
+     - 47,650
+   * - well taps, not counted
+     - 49,683
+   * - decoupling cells, not counted
+     - 251,681
+   * - fill cells, not counted
+     - 28,777
+
+.. cell table end
+
+To refresh the table after a new build, run::
+
+    python3 scripts/cell_growth.py build/synth/vector_tracker.v build/pnr/final.def --build "the build of commit <commit>" --update doc/specification.rst
+
+The script fails when a file is missing or cut short, or when an added cell
+fits none of its groups.
