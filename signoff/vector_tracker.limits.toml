@@ -183,3 +183,21 @@ max = 38100
 [[goal]]
 figure = "bench_filter_cycles"
 max = 30000
+
+# Outline, fixed at RTL freeze: a 1.5:1 core of 3,117.42 x 2,078.08 um at
+# 46% starting utilization (standard cells at synthesis and the ten macros
+# over the core), and the die around it
+[[goal]]
+figure = "die_width_um"
+min = 3137.6
+max = 3137.7
+
+[[goal]]
+figure = "die_height_um"
+min = 2099.8
+max = 2099.9
+
+[[goal]]
+figure = "die_area_um2"
+min = 6588000
+max = 6589200
