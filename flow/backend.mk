@@ -3,17 +3,17 @@
 # Included by the Makefile after tools/tools.mk, which gives PNR and
 # OPENROAD, and after PNR_DIR, VIEWS and TOP are set.
 
-BACKEND_FILES := flow/settings.tcl flow/setup.tcl flow/corners.tcl tools/hooks.tcl
+BACKEND_FILES := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/clock_tree.tcl tools/hooks.tcl
 CTS_SCRIPT ?= flow/cts.tcl
 CORNER_NAMES := ss tt ff
 STAGE_LOG = 2>&1 | tee $(PNR_DIR)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: cts route finish gds eco handoff-views check-trunk check-trunk-selftest \
+.PHONY: cts route balance finish gds eco handoff-views check-trunk check-trunk-selftest \
 	check-clock-tree check-clock-tree-selftest check-gds-selftest
 
 # Clock trees
 cts: $(PNR_DIR)/cts.odb
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb $(CTS_SCRIPT) $(BACKEND_FILES)
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb $(CTS_SCRIPT) scripts/clock_trunk.py $(BACKEND_FILES)
 	$(PNR) $(CTS_SCRIPT) $(call STAGE_LOG,cts)
 
 # Global and detailed routing
@@ -21,9 +21,14 @@ route: $(PNR_DIR)/route.odb
 $(PNR_DIR)/route.odb: $(PNR_DIR)/cts.odb flow/route.tcl $(BACKEND_FILES)
 	$(PNR) flow/route.tcl $(call STAGE_LOG,route)
 
+# Clock skew balanced on the extracted layout
+balance: $(PNR_DIR)/balance.odb
+$(PNR_DIR)/balance.odb: $(PNR_DIR)/route.odb flow/balance.tcl $(BACKEND_FILES)
+	$(PNR) flow/balance.tcl $(call STAGE_LOG,balance)
+
 # Fill, final checks, netlist and parasitics
 finish: $(PNR_DIR)/final.def
-$(PNR_DIR)/final.def: $(PNR_DIR)/route.odb flow/finish.tcl $(BACKEND_FILES)
+$(PNR_DIR)/final.def: $(PNR_DIR)/balance.odb flow/finish.tcl $(BACKEND_FILES)
 	$(PNR) flow/finish.tcl $(call STAGE_LOG,finish)
 
 # Timing ECO round on the extracted layout, then finishing again from it

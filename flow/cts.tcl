@@ -2,28 +2,23 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
+source flow/clock_tree.tcl
 load_design placed
 define_corner_scenes {ss ff}
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set trunk_inverter sky130_fd_sc_hd__clkinv_16
-set tap_inverter sky130_fd_sc_hd__clkinv_16
 set leaf_inverter sky130_fd_sc_hd__clkinv_16
 set leaf_buffer sky130_fd_sc_hd__clkbuf_8
 set gate_cell sky130_fd_sc_hd__sdlclkp_4
 set small_tree_buffer sky130_fd_sc_hd__clkbuf_16
 set tap_rows 4
 set tap_columns 4
-set spine_share 0.6
 set gate_group_size 8
 set buffer_group_size 12
 set group_span 50.0
-set leaf_size 24
-set leaf_span 200.0
-set tap_fanout 4
-set branch_fanout 4
-set root_fanout 4
+set leaf_size 16
+set leaf_span 150.0
 set sram_buffer sky130_fd_sc_hd__clkbuf_2
 set hold_margin 0.1
 
@@ -35,32 +30,6 @@ set hold_margin 0.1
 set_layer_rc -layer met4 -capacitance 2.6e-04 -resistance 7.8e-05
 set_layer_rc -layer met5 -capacitance 2.6e-04 -resistance 8.9e-06
 
-proc microns {value} {
-    global dbu
-    return [expr {double($value) / $dbu}]
-}
-
-proc cell_is {inst property} {
-    set master [$inst getMaster]
-    if {[$master isBlock]} {
-        return 0
-    }
-    return [get_property [lindex [get_lib_cells [$master getName]] 0] $property]
-}
-
-proc pin_location {iterm} {
-    set box [$iterm getBBox]
-    return [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
-}
-
-proc output_pin {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT"} {
-            return $iterm
-        }
-    }
-    error "cts: [$inst getName] has no output"
-}
 
 # Find the sinks of a clock port
 # Registers, SRAM clock pins and clock gates are sinks. Buffers that earlier
@@ -437,11 +406,22 @@ foreach item $second_level {
 puts "cts: [llength $second_level] second-level leaf cells"
 
 # Give the second level its first-level inverters
+# Clock gates, leaf buffers and SRAM clock buffers differ in delay by up to
+# 0.2 ns, so each leaf inverter drives one kind only, and the balancing can
+# delay a whole early leaf.
 set first_level [dict create]
 set inverter_count 0
 set regions [dict create]
 foreach item $second_level {
-    dict lappend regions [tap_region [lindex $item 1] [lindex $item 2]] $item
+    set inst [[lindex $item 0] getInst]
+    if {[cell_is $inst is_clock_gate]} {
+        set kind gate
+    } elseif {[string match *_sram_* [$inst getName]]} {
+        set kind sram
+    } else {
+        set kind buffer
+    }
+    dict lappend regions "[tap_region [lindex $item 1] [lindex $item 2]] $kind" $item
 }
 dict for {region members} $regions {
     foreach part [local_groups $members $leaf_span $leaf_size 1] {
@@ -461,142 +441,92 @@ foreach {region members} $first_level {
 puts "cts: $inverter_count first-level leaf inverters"
 
 # Build the trunk
-# Two inverters carry the spine from the port to the root near the core
-# centre. Below the root every H-tree branch has its own inverter, because a
-# clkinv_16 that drives a whole split passes 0.5 ns of transition at the
-# slow corner. Root, branch and tap inverters come one for every four
-# inverters below them, so crowded regions get more of each.
+# The port sits at the southwest corner, so the trunk is a Steiner tree in
+# which every tap's path runs only north and east, as long as its distance
+# from the port. scripts/clock_trunk.py groups the leaf inverters under taps,
+# builds that tree and chooses where inverters, buffers and pairs of
+# inverters in parallel go, for the least delay to the latest tap with no
+# trunk net over its load bound. A pair shares one net, which halves the
+# delay per millimetre on the long runs. Taps behind an odd number of
+# inverters are buffers, so every sink sees an even number.
+set trunk_plan_options {--pairs --trunk-load 0.34 --buffer-load 0.26 --tap-load 0.22 --tap-size 4 --trunk-wire 0.27e-3 --tap-wire 0.20e-3
+    --inverter-intrinsic 0.10 --inverter-slope 1.27 --buffer-intrinsic 0.40 --buffer-slope 1.10}
 set trunk_nets [list $port_net]
-proc add_trunk_stage {name input_net output_net x y} {
-    global trunk_inverter trunk_nets
-    set location [add_clock_cell $name $trunk_inverter $input_net $output_net $x $y]
-    if {$output_net ni $trunk_nets} {
-        lappend trunk_nets $output_net
-    }
-    return $location
-}
-
-set centre_x [expr {$core_x0 + $core_width / 2}]
-set centre_y [expr {$core_y0 + $core_height / 2}]
-lassign [free_spot $port_x [expr {$core_y0 + 8.0}]] start_x start_y
-lassign [free_spot $centre_x $centre_y] root_x root_y
-set spine_length [expr {abs($root_x - $start_x) + abs($root_y - $start_y)}]
-set east [expr {abs($root_x - $start_x)}]
-set along [expr {$spine_length * $spine_share}]
-if {$along <= $east} {
-    set spine_x [expr {$start_x + ($root_x > $start_x ? 1 : -1) * $along}]
-    set spine_y $start_y
-} else {
-    set spine_x $root_x
-    set spine_y [expr {$start_y + ($root_y > $start_y ? 1 : -1) * ($along - $east)}]
-}
-puts [format "cts: spine %.0f um, inverter at %.1f %.1f, root at %.1f %.1f" $spine_length $spine_x $spine_y $root_x $root_y]
-add_trunk_stage clock_trunk_port $port_net clock_trunk_port_net $start_x $start_y
-add_trunk_stage clock_trunk_spine clock_trunk_port_net clock_trunk_spine_net $spine_x $spine_y
-
+set trunk_cells {}
 set tap_cells {}
 set tap_nets {}
-for {set quadrant_column 0} {$quadrant_column < 2} {incr quadrant_column} {
-    for {set quadrant_row 0} {$quadrant_row < 2} {incr quadrant_row} {
-        set quadrant_regions {}
-        for {set column [expr {2 * $quadrant_column}]} {$column < 2 * $quadrant_column + 2} {incr column} {
-            for {set row [expr {2 * $quadrant_row}]} {$row < 2 * $quadrant_row + 2} {incr row} {
-                if {[dict exists $first_level "$column $row"]} {
-                    lappend quadrant_regions [list $column $row]
-                }
-            }
-        }
-        if {[llength $quadrant_regions] == 0} {
-            continue
-        }
-        set quadrant_x [expr {$core_x0 + (2 * $quadrant_column + 1) * $core_width / 4}]
-        set quadrant_y [expr {$core_y0 + (2 * $quadrant_row + 1) * $core_height / 4}]
-        set quadrant_branches 0
-        foreach region $quadrant_regions {
-            set taps [expr {int(ceil([llength [dict get $first_level $region]] / double($tap_fanout)))}]
-            incr quadrant_branches [expr {int(ceil($taps / double($branch_fanout)))}]
-        }
-        set root_count [expr {int(ceil($quadrant_branches / double($root_fanout)))}]
-        for {set root 0} {$root < $root_count} {incr root} {
-            set root_name clock_trunk_root_${quadrant_column}_${quadrant_row}_$root
-            add_trunk_stage $root_name clock_trunk_spine_net ${root_name}_net $root_x $root_y
-        }
-        set branch_index 0
-        foreach region $quadrant_regions {
-            lassign $region column row
-            set tap_x [expr {$core_x0 + ($column + 0.5) * $core_width / $tap_columns}]
-            set tap_y [expr {$core_y0 + ($row + 0.5) * $core_height / $tap_rows}]
-            set inverters [dict get $first_level $region]
-            set tap_count [expr {int(ceil([llength $inverters] / double($tap_fanout)))}]
-            set branch_count [expr {int(ceil($tap_count / double($branch_fanout)))}]
-            for {set branch 0} {$branch < $branch_count} {incr branch} {
-                set branch_name clock_trunk_branch_${column}_${row}_$branch
-                set root_name clock_trunk_root_${quadrant_column}_${quadrant_row}_[expr {$branch_index % $root_count}]
-                add_trunk_stage $branch_name ${root_name}_net ${branch_name}_net $quadrant_x $quadrant_y
-                incr branch_index
-            }
-            # split the region's inverters into sectors around the tap point
-            set sorted {}
-            foreach item $inverters {
-                lappend sorted [list {*}$item [expr {atan2([lindex $item 2] - $tap_y, [lindex $item 1] - $tap_x)}]]
-            }
-            set sorted [lsort -real -index 3 $sorted]
-            set per [expr {int(ceil([llength $sorted] / double($tap_count)))}]
-            for {set index 0} {$index < $tap_count} {incr index} {
-                set share [lrange $sorted [expr {$index * $per}] [expr {($index + 1) * $per - 1}]]
-                if {[llength $share] == 0} {
-                    continue
-                }
-                set branch_name clock_trunk_branch_${column}_${row}_[expr {$index % $branch_count}]
-                set tap clock_tap_${column}_${row}_$index
-                lassign [add_clock_cell $tap $tap_inverter ${branch_name}_net ${tap}_net $tap_x $tap_y] placed_x placed_y
-                move_loads $share ${tap}_net
-                lappend tap_cells $tap
-                lappend tap_nets ${tap}_net
-                puts [format "cts: tap %-16s at %7.1f %7.1f drives %2d leaf inverters" $tap $placed_x $placed_y [llength $share]]
-            }
-        }
+lassign [free_spot $port_x [expr {$core_y0 + 8.0}]] start_x start_y
+set plan_dir $build_dir/clock
+file mkdir $plan_dir
+set plan_input [open $plan_dir/trunk_input.txt w]
+puts $plan_input [format "source %.2f %.2f" $start_x $start_y]
+foreach box $blocked {
+    puts $plan_input "macro [join $box]"
+}
+set leaf_pin_load [get_property [lindex [get_lib_pins $leaf_inverter/A] 0] capacitance]
+foreach {region members} $first_level {
+    foreach item $members {
+        lassign $item iterm x y
+        puts $plan_input [format "sink %s %.2f %.2f %.4f" [[$iterm getInst] getName] $x $y $leaf_pin_load]
     }
 }
-puts "cts: trunk has [llength $trunk_nets] nets, [llength $tap_cells] taps, [llength $clock_cells] clock cells"
+close $plan_input
+puts [exec python3 scripts/clock_trunk.py $plan_dir/trunk_input.txt $plan_dir/trunk_plan.txt {*}$trunk_plan_options]
 
-# Walk the core clock tree
-# Each sink comes back with its driver, the number of inverters on its path
-# from the port and the clock cells on that path.
-proc core_clock_sinks {} {
-    global block
-    set result {}
-    set pending [list [list [[$block findBTerm core_clk] getNet] 0 {}]]
-    while {[llength $pending] > 0} {
-        lassign [lindex $pending 0] net inversions path
-        set pending [lrange $pending 1 end]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT"} {
-                set driver [[$iterm getInst] getName]
-            }
+set plan [open $plan_dir/trunk_plan.txt]
+while {[gets $plan line] >= 0} {
+    lassign $line kind name master x y driver
+    if {$kind eq "cell"} {
+        set input_net [expr {$driver eq "port" ? $port_net : "${driver}_net"}]
+        add_clock_cell $name $master $input_net ${name}_net $x $y
+        if {[string match clock_tap_* $name]} {
+            lappend tap_cells $name
+            lappend tap_nets ${name}_net
+        } else {
+            lappend trunk_cells $name
+            lappend trunk_nets ${name}_net
         }
-        foreach iterm [$net getITerms] {
-            if {[$iterm getIoType] ne "INPUT"} {
-                continue
-            }
-            set inst [$iterm getInst]
-            set inverter [cell_is $inst is_inverter]
-            if {$inverter || [cell_is $inst is_buffer] || [cell_is $inst is_clock_gate]} {
-                if {[cell_is $inst is_clock_gate] && $inversions % 2 != 0} {
-                    error "cts: clock gate [$inst getName] sees an inverted clock"
-                }
-                set net_out [[output_pin $inst] getNet]
-                if {$net_out ne "NULL"} {
-                    lappend pending [list $net_out [expr {$inversions + $inverter}] [concat $path [list [$inst getName]]]]
-                }
-            } else {
-                lappend result [list "[$inst getName]/[[$iterm getMTerm] getName]" $driver $inversions $path]
-            }
+        if {$input_net ni $trunk_nets} {
+            lappend trunk_nets $input_net
+        }
+    } elseif {$kind eq "twin"} {
+        set primary [$block findInst $driver]
+        make_instance $name $master
+        connect_pin [[[$primary findITerm A] getNet] getName] $name/A
+        connect_pin ${driver}_net $name/Y
+        place_inst -name $name -location [free_spot $x $y] -status PLACED
+        lappend clock_cells $name
+        lappend trunk_cells $name
+    } elseif {$kind eq "sink"} {
+        set tap $master
+        set iterm [[$block findInst $name] findITerm A]
+        $iterm connect [$block findNet ${tap}_net]
+    } else {
+        error "cts: cannot read '$line' in the trunk plan"
+    }
+}
+close $plan
+
+# Name the nets of inverter pairs
+# Sign-off lists the nets with two drivers by name.
+foreach name $trunk_cells {
+    if {![string match *_twin $name]} {
+        continue
+    }
+    set net [[[$block findInst $name] findITerm Y] getNet]
+    set old_name [$net getName]
+    $net rename [string range $old_name 0 end-4]_pair_net
+    set trunk_nets [lreplace $trunk_nets [lsearch -exact $trunk_nets $old_name] [lsearch -exact $trunk_nets $old_name] [$net getName]]
+}
+foreach {region members} $first_level {
+    foreach item $members {
+        if {[[lindex $item 0] getNet] eq "NULL"} {
+            error "cts: leaf inverter [[[lindex $item 0] getInst] getName] has no tap"
         }
     }
-    return $result
 }
+puts "cts: trunk has [llength $trunk_nets] nets, [llength $trunk_cells] trunk cells, [llength $tap_cells] taps, [llength $clock_cells] clock cells"
+
 
 # Check the clock polarity
 # Registers capture on the rising edge and the gates' latches are open while
@@ -675,28 +605,6 @@ estimate_parasitics -placement
 
 save_stage cts_tree
 
-# Report the tree at the slow corner
-proc report_core_tree {label} {
-    set latest -1e9
-    set earliest 1e9
-    set worst_slew 0.0
-    foreach sink [core_clock_sinks] {
-        set pin [lindex $sink 0]
-        set arrival [get_property [get_pins $pin] arrival_max_rise]
-        set worst_slew [expr {max($worst_slew, [get_property [get_pins $pin] slew_max])}]
-        if {$arrival > $latest} {
-            set latest $arrival
-            set latest_pin $pin
-        }
-        if {$arrival < $earliest} {
-            set earliest $arrival
-            set earliest_pin $pin
-        }
-    }
-    puts [format "cts: %s: core_clk sinks from %.3f to %.3f ns, skew %.3f ns (ss)" $label $earliest $latest [expr {$latest - $earliest}]]
-    puts [format "cts: latest sink %s, earliest %s, sink slew up to %.3f ns" $latest_pin $earliest_pin $worst_slew]
-    return [list $earliest_pin $latest_pin]
-}
 
 set taps_latest 0.0
 set taps_earliest 1e9
@@ -711,6 +619,64 @@ foreach pin [list $latest_pin $earliest_pin] {
     report_checks -from [get_pins $pin] -scenes ss -path_delay max -format full_clock_expanded \
         -fields {slew cap fanout} -digits 3
 }
+
+# Pad the early subtrees
+# The trunk is unbalanced by design, since taps near the port have short
+# paths. A tap whose sinks all arrive early gets delay cells in front of it,
+# on the trunk, and then a leaf inverter whose sinks all arrive early gets
+# them in front of it. Cells go in one at a time and never beyond the
+# subtree's lead on the latest sink, and each round measures again. The
+# delays are the cells' own at the slow corner into a clkinv_16.
+set pad_steps {
+    sky130_fd_sc_hd__clkdlybuf4s50_2 1.25
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.80
+    sky130_fd_sc_hd__clkdlybuf4s18_2 0.60
+    sky130_fd_sc_hd__clkbuf_4 0.40
+    sky130_fd_sc_hd__clkbuf_2 0.30
+}
+set pad_count 0
+
+
+proc pad_subtrees {pattern prefix window trunk} {
+    global block pad_steps pad_count trunk_nets trunk_cells
+    for {set round 0} {$round < 4} {incr round} {
+        lassign [subtree_lateness $pattern] latest late
+        set added 0
+        dict for {root arrival} $late {
+            set lead [expr {$latest - $arrival - $window}]
+            foreach {cell delay} $pad_steps {
+                if {$delay > $lead} {
+                    continue
+                }
+                set root_input [[$block findInst $root] findITerm A]
+                set input_net [[$root_input getNet] getName]
+                set name ${prefix}_$pad_count
+                lassign [pin_location $root_input] x y
+                add_clock_cell $name $cell $input_net ${name}_net $x $y
+                $root_input disconnect
+                $root_input connect [$block findNet ${name}_net]
+                [$block findNet ${name}_net] setSigType CLOCK
+                if {$trunk} {
+                    lappend trunk_nets ${name}_net
+                    lappend trunk_cells $name
+                    assign_ndr -ndr clock_trunk_guides -net ${name}_net
+                    keep_net_layers [list ${name}_net] met4-met5
+                }
+                incr pad_count
+                incr added
+                break
+            }
+        }
+        if {$added == 0} {
+            break
+        }
+        estimate_parasitics -placement
+        report_core_tree "$added delay cells in front of $pattern"
+    }
+}
+
+pad_subtrees clock_tap_* clock_trunk_pad 0.25 1
+pad_subtrees {clock_leaf_[0-9]*} clock_leaf_pad 0.15 0
 
 # Balance the leaves by cell size
 # A leaf cell whose sinks all arrive over 0.3 ns before the latest takes the
@@ -748,7 +714,7 @@ proc output_slew {name} {
     return [get_property [get_pins $name/[[[output_pin $inst] getMTerm] getName]] slew_max]
 }
 
-foreach {level depth} {"first level" 6 "second level" 7 "second level" 7} {
+foreach {level depth} {"first level" end-1 "second level" end "second level" end} {
     set subtree_late [dict create]
     set subtree_pins [dict create]
     set latest -1e9
@@ -756,7 +722,7 @@ foreach {level depth} {"first level" 6 "second level" 7 "second level" 7} {
         lassign $sink pin driver inversions path
         set arrival [get_property [get_pins $pin] arrival_max_rise]
         set latest [expr {max($latest, $arrival)}]
-        set cell [lindex $path [expr {$depth - 1}]]
+        set cell [lindex $path $depth]
         if {$cell eq ""} {
             set cell $driver
         }

@@ -2,7 +2,7 @@
 
 source flow/setup.tcl
 source flow/corners.tcl
-set finish_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "route"}]
+set finish_stage [expr {[info exists ::env(FINISH_FROM)] ? $::env(FINISH_FROM) : "balance"}]
 load_design $finish_stage
 set ::clock_tree_built 1
 define_corner_scenes {ss tt ff}

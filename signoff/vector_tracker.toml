@@ -323,3 +323,8 @@ sources.VPWR = [
     ["met5", 3136.660, 1806.080], ["met5", 3136.660, 1860.480], ["met5", 3136.660, 1914.880], ["met5", 3136.660, 1969.280],
     ["met5", 3136.660, 2023.680], ["met5", 3136.660, 2078.080]
 ]
+
+[[allow]]
+what = "drivers"
+names = ["clock_trunk_*_pair_net"]
+reason = "Two clkinv_16 in parallel, with one input net and one output net, drive each long trunk net named *_pair_net. They switch together, so they never fight, and they halve the trunk's delay per millimetre (Clock stage budget in the specification)."
