@@ -773,12 +773,81 @@ Channels between macros are at least 60 um and every macro stands at least
 stand within about 100 um of its ``dout`` pins, because each pin allows
 only 27.6 fF.
 
-``core_clk`` enters at the southwest corner. A trunk of clock buffers on
-met4 and met5 only, at double width and spacing, runs to the core centre and
-splits as an H-tree into 16 tap buffers, which drive leaf trees of at most
-two levels. The insertion budget at the slow corner, aged, is 0.2 ns for the
-port, 2.0 ns for the trunk and 1.0 ns for the leaves, 3.2 ns against the
-3.5 ns limit.
+``core_clk`` enters at the southwest corner, so the registers lie between
+0.3 and 4.9 mm of wire from the port. The trunk is a Steiner tree in which
+every path runs north and east only, as long as the tap's distance from the
+port, with inverters, buffers and pairs of inverters in parallel where the
+planner of the clock script puts them for the least delay to the latest
+tap. It runs on met4 and met5 only, at double width and spacing, from the
+port to the tap buffers. Each tap drives up to four leaf inverters, and
+each leaf inverter drives up to 16 clock gates, leaf buffers or SRAM clock
+buffers of one kind within 150 um. The taps and leaves near the port get
+delay cells in front of them, first on the placement estimate and then on
+the extracted layout, so that every sink arrives within the skew goal of
+the latest one.
+
+Clock stage budget
+~~~~~~~~~~~~~~~~~~
+
+The stage model below is fitted to the slow corner, aged, on the routed
+trees of this design: a clkinv_16 takes 0.10 ns plus 1.27 ns per pF of its
+load, with its input edge from a like stage, two clkinv_16 in parallel on
+one net take half of that per pF, and a clkbuf_16 takes 0.40 ns plus
+1.10 ns per pF. Trunk wire on met4 and met5 at double width carries 0.19 to
+0.30 pF per mm (0.26 in the estimate). A clkinv_16 input is 0.038 pF, a
+clkbuf_16 input 0.0075 pF.
+
+.. list-table:: Stages to the latest sink, slow corner, aged
+   :header-rows: 1
+
+   * - Stage
+     - Cell
+     - Load bound
+     - Input edge
+     - Budget
+   * - port and its wire
+     - driving cell of the constraints
+     - 0.05 pF
+     - 0.21 ns
+     - 0.20 ns
+   * - port inverter
+     - clkinv_16
+     - 0.10 pF
+     - 0.21 ns
+     - 0.25 ns
+   * - trunk stages, up to four
+     - clkinv_16, pair or clkbuf_16
+     - 0.34 pF a clkinv_16, 0.26 pF a clkbuf_16
+     - 0.35 ns
+     - 1.75 ns together
+   * - tap
+     - clkinv_16 or clkbuf_16
+     - 0.22 pF
+     - 0.35 ns
+     - 0.35 ns (inverter), 0.55 ns (buffer)
+   * - leaf inverter
+     - clkinv_16
+     - 0.13 pF
+     - 0.30 ns
+     - 0.25 ns
+   * - clock gate or leaf buffer
+     - sdlclkp_4, clkbuf_8 or clkbuf_4
+     - 0.035 pF
+     - 0.15 ns
+     - 0.45 ns
+   * - sum
+     -
+     -
+     -
+     - 3.20 ns at most
+
+A tap stands behind an odd number of inverters as a buffer and behind an
+even number as an inverter, so every sink sees an even number and the
+gates' latches see the true clock. Every tree net is held to 0.45 ns of
+transition at the slow corner, aged, by the load bounds above. The budget
+leaves 0.3 ns against the 3.5 ns limit for what extraction adds to the
+estimate, which was 0.1 to 0.2 ns on the routed trees. Skew is balanced to
+0.5 ns on the extracted layout, against the 0.6 ns limit.
 
 A register-to-register stage has about 9.7 ns of logic at the slow corner,
 aged: the 12.658 ns period less clock-to-output, setup, the 0.38 ns
