@@ -70,8 +70,10 @@ handoff: $(HANDOFF_FILES)
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
 
 # Sign-off of the routed layout with the project's own scripts
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures.
 signoff: gds
-	signoff run signoff/$(TOP).toml -j $(THREADS)
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) check-trunk check-clock-tree scan-sim xcheck
 
 # Layout picture
