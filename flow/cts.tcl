@@ -449,7 +449,7 @@ puts "cts: $inverter_count first-level leaf inverters"
 # trunk net over its load bound. A pair shares one net, which halves the
 # delay per millimetre on the long runs. Taps behind an odd number of
 # inverters are buffers, so every sink sees an even number.
-set trunk_plan_options {--pairs --trunk-load 0.34 --buffer-load 0.26 --tap-load 0.22 --tap-size 4 --trunk-wire 0.27e-3 --tap-wire 0.20e-3
+set trunk_plan_options {--pairs --trunk-load 0.34 --pair-load 0.48 --buffer-load 0.26 --tap-load 0.22 --tap-size 4 --trunk-wire 0.27e-3 --tap-wire 0.20e-3
     --inverter-intrinsic 0.10 --inverter-slope 1.27 --buffer-intrinsic 0.40 --buffer-slope 1.10}
 set trunk_nets [list $port_net]
 set trunk_cells {}

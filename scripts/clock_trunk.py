@@ -19,6 +19,7 @@ def parse_args():
     parser.add_argument("plan_input")
     parser.add_argument("plan_output")
     parser.add_argument("--trunk-load", type=float, default=0.30, help="pF on a trunk net")
+    parser.add_argument("--pair-load", type=float, default=0.48, help="pF on a net that a pair drives")
     parser.add_argument("--buffer-load", type=float, default=0.26, help="pF on a net that a buffer drives")
     parser.add_argument("--tap-load", type=float, default=0.26, help="pF on a tap net")
     parser.add_argument("--tap-size", type=int, default=4, help="leaf inverters on a tap")
@@ -197,7 +198,7 @@ def main():
 
     pin = {args.inverter: args.inverter_pin, args.buffer: args.buffer_pin, pair: 2 * args.inverter_pin}
     drivers_allowed = [args.inverter, args.buffer] + ([pair] if args.pairs else [])
-    limit = {args.inverter: args.trunk_load, args.buffer: args.buffer_load, pair: 2 * args.trunk_load}
+    limit = {args.inverter: args.trunk_load, args.buffer: args.buffer_load, pair: args.pair_load}
     tap_load = {}
     for name, members in tap_members.items():
         tap_x, tap_y = next((x, y) for n, x, y in taps if n == name)
