@@ -31,7 +31,7 @@ Corners
      - hold
 
 The SRAM macros have a typical timing view only, which stands in at every
-corner.
+corner, so every SRAM figure on this page is an estimate.
 
 Derates
 -------
@@ -55,14 +55,22 @@ Derates
      - 0.95
      - 1.05
      - every corner
-   * - SRAM cell delays (typical view only)
+   * - SRAM cell delays (estimate, typical view only)
      - 0.90
      - 1.10
      - typical, fast
-   * - SRAM cell delays, end of life
+   * - SRAM cell delays, end of life (estimate, typical view only)
      - 0.90
      - 1.188 (1.10 x 1.08)
      - slow
+   * - SRAM setup and hold checks (estimate, typical view only)
+     - 1.0
+     - 1.0
+     - every corner
+
+The SRAM derates scale the macros' delays only, so their setup and hold
+checks stand at the typical view's values. The hand-off constraints of
+each corner carry that corner's rows as ``set_timing_derate`` lines.
 
 Limits
 ------
@@ -110,4 +118,129 @@ Limits
    * - clock-pin slew at the typical corner
      - at most 150 ps
    * - static IR drop
-     - 2% of the supply on each rail, each SRAM charged 5 mW
+     - 2% of the supply on each rail, each SRAM charged 5 mW (an
+       estimate)
+
+SRAM estimate room
+------------------
+
+Because the SRAM views are typical only, this section shows how far their
+arcs could move before timing fails. Every figure in it is an estimate.
+Address paths end at the macro's setup and hold checks on ``addr0`` and
+``addr1``, 0.103 ns and -0.056 ns in the typical view, which
+``-cell_check`` scales. Read data starts with the clock-to-output delay of
+``dout0`` and ``dout1`` after the falling clock edge, 0.34 ns to 0.48 ns in
+the typical view, which ``-cell_delay`` scales. The factor replaces the
+constraints' own (1.188 on late delays at the slow corner, 0.90 on early
+delays at the fast corner, 1.0 on checks).
+
+Each macro is derated alone through ``set_timing_derate`` on its instance,
+and the factor is found to 0.005 by halving: the largest at which setup
+still passes at the slow, aged corner and the smallest at which hold still
+passes at the fast corner. The slack in parentheses is at the constraints'
+own factors. For address hold the table also gives the slack with a hold
+check of 0 ns, which is how far the real check may rise above 0 ns before
+hold fails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Type
+     - Address setup, ss aged: largest factor (slack)
+     - Read data setup, ss aged: largest factor (slack)
+     - Address hold, ff: smallest factor (slack, room above a 0 ns check)
+     - Read data hold, ff: smallest factor (slack)
+   * - ``u_code_mem0``
+     - 1kbyte_1rw1r_8x1024_8
+     - 65.75 (6.67 ns)
+     - 13.75 (4.77 ns)
+     - 0 (0.33 ns, 0.27 ns)
+     - 0 (6.68 ns)
+   * - ``u_code_mem1``
+     - 1kbyte_1rw1r_8x1024_8
+     - 53.82 (5.44 ns)
+     - 14.76 (5.13 ns)
+     - 0 (0.44 ns, 0.39 ns)
+     - 0 (6.58 ns)
+   * - ``u_cov_mem``
+     - 1kbyte_1rw1r_32x256_8
+     - 32.13 (3.21 ns)
+     - 15.53 (5.17 ns)
+     - 0 (0.28 ns, 0.23 ns)
+     - 0 (6.52 ns)
+   * - ``u_grid_mem0``
+     - 2kbyte_1rw1r_32x512_8
+     - 26.65 (2.64 ns)
+     - 11.67 (4.20 ns)
+     - 0 (0.35 ns, 0.29 ns)
+     - 0 (6.68 ns)
+   * - ``u_grid_mem1``
+     - 2kbyte_1rw1r_32x512_8
+     - 23.12 (2.28 ns)
+     - 12.17 (4.38 ns)
+     - 0 (0.43 ns, 0.37 ns)
+     - 0 (6.55 ns)
+   * - ``u_grid_mem2``
+     - 2kbyte_1rw1r_32x512_8
+     - 15.14 (1.46 ns)
+     - 12.38 (4.46 ns)
+     - 0 (0.78 ns, 0.73 ns)
+     - 0 (6.58 ns)
+   * - ``u_grid_mem3``
+     - 2kbyte_1rw1r_32x512_8
+     - 16.76 (1.62 ns)
+     - 12.59 (4.58 ns)
+     - 0 (0.65 ns, 0.59 ns)
+     - 0 (6.60 ns)
+   * - ``u_grid_mem4``
+     - 2kbyte_1rw1r_32x512_8
+     - 19.26 (1.88 ns)
+     - 13.07 (4.77 ns)
+     - 0 (0.61 ns, 0.56 ns)
+     - 0 (6.54 ns)
+   * - ``u_sample_mem0``
+     - 2kbyte_1rw1r_32x512_8
+     - 97.88 (9.98 ns)
+     - 13.10 (4.76 ns)
+     - 0 (0.25 ns, 0.19 ns)
+     - 0 (6.67 ns)
+   * - ``u_sample_mem1``
+     - 2kbyte_1rw1r_32x512_8
+     - 99.19 (10.11 ns)
+     - 12.94 (4.74 ns)
+     - 0 (0.12 ns, 0.06 ns)
+     - 0 (6.68 ns)
+
+By macro type, setup passes up to these factors at the slow, aged corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Type
+     - Address setup check
+     - Read data delay
+   * - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (grid and sample memories)
+     - 15.14 (``u_grid_mem2``)
+     - 11.67 (``u_grid_mem0``)
+   * - ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (code memories)
+     - 53.82 (``u_code_mem1``)
+     - 13.75 (``u_code_mem0``)
+   * - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (covariance memory)
+     - 32.13
+     - 15.53
+
+Hold at the fast corner passes at a factor of 0 for every macro. Read data
+leaves on the falling edge, half a period after the rising edge its hold
+check is against, so it needs no delay at all. The address hold is the
+tightest estimate here: the real check of ``u_sample_mem1`` may rise to
+0.06 ns, and that of ``u_sample_mem0`` to 0.19 ns, before hold fails.
+
+The figures come from ``make sram-room`` (``scripts/sram_room.tcl``, the
+table by ``scripts/sram_room.py``) on the hand-off netlist, parasitics and
+functional-mode constraints of the build of commit a09cc24. The hand-off
+parasitics read setup up to 0.20 ns worse than sign-off's extraction at the
+slow corner (Integration notes, Hand-off constraints), so the setup factors
+lean low. The aged hold check at the slow corner, the macros' pulse-width
+and period checks and their other inputs (``din0``, ``wmask0``, ``csb0``,
+``csb1``, ``web0``) were not swept.
