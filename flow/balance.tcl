@@ -14,17 +14,19 @@ set report_dir $build_dir/reports
 file mkdir $report_dir
 set diode_cell sky130_fd_sc_hd__diode_2
 set skew_goal 0.5
-set aim 0.2
+set aim 0.15
+set guard 0.10
 set rounds 3
 
 # Delay cells in front of a leaf inverter, with their delay at the slow
-# corner into a clkinv_16
+# corner, aged, into a clkinv_16 from the Liberty tables. Each one is timed
+# once it is in and taken back if it makes its subtree the latest.
 set pad_steps {
-    sky130_fd_sc_hd__clkdlybuf4s50_2 1.25
-    sky130_fd_sc_hd__clkdlybuf4s25_2 0.80
-    sky130_fd_sc_hd__clkdlybuf4s18_2 0.60
-    sky130_fd_sc_hd__clkbuf_4 0.40
-    sky130_fd_sc_hd__clkbuf_2 0.30
+    sky130_fd_sc_hd__clkdlybuf4s50_2 1.44
+    sky130_fd_sc_hd__clkdlybuf4s25_2 0.97
+    sky130_fd_sc_hd__clkdlybuf4s18_2 0.76
+    sky130_fd_sc_hd__clkbuf_4 0.46
+    sky130_fd_sc_hd__clkbuf_2 0.35
 }
 
 # Extract every corner and time on it
@@ -107,6 +109,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
                 }
                 set clock_input [$inst findITerm $pin]
                 set input_net [$clock_input getNet]
+                set before_arrival [get_property [get_pins $cell/$pin] arrival_max_rise]
                 $inst setDoNotTouch 0
                 set name clock_balance_pad_${round}_$padded
                 make_instance $name $pad
@@ -117,6 +120,17 @@ for {set round 0} {$round <= $rounds} {incr round} {
                 connect_pin ${name}_net $name/X
                 [$block findNet ${name}_net] setSigType CLOCK
                 place_inst -name $name -location [pin_location $clock_input] -status PLACED
+
+                # Take the cell back if it makes the subtree the latest
+                set added [expr {[get_property [get_pins $cell/$pin] arrival_max_rise] - $before_arrival}]
+                if {$late + $added > $latest - $guard} {
+                    $clock_input disconnect
+                    $clock_input connect $input_net
+                    odb::dbInst_destroy [$block findInst $name]
+                    odb::dbNet_destroy [$block findNet ${name}_net]
+                    $inst setDoNotTouch 1
+                    continue
+                }
                 $inst setDoNotTouch 1
                 [$block findInst $name] setDoNotTouch 1
                 incr padded

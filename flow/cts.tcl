@@ -168,7 +168,9 @@ puts "cts: core_clk has [llength $core_sinks] sinks, [llength $core_gated] of th
 
 # Find free places for clock cells
 # Clock cells stand in the rows, so a point over a macro or its halo moves
-# to the nearest free spot outside it.
+# to the nearest free spot outside it. The spot keeps 20 um from the halo,
+# because trunk cells closer to a macro corner left the router too little
+# room for their double-width wires (13 trunk faults at 4 um).
 set core [$block getCoreArea]
 set core_x0 [microns [$core xMin]]
 set core_y0 [microns [$core yMin]]
@@ -176,7 +178,7 @@ set core_x1 [microns [$core xMax]]
 set core_y1 [microns [$core yMax]]
 set core_width [expr {$core_x1 - $core_x0}]
 set core_height [expr {$core_y1 - $core_y0}]
-set keep_out [expr {$macro_halo + 4.0}]
+set keep_out [expr {$macro_halo + 20.0}]
 set blocked {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -449,7 +451,7 @@ puts "cts: $inverter_count first-level leaf inverters"
 # trunk net over its load bound. A pair shares one net, which halves the
 # delay per millimetre on the long runs. Taps behind an odd number of
 # inverters are buffers, so every sink sees an even number.
-set trunk_plan_options {--pairs --trunk-load 0.34 --pair-load 0.48 --buffer-load 0.26 --tap-load 0.22 --tap-size 4 --trunk-wire 0.27e-3 --tap-wire 0.20e-3
+set trunk_plan_options {--pairs --trunk-load 0.34 --pair-load 0.40 --buffer-load 0.26 --tap-load 0.22 --tap-size 4 --trunk-wire 0.27e-3 --tap-wire 0.20e-3
     --inverter-intrinsic 0.10 --inverter-slope 1.27 --buffer-intrinsic 0.40 --buffer-slope 1.10}
 set trunk_nets [list $port_net]
 set trunk_cells {}

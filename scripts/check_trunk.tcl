@@ -19,14 +19,14 @@ set reach [expr {int($pin_reach * $dbu)}]
 # Find the trunk nets
 # The trunk runs from the core_clk port through the clock_trunk cells to the
 # inputs of the tap buffers, so its nets are the port net and every net
-# that a clock_trunk cell drives.
+# that a clock_trunk cell drives, once each where a pair drives it.
 set trunk_nets [list [[$block findBTerm core_clk] getNet]]
 set tap_inputs {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match clock_trunk_* $name]} {
         foreach iterm [$inst getITerms] {
-            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} {
+            if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL" && [$iterm getNet] ni $trunk_nets} {
                 lappend trunk_nets [$iterm getNet]
             }
         }
@@ -97,8 +97,33 @@ proc wire_shapes {wire} {
     return $shapes
 }
 
+# Find the router's corner patches
+# The router fills the notch where two double-width wires of a net meet at
+# a jog with a patch narrower and shorter than the layer's minimum width.
+# Such a patch lies inside the wide metal and narrows nothing; one that
+# touches no double-width wire of its net is a fault like any other.
+proc corner_patch {shape shapes} {
+    global tech need_width
+    lassign $shape layer x0 y0 x1 y1
+    set minimum [[$tech findLayer $layer] getWidth]
+    if {$x1 - $x0 >= $minimum || $y1 - $y0 >= $minimum} {
+        return 0
+    }
+    foreach other $shapes {
+        lassign $other other_layer ox0 oy0 ox1 oy1
+        if {$other_layer ne $layer || min($ox1 - $ox0, $oy1 - $oy0) < [dict get $need_width $layer]} {
+            continue
+        }
+        if {$ox0 <= $x1 && $x0 <= $ox1 && $oy0 <= $y1 && $y0 <= $oy1} {
+            return 1
+        }
+    }
+    return 0
+}
+
 # Check layers and width of every trunk segment
 set trunk_segments {}
+set patches 0
 foreach net $trunk_nets {
     set name [$net getName]
     set wire [$net getWire]
@@ -109,7 +134,8 @@ foreach net $trunk_nets {
     }
     set boxes [access_boxes $net]
     set length 0.0
-    foreach shape [wire_shapes $wire] {
+    set shapes [wire_shapes $wire]
+    foreach shape $shapes {
         lassign $shape layer x0 y0 x1 y1
         set width [expr {min($x1 - $x0, $y1 - $y0)}]
         set at [format "(%.2f %.2f)-(%.2f %.2f)" [expr {$x0 / double($dbu)}] [expr {$y0 / double($dbu)}] \
@@ -120,6 +146,10 @@ foreach net $trunk_nets {
         if {$layer ni $trunk_layers} {
             puts "check_trunk: FAIL $name has a segment on $layer at $at"
             incr failures
+            continue
+        }
+        if {$width < [dict get $need_width $layer] && [corner_patch $shape $shapes]} {
+            incr patches
             continue
         }
         if {$width < [dict get $need_width $layer]} {
@@ -244,6 +274,7 @@ foreach inst [$block getInsts] {
 }
 
 # Judge the trunk
+puts "check_trunk: $patches corner patches lie inside double-width metal"
 if {[llength $trunk_segments] == 0} {
     puts "check_trunk: FAIL no trunk segment on met4 or met5"
     incr failures

@@ -4,26 +4,31 @@ import pathlib
 import re
 import sys
 
-NET = "clock_trunk_h0"
+NET = re.compile(r"^\s+- (clock_trunk_\S+_net) ")
 SEGMENT = re.compile(r"^(\s+(?:\+ ROUTED|NEW) )met5 \( (\d+) (\d+) \) \( (\d+) \* \)")
 
 
-def trunk_span(lines):
-    start = next(i for i, line in enumerate(lines) if re.match(rf"^\s+- {NET} ", line))
-    end = next(i for i in range(start, len(lines)) if lines[i].rstrip().endswith(";"))
-    return start, end
-
-
-def longest_segment(lines, start, end):
+def longest_segment(lines):
+    """The longest met5 segment of any trunk net, with its net's name"""
     best = None
-    for i in range(start, end + 1):
-        match = SEGMENT.match(lines[i])
+    net = None
+    for i, line in enumerate(lines):
+        match = NET.match(line)
+        if match:
+            net = match.group(1)
+        elif line.startswith("END NETS"):
+            break
+        if net is None:
+            continue
+        match = SEGMENT.match(line)
         if match:
             x0, y, x1 = int(match.group(2)), int(match.group(3)), int(match.group(4))
             if best is None or abs(x1 - x0) > best[1]:
-                best = (i, abs(x1 - x0), min(x0, x1), y, max(x0, x1))
+                best = (i, abs(x1 - x0), min(x0, x1), y, max(x0, x1), net)
+        if line.rstrip().endswith(";"):
+            net = None
     if best is None:
-        sys.exit(f"trunk_faults: no met5 segment of {NET} found")
+        sys.exit("trunk_faults: no met5 segment of a trunk net found")
     return best
 
 
@@ -32,9 +37,8 @@ def main():
     out = pathlib.Path(sys.argv[2])
     out.mkdir(parents=True, exist_ok=True)
     lines = source.read_text().splitlines(keepends=True)
-    start, end = trunk_span(lines)
-    index, _, x0, y, x1 = longest_segment(lines, start, end)
-    print(f"trunk_faults: {NET} segment at line {index + 1}, y {y / 1000:.2f} um")
+    index, _, x0, y, x1, net = longest_segment(lines)
+    print(f"trunk_faults: {net} segment at line {index + 1}, y {y / 1000:.2f} um")
 
     # Move the segment down to met3
     moved = list(lines)
@@ -53,7 +57,12 @@ def main():
     offset = 1600 + 1600 + 800
     crowded.insert(ground + 2, f"      NEW met5 1600 + SHAPE STRIPE ( {x0} {y + offset} ) ( {x1} * )\n")
     (out / "trunk_crowded.def").write_text("".join(crowded))
-    for name in ("trunk_on_met3.def", "trunk_narrowed.def", "trunk_crowded.def"):
+    # Leave a patch of router size 10 um beside the segment, touching nothing
+    patched = list(lines)
+    middle = (x0 + x1) // 2
+    patched.insert(index + 1, f"      NEW met5 TAPER ( {middle} {y + 10000} ) RECT ( 0 0 30 290 )\n")
+    (out / "trunk_patch_alone.def").write_text("".join(patched))
+    for name in ("trunk_on_met3.def", "trunk_narrowed.def", "trunk_crowded.def", "trunk_patch_alone.def"):
         print(f"trunk_faults: wrote {out / name}")
 
 
