@@ -31,3 +31,8 @@ clock-leaves,2026-12-20,ECO round and GDS (sign-off: setup ss 1.391; hold ff 0.0
 clock-leaves split spine,2026-12-20,ECO round and GDS (sign-off: setup ss 1.217; hold ff 0.072; electrical fails),1.024,0.00,0.073,as clock-leaves,"0 router violations",
 first-signoff run 1,2026-12-20,whole sign-off (SIGNOFF FAIL: gatesim power ir clocks record),1.252,0.00,0.039,as lanes24 build,"0 router violations, 0 DRC markers",530250
 first-signoff run 2,2026-12-20,whole sign-off (SIGNOFF PASS; own clock and trunk checks fail),1.391,0.00,0.063,as clock-leaves,"0 router violations, 0 DRC markers",550054
+clock-trunk B,2026-12-20,balancing stage after detailed route (extracted; hold ff),0.733,0.00,0.045,as lanes24 placement,"0 router violations",
+clock-trunk C,2026-12-20,ECO round and finishing (extracted; hold ff),1.563,0.00,0.092,as lanes24 placement,"0 router violations; 8 trunk faults",
+clock-trunk D,2026-12-20,ECO round and finishing (extracted; hold ff),0.965,0.00,0.093,as lanes24 placement,"0 router violations; 12 trunk faults",
+clock-trunk E,2026-12-20,ECO round and finishing (extracted; hold ff),1.799,0.00,0.048,as lanes24 placement,"0 router violations; 20 trunk faults",
+clock-trunk F,2026-12-20,ECO round and finishing (extracted; hold ff),0.802,0.00,0.095,as lanes24 placement,"0 router violations; 2 corner patches, no trunk fault",
