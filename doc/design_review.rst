@@ -2,7 +2,9 @@ Design review
 =============
 
 The plan was reviewed against the requirements alone, in three readings:
-ordinary operation, limits and mode changes, and budgets. A second reading of the plan added the cases R2-1 to R2-6. Each
+ordinary operation, limits and mode changes, and budgets. A second reading
+of the plan added the cases R2-1 to R2-6, and a reading of the clock stage
+budget the cases CB-1 to CB-6. Each
 row gives the failing case, its severity, the fix now in the specification or
 the flow, and the test or run that covers it. A covering test named here
 stands in the bench or in the flow; where its result is still open, the
@@ -68,15 +70,19 @@ First review
        R2-6.
      - placed timing with ideal clocks (runs/lanes24-placement.rst), the
        trial tree, and routed slack at sign-off: +1.391 ns at ss aged
-       (runs/first-signoff.rst)
+       (runs/first-signoff.rst), +1.222 ns with the Steiner trunk
+       (runs/signoff-clock-trunk.rst)
    * - DR-7
      - A trunk to the sink centroid gave 3.6 to 4.4 ns of insertion against
        3.5 ns.
      - serious
-     - Trunk to the core centre, H-tree to 16 taps, leaves of two levels.
-     - trunk latency before the leaves (runs/clock-tree-rebuild.rst) and
-       ``make check-clock-tree``: 3.91 ns at ss aged, still open in
-       signoff/pending; tt and ff pass
+     - A shortest-path Steiner trunk from the southwest port, with pairs of
+       inverters in parallel on the long nets, leaves of two levels, and
+       skew balanced on the extracted layout (the first fix, a trunk to the
+       core centre with an H-tree, gave 3.91 ns).
+     - ``make check-clock-tree`` on the whole sign-off run's build: 3.166 ns
+       at ss aged, 1.648 ns at tt, 1.136 ns at ff
+       (runs/signoff-clock-trunk.rst)
    * - DR-8
      - Capture registers in the logic bands broke the 27.6 fF limit on the
        SRAM ``dout`` pins.
@@ -212,4 +218,86 @@ Second reading
      - placed report with the margin: -0.180 ns at 24 lanes, so the
        criterion was missed by 0.18 ns at RTL freeze
        (runs/placement-density.rst); the routed layout with its real tree
-       has +1.391 ns at ss aged
+       has +1.222 ns at ss aged (runs/signoff-clock-trunk.rst)
+
+Clock stage budget
+------------------
+
+The stage budget of the clocking section (Clock stage budget in the
+specification) was worked through by a reviewer who had only the
+requirements, the budget and the cell libraries, with the farthest sink,
+the wire over the SRAMs, polarity, the gates, the SRAM clock pins and the
+corners as cases. The findings CB-1 to CB-6 were entered before the budget
+was revised.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - CB-1
+     - The tap, leaf and gate rows were below their own model at their load
+       bounds (tap 0.35 against 0.39 ns, buffer tap 0.55 against 0.64 ns,
+       leaf 0.25 against 0.29 ns, gate 0.45 against 0.50 ns), and with a
+       buffer tap on the latest path the rows summed to 3.63 ns.
+     - serious
+     - The budget is given for the latest path, with its buffer tap counted
+       at 0.71 ns and the routed figures beside it, and states that the
+       bounds alone would not meet it.
+     - ``make check-clock-tree`` on the whole sign-off run's build: 3.166 ns
+       at ss aged (runs/signoff-clock-trunk.rst)
+   * - CB-2
+     - Four single clkinv_16 stages at the 0.34 pF bound take 2.13 ns
+       against the trunk row's 1.75 ns, and with single inverters only the
+       farthest tap does not fit; the pair's bound was not stated.
+     - serious
+     - The pair's bound (0.40 pF) and the trunk row's cells are stated; the
+       planner puts pairs on the long runs, and the latest path's trunk
+       runs on one clkinv_16 and three pairs in 1.238 ns.
+     - as CB-1
+   * - CB-3
+     - A clkbuf_16 net sized to 0.26 pF at 0.26 pF per mm becomes 0.297 pF
+       over the SRAMs at 0.30 pF per mm, with 0.461 ns of transition.
+     - moderate
+     - The planner prices the trunk at 0.27 pF per mm, and the clock check
+       holds every tree pin to the limit on the extracted layout.
+     - ``make check-clock-tree``: tree transition 0.448 ns at ss aged
+   * - CB-4
+     - Eight sdfrtp registers in 50 um load a gate with up to 0.043 pF, over
+       the 0.035 pF bound, and a leaf buffer on 12 registers with up to
+       0.049 pF.
+     - minor
+     - The gate row gives 8 registers in 50 um, up to 0.043 pF, and 0.46 ns;
+       the leaf buffers' load and delay are stated.
+     - ``make check-clock-tree``: clock-pin slew 0.140 ns at tt, none of
+       8,863 pins over 150 ps
+   * - CB-5
+     - The SRAM clock buffers and the delay cells were missing from the
+       table, and the delay cells' step values (1.25, 0.80, 0.60 ns)
+       understated their Liberty delays (1.44, 0.97, 0.76 ns), so a delay
+       cell could overshoot and make its subtree the latest.
+     - moderate
+     - The balancing stage uses the Liberty values, times each delay cell
+       once it is in and takes it back if it brings its subtree within
+       0.1 ns of the latest; the SRAM buffers and delay cells are stated.
+     - ``make check-clock-tree``: insertion 3.166 ns and skew 0.500 ns at
+       ss aged
+   * - CB-6
+     - Read as a count of cells, the tap rule gives an inverted clock behind
+       a pair, which is two cells but one inverting stage.
+     - minor
+     - The rule counts inverting stages, a pair once; the clock script stops
+       on any sink behind an odd count.
+     - polarity check of ``flow/cts.tcl`` on every build (8,709 sinks, each
+       behind an even number of inverting stages)
+
+The reviewer also worked these cases without a fault: the stage model
+against the Liberty tables with a like-stage edge, the port stage, the
+transition at each load bound, the clock-pin slew of a gate at 0.035 pF at
+the typical corner, the polarity of delay cells and size steps, and the
+delay cells across corners (a padded subtree 0.06 to 0.19 ns early at the
+fast corner, within the skew limit and the hold repair).

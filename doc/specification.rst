@@ -789,13 +789,19 @@ the latest one.
 Clock stage budget
 ~~~~~~~~~~~~~~~~~~
 
-The stage model below is fitted to the slow corner, aged, on the routed
-trees of this design: a clkinv_16 takes 0.10 ns plus 1.27 ns per pF of its
-load, with its input edge from a like stage, two clkinv_16 in parallel on
-one net take half of that per pF, and a clkbuf_16 takes 0.40 ns plus
-1.10 ns per pF. Trunk wire on met4 and met5 at double width carries 0.19 to
-0.30 pF per mm (0.26 in the estimate). A clkinv_16 input is 0.038 pF, a
-clkbuf_16 input 0.0075 pF.
+The stage model is fitted to the slow corner, aged, on the routed trees of
+this design: a clkinv_16 takes 0.10 ns plus 1.27 ns per pF of its load, with
+its input edge from a like stage, two clkinv_16 in parallel on one net take
+half of that per pF, and a clkbuf_16 takes 0.40 ns plus 1.10 ns per pF.
+Behind a heavier stage a lightly loaded clkinv_16 takes up to 0.05 ns more
+than the model. Trunk wire on met4 and met5 at double width carries 0.19 to
+0.30 pF per mm (0.27 in the planner, 0.26 in the estimate). A clkinv_16
+input is 0.038 pF, a clkbuf_16 input 0.0075 pF.
+
+The budget is given for the path to the latest sink, which the trunk
+planner builds from the stages below their load bounds. The last column
+gives that path in the routed, extracted layout of the whole sign-off run
+(Whole sign-off run with the Steiner trunk, build of commit a3d62fd).
 
 .. list-table:: Stages to the latest sink, slow corner, aged
    :header-rows: 1
@@ -803,51 +809,67 @@ clkbuf_16 input 0.0075 pF.
    * - Stage
      - Cell
      - Load bound
-     - Input edge
      - Budget
+     - Routed
    * - port and its wire
      - driving cell of the constraints
      - 0.05 pF
-     - 0.21 ns
-     - 0.20 ns
+     - 0.16 ns
+     - 0.161 ns
    * - port inverter
      - clkinv_16
-     - 0.10 pF
-     - 0.21 ns
-     - 0.25 ns
+     - 0.34 pF
+     - 0.38 ns
+     - 0.370 ns (0.271 pF)
    * - trunk stages, up to four
-     - clkinv_16, pair or clkbuf_16
-     - 0.34 pF a clkinv_16, 0.26 pF a clkbuf_16
-     - 0.35 ns
-     - 1.75 ns together
+     - pair, clkinv_16 or clkbuf_16
+     - 0.40 pF a pair, 0.34 pF a clkinv_16, 0.26 pF a clkbuf_16
+     - 1.25 ns together
+     - 1.238 ns (clkinv_16, then three pairs)
    * - tap
-     - clkinv_16 or clkbuf_16
+     - clkbuf_16 or clkinv_16
      - 0.22 pF
-     - 0.35 ns
-     - 0.35 ns (inverter), 0.55 ns (buffer)
+     - 0.71 ns (buffer), 0.40 ns (inverter)
+     - 0.710 ns (clkbuf_16, 0.217 pF)
    * - leaf inverter
      - clkinv_16
-     - 0.13 pF
-     - 0.30 ns
+     - 16 cells of one kind in 150 um, about 0.15 pF
      - 0.25 ns
-   * - clock gate or leaf buffer
-     - sdlclkp_4, clkbuf_8 or clkbuf_4
-     - 0.035 pF
-     - 0.15 ns
+     - 0.245 ns (0.113 pF)
+   * - clock gate
+     - sdlclkp_4
+     - 8 registers in 50 um, up to 0.043 pF
      - 0.45 ns
+     - 0.441 ns (0.022 pF)
    * - sum
      -
      -
-     -
-     - 3.20 ns at most
+     - 3.20 ns
+     - 3.166 ns
 
-A tap stands behind an odd number of inverters as a buffer and behind an
-even number as an inverter, so every sink sees an even number and the
-gates' latches see the true clock. Every tree net is held to 0.45 ns of
-transition at the slow corner, aged, by the load bounds above. The budget
-leaves 0.3 ns against the 3.5 ns limit for what extraction adds to the
-estimate, which was 0.1 to 0.2 ns on the routed trees. Skew is balanced to
-0.5 ns on the extracted layout, against the 0.6 ns limit.
+The load bounds alone do not give the budget: four single clkinv_16 trunk
+stages, a port inverter and a tap at their bounds, with the leaf and the
+gate, would take about 4.1 ns. The planner minimizes the delay to the
+latest tap rather than each stage's load, so that path runs on pairs below
+their bounds, and the clock script reports it. A buffer tap costs 0.3 ns
+more than an inverter tap, and the latest path has one, so its trunk must
+stay within 1.25 ns. Leaf buffers (clkbuf_8 or clkbuf_4 on
+up to 12 registers, 0.038 to 0.049 pF) take 0.38 to 0.40 ns and the SRAM
+clock buffers (clkbuf_2 on one 6.9 fF pin) about 0.30 ns, so their leaves
+are early and get delay cells.
+
+Polarity is counted in inverting stages: a pair counts once, the port
+inverter and the leaf inverter count, and delay cells and buffers do not.
+A tap behind an odd count is a buffer and one behind an even count an
+inverter, so every sink sees an even number and the gates' latches see the
+true clock; the clock script stops on any sink that does not. Every tree
+net is held to 0.45 ns of transition at the slow corner, aged, by the load
+bounds. A pair's net is held to 0.40 pF, not twice a single inverter's,
+because the far end of a long net sees the wire's own resistance: pairs on
+0.66 pF and 0.48 pF gave 0.61 ns and 0.51 ns there. Delay cells drive one
+cell each, 0.02 to 0.045 pF, where their transition stays under 0.4 ns.
+Skew is balanced to 0.5 ns on the extracted layout, against the 0.6 ns
+limit.
 
 A register-to-register stage has about 9.7 ns of logic at the slow corner,
 aged: the 12.658 ns period less clock-to-output, setup, the 0.38 ns
