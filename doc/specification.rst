@@ -10,7 +10,7 @@ and Doppler errors to an eight-state error-state extended Kalman filter. The
 filter's predictions place the correlators for the block two epochs later.
 
 The block is closed flat on sky130hd at 79 MHz to the long-life grade, with
-ten SRAM macros and 47,650 placed standard cells (see Cell count). The
+ten SRAM macros and 47,954 placed standard cells (see Cell count). The
 ports, register map, packet formats and the outcome of every access are in
 the vector_tracker interface description. This document describes what the
 engine computes, in enough detail that a bit-exact model can be written from
@@ -881,9 +881,10 @@ Cell count
 ~~~~~~~~~~
 
 At ``LANES`` = 24 the block has 36,631 standard cells at synthesis and
-47,650 placed, besides the ten SRAMs. Both figures are from the build of
-commit a09cc24 and the whole sign-off run on it (First whole sign-off runs,
-Second run). The synthesized netlist holds the whole function. Place and
+47,954 placed, besides the ten SRAMs. Both figures are from the build of
+commit a3d62fd and the whole sign-off run on it (Whole sign-off run with
+the Steiner trunk); the first whole run, with the H-tree, placed 47,650.
+The synthesized netlist holds the whole function. Place and
 route add the clock trees and the buffers of their repairs, and scan adds
 only its output gates, because each flip-flop becomes a scan flip-flop in
 place. Most of the added cells are buffers that timing-driven placement
@@ -895,7 +896,7 @@ not counted.
 .. cell table start
 
 Counted by ``scripts/cell_growth.py`` from the synthesized netlist and the
-final DEF of the build of commit a09cc24. Added cells are grouped by the
+final DEF of the build of commit a3d62fd. Added cells are grouped by the
 names that each flow step gives them.
 
 .. list-table::
@@ -906,35 +907,35 @@ names that each flow step gives them.
    * - synthesized standard cells
      - 36,631
    * - removed or replaced after synthesis
-     - -458
+     - -481
    * - clock tree buffers and inverters
-     - +768
+     - +1,107
    * - clock gate copies
      - +1,759
    * - buffers from timing-driven placement
-     - +7,593
+     - +7,531
    * - slew, load and fanout repair
-     - +617
+     - +620
    * - port buffers
      - +144
    * - cells remapped by setup repair
-     - +317
+     - +339
    * - hold buffers
-     - +112
+     - +118
    * - antenna diodes and buffers
-     - +119
+     - +138
    * - scan output gates and buffers
      - +32
    * - tie cells
      - +16
    * - placed standard cells
-     - 47,650
+     - 47,954
    * - well taps, not counted
      - 49,683
    * - decoupling cells, not counted
-     - 251,681
+     - 248,446
    * - fill cells, not counted
-     - 28,777
+     - 32,655
 
 .. cell table end
 
