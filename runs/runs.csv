@@ -36,3 +36,4 @@ clock-trunk C,2026-12-20,ECO round and finishing (extracted; hold ff),1.563,0.00
 clock-trunk D,2026-12-20,ECO round and finishing (extracted; hold ff),0.965,0.00,0.093,as lanes24 placement,"0 router violations; 12 trunk faults",
 clock-trunk E,2026-12-20,ECO round and finishing (extracted; hold ff),1.799,0.00,0.048,as lanes24 placement,"0 router violations; 20 trunk faults",
 clock-trunk F,2026-12-20,ECO round and finishing (extracted; hold ff),0.802,0.00,0.095,as lanes24 placement,"0 router violations; 2 corner patches, no trunk fault",
+signoff-clock-trunk,2026-12-20,whole sign-off (SIGNOFF PASS; every project check passes),1.222,0.00,0.094,as clock-trunk F,"0 router violations, 0 DRC markers",558272
