@@ -142,7 +142,7 @@ own factors. For address hold the table also gives the slack with a hold
 check of 0 ns, which is how far the real check may rise above 0 ns before
 hold fails.
 
-.. list-table::
+.. list-table:: Estimated room on each SRAM, build of commit a3d62fd
    :header-rows: 1
 
    * - Macro
@@ -153,94 +153,96 @@ hold fails.
      - Read data hold, ff: smallest factor (slack)
    * - ``u_code_mem0``
      - 1kbyte_1rw1r_8x1024_8
-     - 65.75 (6.67 ns)
-     - 13.75 (4.77 ns)
-     - 0 (0.33 ns, 0.27 ns)
-     - 0 (6.68 ns)
+     - 70.93 (7.20 ns)
+     - 13.89 (4.81 ns)
+     - 0 (0.34 ns, 0.28 ns)
+     - 0 (6.55 ns)
    * - ``u_code_mem1``
      - 1kbyte_1rw1r_8x1024_8
-     - 53.82 (5.44 ns)
-     - 14.76 (5.13 ns)
-     - 0 (0.44 ns, 0.39 ns)
-     - 0 (6.58 ns)
+     - 60.10 (6.09 ns)
+     - 14.73 (5.14 ns)
+     - 0 (0.39 ns, 0.33 ns)
+     - 0 (6.45 ns)
    * - ``u_cov_mem``
      - 1kbyte_1rw1r_32x256_8
-     - 32.13 (3.21 ns)
-     - 15.53 (5.17 ns)
-     - 0 (0.28 ns, 0.23 ns)
-     - 0 (6.52 ns)
+     - 34.47 (3.45 ns)
+     - 14.18 (4.67 ns)
+     - 0 (0.25 ns, 0.20 ns)
+     - 0 (6.53 ns)
    * - ``u_grid_mem0``
      - 2kbyte_1rw1r_32x512_8
-     - 26.65 (2.64 ns)
-     - 11.67 (4.20 ns)
-     - 0 (0.35 ns, 0.29 ns)
-     - 0 (6.68 ns)
+     - 29.85 (2.97 ns)
+     - 12.53 (4.52 ns)
+     - 0 (0.48 ns, 0.43 ns)
+     - 0 (6.58 ns)
    * - ``u_grid_mem1``
      - 2kbyte_1rw1r_32x512_8
-     - 23.12 (2.28 ns)
-     - 12.17 (4.38 ns)
-     - 0 (0.43 ns, 0.37 ns)
-     - 0 (6.55 ns)
+     - 26.99 (2.68 ns)
+     - 12.59 (4.55 ns)
+     - 0 (0.39 ns, 0.34 ns)
+     - 0 (6.60 ns)
    * - ``u_grid_mem2``
      - 2kbyte_1rw1r_32x512_8
-     - 15.14 (1.46 ns)
-     - 12.38 (4.46 ns)
-     - 0 (0.78 ns, 0.73 ns)
-     - 0 (6.58 ns)
+     - 17.05 (1.65 ns)
+     - 12.99 (4.76 ns)
+     - 0 (0.67 ns, 0.61 ns)
+     - 0 (6.67 ns)
    * - ``u_grid_mem3``
      - 2kbyte_1rw1r_32x512_8
-     - 16.76 (1.62 ns)
-     - 12.59 (4.58 ns)
-     - 0 (0.65 ns, 0.59 ns)
-     - 0 (6.60 ns)
+     - 18.01 (1.75 ns)
+     - 13.38 (4.91 ns)
+     - 0 (0.64 ns, 0.58 ns)
+     - 0 (6.47 ns)
    * - ``u_grid_mem4``
      - 2kbyte_1rw1r_32x512_8
-     - 19.26 (1.88 ns)
-     - 13.07 (4.77 ns)
-     - 0 (0.61 ns, 0.56 ns)
-     - 0 (6.54 ns)
+     - 23.50 (2.32 ns)
+     - 13.78 (5.04 ns)
+     - 0 (0.59 ns, 0.53 ns)
+     - 0 (6.45 ns)
    * - ``u_sample_mem0``
      - 2kbyte_1rw1r_32x512_8
-     - 97.88 (9.98 ns)
-     - 13.10 (4.76 ns)
-     - 0 (0.25 ns, 0.19 ns)
-     - 0 (6.67 ns)
+     - 95.87 (9.77 ns)
+     - 13.76 (5.03 ns)
+     - 0 (0.24 ns, 0.19 ns)
+     - 0 (6.58 ns)
    * - ``u_sample_mem1``
      - 2kbyte_1rw1r_32x512_8
-     - 99.19 (10.11 ns)
-     - 12.94 (4.74 ns)
-     - 0 (0.12 ns, 0.06 ns)
-     - 0 (6.68 ns)
+     - 97.20 (9.91 ns)
+     - 13.83 (5.06 ns)
+     - 0 (0.22 ns, 0.16 ns)
+     - 0 (6.47 ns)
 
-By macro type, setup passes up to these factors at the slow, aged corner:
+By macro type, setup passes up to these factors at the slow, aged corner
+(estimates):
 
-.. list-table::
+.. list-table:: Estimated setup room by SRAM type, build of commit a3d62fd
    :header-rows: 1
 
    * - Type
      - Address setup check
      - Read data delay
    * - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (grid and sample memories)
-     - 15.14 (``u_grid_mem2``)
-     - 11.67 (``u_grid_mem0``)
+     - 17.05 (``u_grid_mem2``)
+     - 12.53 (``u_grid_mem0``)
    * - ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (code memories)
-     - 53.82 (``u_code_mem1``)
-     - 13.75 (``u_code_mem0``)
+     - 60.10 (``u_code_mem1``)
+     - 13.89 (``u_code_mem0``)
    * - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (covariance memory)
-     - 32.13
-     - 15.53
+     - 34.47
+     - 14.18
 
 Hold at the fast corner passes at a factor of 0 for every macro. Read data
 leaves on the falling edge, half a period after the rising edge its hold
 check is against, so it needs no delay at all. The address hold is the
 tightest estimate here: the real check of ``u_sample_mem1`` may rise to
-0.06 ns, and that of ``u_sample_mem0`` to 0.19 ns, before hold fails.
+0.16 ns, that of ``u_sample_mem0`` to 0.19 ns and that of ``u_cov_mem`` to
+0.20 ns before hold fails.
 
 The figures come from ``make sram-room`` (``scripts/sram_room.tcl``, the
 table by ``scripts/sram_room.py``) on the hand-off netlist, parasitics and
-functional-mode constraints of the build of commit a09cc24. The hand-off
-parasitics read setup up to 0.20 ns worse than sign-off's extraction at the
-slow corner (Integration notes, Hand-off constraints), so the setup factors
-lean low. The aged hold check at the slow corner, the macros' pulse-width
+functional-mode constraints of the build of commit a3d62fd (Whole sign-off
+run with the Steiner trunk). The hand-off parasitics read setup up to
+0.42 ns worse than sign-off's extraction at the slow corner on that build
+(Integration notes, Hand-off constraints), so the setup factors lean low. The aged hold check at the slow corner, the macros' pulse-width
 and period checks and their other inputs (``din0``, ``wmask0``, ``csb0``,
 ``csb1``, ``web0``) were not swept.
