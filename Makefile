@@ -59,14 +59,14 @@ $(PNR_DIR)/cts_trial.odb: $(PNR_DIR)/placed.odb flow/run_cts_trial.tcl
 
 # Hand-off views for chip integration
 HANDOFF_FILES := $(PNR_DIR)/final.gds $(PNR_DIR)/$(TOP).lef $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib \
-	$(PNR_DIR)/final.v $(foreach corner,$(CORNER_NAMES),$(PNR_DIR)/final_$(corner).spef)
+	$(PNR_DIR)/final.v $(foreach corner,$(CORNER_NAMES),$(PNR_DIR)/handoff_$(corner).spef)
 include flow/handoff.mk
 handoff: $(HANDOFF_FILES)
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)/constraints
 	cp $(PNR_DIR)/final.gds $(HANDOFF_DIR)/$(TOP).gds
 	cp $(PNR_DIR)/final.v $(HANDOFF_DIR)/$(TOP).v
 	cp $(PNR_DIR)/$(TOP).lef $(PNR_DIR)/$(TOP)_ss.lib $(PNR_DIR)/$(TOP)_ff.lib $(HANDOFF_DIR)/
-	for corner in $(CORNER_NAMES); do cp $(PNR_DIR)/final_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
+	for corner in $(CORNER_NAMES); do cp $(PNR_DIR)/handoff_$$corner.spef $(HANDOFF_DIR)/$(TOP)_$$corner.spef; done
 	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/constraints/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
 

@@ -34,7 +34,7 @@ HANDOFF_SDC_RUN = pair=$(1); \
 	| tee $(2)/handoff_sdc_$$pair.log; test $${PIPESTATUS[0]} -eq 0
 
 handoff-sdc: $(HANDOFF_SDCS)
-$(HANDOFF_SDC_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/eco.done $(HANDOFF_SDC_INPUTS)
+$(HANDOFF_SDC_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/eco.done $(HANDOFF_SDC_INPUTS) $(foreach corner,$(CORNER_NAMES),$(PNR_DIR)/handoff_$(corner).spef)
 	mkdir -p $(HANDOFF_SDC_DIR)
 	$(call HANDOFF_SDC_RUN,$*,$(HANDOFF_SDC_DIR))
 
@@ -42,6 +42,19 @@ $(HANDOFF_SDC_DIR)/$(TOP)_%.sdc: $(PNR_DIR)/eco.done $(HANDOFF_SDC_INPUTS)
 signoff-slack: $(SIGNOFF_SLACK_DIR)/report.json
 $(SIGNOFF_SLACK_DIR)/report.json: $(PNR_DIR)/final.def constraints/common.tcl constraints/func.sdc constraints/shift.sdc
 	signoff run signoff/$(TOP).toml --only slack --out $(SIGNOFF_SLACK_DIR) -j $(THREADS)
+
+# Hand off sign-off's own extraction
+# The router's extraction has about 8% more wire capacitance at ss than
+# sign-off's, which read the worst setup 0.42 ns short and hold up to 53 ps
+# long against sign-off, so the hand-off parasitics, constraints and timing
+# models all come from sign-off's extraction of the same layout.
+$(PNR_DIR)/handoff_%.spef: $(SIGNOFF_SLACK_DIR)/report.json
+	spef=$(SIGNOFF_SLACK_DIR)/parasitics/$(SIGNOFF_CORNER_$*).spef; \
+		test -s $$spef || { echo "handoff: $$spef is missing"; exit 1; }; \
+		grep -q '^\*DIVIDER /' $$spef || { echo "handoff: $$spef has no / divider"; exit 1; }; \
+		cp $$spef $@
+$(PNR_DIR)/$(TOP)_ss.lib: $(PNR_DIR)/handoff_ss.spef
+$(PNR_DIR)/$(TOP)_ff.lib: $(PNR_DIR)/handoff_ff.spef
 
 # Time hand-off files in fresh sessions with the kit's views alone, then
 # compare every figure with the block's own slacks and the worst ones with
@@ -74,7 +87,7 @@ check-handoff-sdc: $(PNR_DIR)/eco.done $(HANDOFF_SDC_INPUTS) $(HANDOFF_CHECK_INP
 	ln -s $(abspath $(PNR_DIR)/final.v) $(HANDOFF_SIGNOFF_RC_DIR)/handoff/$(TOP).v
 	$(foreach corner,$(CORNER_NAMES),spef=$(abspath $(SIGNOFF_SLACK_DIR))/parasitics/$(SIGNOFF_CORNER_$(corner)).spef; \
 		grep -q '^\*DIVIDER /' $$spef || { echo "check-handoff-sdc: $$spef has no / divider"; exit 1; }; \
-		ln -s $$spef $(HANDOFF_SIGNOFF_RC_DIR)/build/pnr/final_$(corner).spef; \
+		ln -s $$spef $(HANDOFF_SIGNOFF_RC_DIR)/build/pnr/handoff_$(corner).spef; \
 		ln -s $$spef $(HANDOFF_SIGNOFF_RC_DIR)/handoff/$(TOP)_$(corner).spef;) true
 	for each in $(HANDOFF_PAIRS); do \
 		$(call HANDOFF_SDC_RUN,$$each,$(HANDOFF_SIGNOFF_RC_DIR)/handoff/constraints,BUILD_DIR=$(HANDOFF_SIGNOFF_RC_DIR)/build) \

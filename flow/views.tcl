@@ -7,7 +7,7 @@ load_design final
 set ::clock_tree_built 1
 set ::handoff_views 1
 define_corner_scenes [list $view_corner]
-read_spef $pnr_dir/final_$view_corner.spef
+read_spef $pnr_dir/handoff_$view_corner.spef
 set_propagated_clock [all_clocks]
 
 # Write the abstract
