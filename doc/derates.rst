@@ -153,64 +153,64 @@ hold fails.
      - Read data hold, ff: smallest factor (slack)
    * - ``u_code_mem0``
      - 1kbyte_1rw1r_8x1024_8
-     - 70.93 (7.20 ns)
-     - 13.89 (4.81 ns)
-     - 0 (0.34 ns, 0.28 ns)
+     - 72.76 (7.39 ns)
+     - 13.90 (4.81 ns)
+     - 0 (0.35 ns, 0.29 ns)
      - 0 (6.55 ns)
    * - ``u_code_mem1``
      - 1kbyte_1rw1r_8x1024_8
-     - 60.10 (6.09 ns)
-     - 14.73 (5.14 ns)
-     - 0 (0.39 ns, 0.33 ns)
+     - 61.41 (6.22 ns)
+     - 14.76 (5.14 ns)
+     - 0 (0.38 ns, 0.32 ns)
      - 0 (6.45 ns)
    * - ``u_cov_mem``
      - 1kbyte_1rw1r_32x256_8
-     - 34.47 (3.45 ns)
-     - 14.18 (4.67 ns)
-     - 0 (0.25 ns, 0.20 ns)
+     - 37.44 (3.75 ns)
+     - 14.20 (4.65 ns)
+     - 0 (0.25 ns, 0.19 ns)
      - 0 (6.53 ns)
    * - ``u_grid_mem0``
      - 2kbyte_1rw1r_32x512_8
-     - 29.85 (2.97 ns)
-     - 12.53 (4.52 ns)
-     - 0 (0.48 ns, 0.43 ns)
-     - 0 (6.58 ns)
+     - 31.52 (3.14 ns)
+     - 12.59 (4.55 ns)
+     - 0 (0.48 ns, 0.42 ns)
+     - 0 (6.57 ns)
    * - ``u_grid_mem1``
      - 2kbyte_1rw1r_32x512_8
-     - 26.99 (2.68 ns)
-     - 12.59 (4.55 ns)
-     - 0 (0.39 ns, 0.34 ns)
+     - 30.27 (3.02 ns)
+     - 12.63 (4.57 ns)
+     - 0 (0.40 ns, 0.34 ns)
      - 0 (6.60 ns)
    * - ``u_grid_mem2``
      - 2kbyte_1rw1r_32x512_8
-     - 17.05 (1.65 ns)
-     - 12.99 (4.76 ns)
-     - 0 (0.67 ns, 0.61 ns)
+     - 20.23 (1.98 ns)
+     - 13.03 (4.76 ns)
+     - 0 (0.67 ns, 0.62 ns)
      - 0 (6.67 ns)
    * - ``u_grid_mem3``
      - 2kbyte_1rw1r_32x512_8
-     - 18.01 (1.75 ns)
-     - 13.38 (4.91 ns)
-     - 0 (0.64 ns, 0.58 ns)
+     - 22.00 (2.16 ns)
+     - 13.38 (4.90 ns)
+     - 0 (0.65 ns, 0.60 ns)
      - 0 (6.47 ns)
    * - ``u_grid_mem4``
      - 2kbyte_1rw1r_32x512_8
-     - 23.50 (2.32 ns)
-     - 13.78 (5.04 ns)
-     - 0 (0.59 ns, 0.53 ns)
-     - 0 (6.45 ns)
+     - 26.42 (2.62 ns)
+     - 13.84 (5.06 ns)
+     - 0 (0.60 ns, 0.54 ns)
+     - 0 (6.46 ns)
    * - ``u_sample_mem0``
      - 2kbyte_1rw1r_32x512_8
-     - 95.87 (9.77 ns)
-     - 13.76 (5.03 ns)
-     - 0 (0.24 ns, 0.19 ns)
+     - 95.64 (9.75 ns)
+     - 13.79 (5.02 ns)
+     - 0 (0.24 ns, 0.18 ns)
      - 0 (6.58 ns)
    * - ``u_sample_mem1``
      - 2kbyte_1rw1r_32x512_8
-     - 97.20 (9.91 ns)
-     - 13.83 (5.06 ns)
-     - 0 (0.22 ns, 0.16 ns)
-     - 0 (6.47 ns)
+     - 97.14 (9.90 ns)
+     - 13.84 (5.05 ns)
+     - 0 (0.22 ns, 0.17 ns)
+     - 0 (6.48 ns)
 
 By macro type, setup passes up to these factors at the slow, aged corner
 (estimates):
@@ -222,27 +222,27 @@ By macro type, setup passes up to these factors at the slow, aged corner
      - Address setup check
      - Read data delay
    * - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (grid and sample memories)
-     - 17.05 (``u_grid_mem2``)
-     - 12.53 (``u_grid_mem0``)
+     - 20.23 (``u_grid_mem2``)
+     - 12.59 (``u_grid_mem0``)
    * - ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (code memories)
-     - 60.10 (``u_code_mem1``)
-     - 13.89 (``u_code_mem0``)
+     - 61.41 (``u_code_mem1``)
+     - 13.90 (``u_code_mem0``)
    * - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (covariance memory)
-     - 34.47
-     - 14.18
+     - 37.44
+     - 14.20
 
 Hold at the fast corner passes at a factor of 0 for every macro. Read data
 leaves on the falling edge, half a period after the rising edge its hold
 check is against, so it needs no delay at all. The address hold is the
 tightest estimate here: the real check of ``u_sample_mem1`` may rise to
-0.16 ns, that of ``u_sample_mem0`` to 0.19 ns and that of ``u_cov_mem`` to
-0.20 ns before hold fails.
+0.17 ns, that of ``u_sample_mem0`` to 0.18 ns and that of ``u_cov_mem`` to
+0.19 ns before hold fails.
 
 The figures come from ``make sram-room`` (``scripts/sram_room.tcl``, the
 table by ``scripts/sram_room.py``) on the hand-off netlist, parasitics and
 functional-mode constraints of the build of commit a3d62fd (Whole sign-off
-run with the Steiner trunk). The hand-off parasitics read setup up to
-0.42 ns worse than sign-off's extraction at the slow corner on that build
-(Integration notes, Hand-off constraints), so the setup factors lean low. The aged hold check at the slow corner, the macros' pulse-width
-and period checks and their other inputs (``din0``, ``wmask0``, ``csb0``,
+run with the Steiner trunk). The hand-off parasitics are sign-off's own
+extraction, so the slacks at the constraints' own factors are sign-off's
+(Integration notes, Hand-off constraints). The aged hold check at the slow
+corner, the macros' pulse-width and period checks and their other inputs (``din0``, ``wmask0``, ``csb0``,
 ``csb1``, ``web0``) were not swept.
