@@ -821,7 +821,7 @@ gives that path in the routed, extracted layout of the whole sign-off run
      - 0.34 pF
      - 0.38 ns
      - 0.370 ns (0.271 pF)
-   * - trunk stages, up to four
+   * - trunk stages, four on this path (up to five elsewhere)
      - pair, clkinv_16 or clkbuf_16
      - 0.40 pF a pair, 0.34 pF a clkinv_16, 0.26 pF a clkbuf_16
      - 1.25 ns together
