@@ -224,10 +224,9 @@ Clock stage budget
 ------------------
 
 The stage budget of the clocking section (Clock stage budget in the
-specification) was worked through by a reviewer who had only the
-requirements, the budget and the cell libraries, with the farthest sink,
-the wire over the SRAMs, polarity, the gates, the SRAM clock pins and the
-corners as cases. The findings CB-1 to CB-6 were entered before the budget
+specification) was reviewed against the requirements, the budget and the
+cell libraries alone, with the farthest sink, the wire over the SRAMs,
+polarity, the gates, the SRAM clock pins and the corners as cases. The findings CB-1 to CB-6 were entered before the budget
 was revised.
 
 .. list-table::
@@ -295,7 +294,7 @@ was revised.
      - polarity check of ``flow/cts.tcl`` on every build (8,709 sinks, each
        behind an even number of inverting stages)
 
-The reviewer also worked these cases without a fault: the stage model
+The review also worked these cases without a fault: the stage model
 against the Liberty tables with a like-stage edge, the port stage, the
 transition at each load bound, the clock-pin slew of a gate at 0.035 pF at
 the typical corner, the polarity of delay cells and size steps, and the
