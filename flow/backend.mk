@@ -3,9 +3,10 @@
 # Included by the Makefile after tools/tools.mk, which gives PNR and
 # OPENROAD, and after PNR_DIR, VIEWS and TOP are set.
 
-BACKEND_FILES := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/clock_tree.tcl tools/hooks.tcl
+BACKEND_FILES := flow/settings.tcl flow/setup.tcl flow/corners.tcl flow/clock_tree.tcl tools/hooks.tcl $(VARIANT_FILES)
 CTS_SCRIPT ?= flow/cts.tcl
 CORNER_NAMES := ss tt ff
+TRUNK_REPAIR_ROUNDS ?=
 STAGE_LOG = 2>&1 | tee $(PNR_DIR)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 .PHONY: cts route balance finish gds eco handoff-views check-trunk check-trunk-selftest \
@@ -34,9 +35,19 @@ $(PNR_DIR)/final.def: $(PNR_DIR)/balance.odb flow/finish.tcl $(BACKEND_FILES)
 # Timing ECO round on the extracted layout, then finishing again from it
 # The round repairs what extraction shows after detailed routing (hold at
 # the slow, aged corner on the scan inputs), and final.def is its result.
+# TRUNK_REPAIR_ROUNDS lists rounds in which trunk nets that the trunk check
+# faults are routed again; release 1.0 has none.
 eco: $(PNR_DIR)/eco.done
-$(PNR_DIR)/eco.done: $(PNR_DIR)/final.def flow/eco.tcl $(BACKEND_FILES)
+$(PNR_DIR)/eco.done: $(PNR_DIR)/final.def flow/eco.tcl flow/trunk_repair.tcl scripts/check_trunk.tcl $(BACKEND_FILES)
 	$(PNR) flow/eco.tcl $(call STAGE_LOG,eco)
+	for round in $(TRUNK_REPAIR_ROUNDS); do \
+		if CHECK_DEF=$(PNR_DIR)/eco.def $(PNR) scripts/check_trunk.tcl > $(PNR_DIR)/trunk_check_$$round.log 2>&1; then \
+			echo "trunk repair: the trunk passes before round $$round"; break; \
+		fi; \
+		grep '^check_trunk: FAIL' $(PNR_DIR)/trunk_check_$$round.log; \
+		TRUNK_FAULTS=$(PNR_DIR)/trunk_check_$$round.log TRUNK_REPAIR_SEED=$$round $(PNR) flow/trunk_repair.tcl \
+			> $(PNR_DIR)/trunk_repair_$$round.log 2>&1 || { tail -20 $(PNR_DIR)/trunk_repair_$$round.log; exit 1; }; \
+	done
 	FINISH_FROM=eco $(PNR) flow/finish.tcl $(call STAGE_LOG,finish_eco)
 	touch $@
 

@@ -17,6 +17,7 @@ set skew_goal 0.5
 set aim 0.15
 set guard 0.10
 set rounds 3
+set pad_lead [expr {$balance_pad_lead eq "" ? $skew_goal - $aim : $balance_pad_lead}]
 
 # Delay cells in front of a leaf inverter, with their delay at the slow
 # corner, aged, into a clkinv_16 from the Liberty tables. Each one is timed
@@ -93,7 +94,7 @@ for {set round 0} {$round <= $rounds} {incr round} {
             set lead [expr {$latest - $late}]
             set inst [$block findInst $cell]
             if {$level eq "leaf"} {
-                if {![regexp {^clock_leaf_[0-9]+$} $cell] || $lead <= $skew_goal - $aim} {
+                if {![regexp {^clock_leaf_[0-9]+$} $cell] || $lead <= $pad_lead} {
                     continue
                 }
                 set pin A

@@ -17,6 +17,7 @@ set tap_columns 4
 set gate_group_size 8
 set buffer_group_size 12
 set group_span 50.0
+set gate_span [expr {$gate_group_span eq "" ? $group_span : $gate_group_span}]
 set leaf_size 16
 set leaf_span 150.0
 set sram_buffer sky130_fd_sc_hd__clkbuf_2
@@ -283,7 +284,7 @@ proc tap_region {x y} {
 # A sdlclkp_4 on more than about 35 fF passes 150 ps of clock-pin slew at
 # the typical corner, so its groups are kept this small.
 proc copy_clock_gates {sinks} {
-    global block gate_cell group_span gate_group_size
+    global block gate_cell gate_span gate_group_size
     set cloned 0
     set nested 0
     foreach iterm $sinks {
@@ -308,7 +309,7 @@ proc copy_clock_gates {sinks} {
             dict lappend regions [tap_region [lindex $load 1] [lindex $load 2]] $load
         }
         dict for {region members} $regions {
-            set parts [concat $parts [local_groups $members $group_span $gate_group_size]]
+            set parts [concat $parts [local_groups $members $gate_span $gate_group_size]]
         }
         set index 0
         foreach part $parts {
@@ -410,7 +411,9 @@ puts "cts: [llength $second_level] second-level leaf cells"
 # Give the second level its first-level inverters
 # Clock gates, leaf buffers and SRAM clock buffers differ in delay by up to
 # 0.2 ns, so each leaf inverter drives one kind only, and the balancing can
-# delay a whole early leaf.
+# delay a whole early leaf. A gate on an SRAM clock pin drives that one pin
+# and runs about 0.08 ns ahead of a gate on a register group, so such gates
+# are a kind of their own.
 set first_level [dict create]
 set inverter_count 0
 set regions [dict create]
@@ -418,6 +421,11 @@ foreach item $second_level {
     set inst [[lindex $item 0] getInst]
     if {[cell_is $inst is_clock_gate]} {
         set kind gate
+        foreach load [[[output_pin $inst] getNet] getITerms] {
+            if {[[[$load getInst] getMaster] isBlock]} {
+                set kind macro_gate
+            }
+        }
     } elseif {[string match *_sram_* [$inst getName]]} {
         set kind sram
     } else {
@@ -453,6 +461,10 @@ puts "cts: $inverter_count first-level leaf inverters"
 # inverters are buffers, so every sink sees an even number.
 set trunk_plan_options {--pairs --trunk-load 0.34 --pair-load 0.40 --buffer-load 0.26 --tap-load 0.22 --tap-size 4 --trunk-wire 0.27e-3 --tap-wire 0.20e-3
     --inverter-intrinsic 0.10 --inverter-slope 1.27 --buffer-intrinsic 0.40 --buffer-slope 1.10}
+if {$trunk_spread > 0} {
+    lappend trunk_plan_options --spread $trunk_spread \
+        --strap-x [expr {$core_x0 + $strap_pitch_met4 / 2}] [expr {$strap_pitch_met4 / 2}]
+}
 set trunk_nets [list $port_net]
 set trunk_cells {}
 set tap_cells {}
@@ -694,7 +706,7 @@ set cell_steps {
     {sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s25_2}
     {sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2}
 }
-set balance_window 0.3
+set balance_window [expr {$leaf_size_window eq "" ? 0.3 : $leaf_size_window}]
 set balance_guard 0.1
 set slew_limit 0.38
 set sink_slew_limit 0.21

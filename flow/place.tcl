@@ -75,6 +75,14 @@ foreach blockage [$block getBlockages] {
     odb::dbBlockage_destroy $blockage
 }
 
+# Give each tie load a tie cell of its own
+# A variant may set a gap from tie to load; with none the ties stay as
+# synthesis made them.
+if {$tie_separation > 0} {
+    repair_tie_fanout -separation $tie_separation sky130_fd_sc_hd__conb_1/LO
+    repair_tie_fanout -separation $tie_separation sky130_fd_sc_hd__conb_1/HI
+}
+
 # Buffer the ports
 # Every port that switches gets a buffer of its own between it and the
 # logic. Clock ports and ports under case analysis are left out.

@@ -109,7 +109,11 @@ global_connect
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
 }
-detailed_route -output_drc $route_report_dir/route_drc.rpt -verbose 1
+set route_options {}
+if {$trunk_first} {
+    set route_options [list -first_nets $trunk_nets -no_timing]
+}
+detailed_route -output_drc $route_report_dir/route_drc.rpt -verbose 1 {*}$route_options
 check_antennas -report_file $route_report_dir/antenna.rpt
 
 save_stage route

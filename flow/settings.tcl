@@ -81,8 +81,40 @@ set place_density 0.35
 set place_seed 1
 set max_fanout 24
 set clock_loss_margin 1.1
+set tie_separation 0
 
 # Trial clock tree
 set trunk_repeater_distance 600
 set trunk_buffer sky130_fd_sc_hd__clkbuf_16
 set trial_max_skew 0.6
+
+# Clock trunk
+# Trunk cells of different nets may share a spot unless a spread is set,
+# and the trunk is routed in detail with the other nets unless it is to go
+# first.
+set trunk_spread 0
+set trunk_first 0
+
+# Span of the register groups behind one clock gate copy, in um; empty
+# keeps the clock tree stage's own (50 um)
+set gate_group_span {}
+
+# Clock leaf sizes and delay cells
+# A leaf cell whose sinks lead the latest by more than the size window
+# takes the next smaller size, and a leaf inverter whose sinks lead by more
+# than the pad lead gets a delay cell after routing. Empty leaves each stage
+# its own value (0.3 ns; the skew goal less the aim).
+set leaf_size_window {}
+set balance_pad_lead {}
+
+# Timing ECO rounds on the extracted layout, and a slew guard under the
+# constraints' limit for them (0 is none)
+set eco_rounds 1
+set eco_slew_guard 0
+
+# Settings of a layout variant
+# A variant (FLOW_VARIANT=NAME) overrides the settings above in
+# flow/settings_NAME.tcl. Release 1.0 is built with none.
+if {[info exists ::env(FLOW_VARIANT)] && $::env(FLOW_VARIANT) ne ""} {
+    source flow/settings_$::env(FLOW_VARIANT).tcl
+}

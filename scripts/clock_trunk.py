@@ -35,6 +35,12 @@ def parse_args():
     parser.add_argument("--candidate-step", type=float, default=150.0, help="um between candidate points")
     parser.add_argument("--pairs", action="store_true", help="allow two inverters in parallel on one net")
     parser.add_argument("--twin-offset", type=float, default=12.0, help="um between the inverters of a pair")
+    parser.add_argument("--spread", type=float, default=0.0,
+                        help="least um between trunk cells of different nets; 0 lets them share a spot")
+    parser.add_argument("--strap-x", type=float, nargs=2, metavar=("FIRST", "PITCH"),
+                        help="um of the first vertical supply strap and of the strap pitch, with --spread")
+    parser.add_argument("--strap-clearance", type=float, default=1.0, help="um from a cell to a vertical strap")
+    parser.add_argument("--cell-width", type=float, default=11.0, help="um of a trunk cell's width")
     parser.add_argument("--inverter", default="sky130_fd_sc_hd__clkinv_16")
     parser.add_argument("--buffer", default="sky130_fd_sc_hd__clkbuf_16")
     return parser.parse_args()
@@ -165,6 +171,66 @@ def arborescence(source, taps):
         shift(node)
         stack.extend(node.children)
     return root
+
+
+# Keep trunk cells of different nets apart
+# Where two branches leave one Steiner point, each gets its driver at that
+# point, and the router then could not keep the double-width wires of up to
+# four clkinv_16 on one spot away from their pins. A later cell moves north,
+# east, south or west by the spread until it clears every earlier one and
+# the macros; a pair moves with its twin. A cell under a vertical supply
+# strap left the router no way down to its pins on met4, so trunk cells and
+# taps also step sideways off the straps.
+def spread_cells(cells, twins, macros, args):
+    primaries = {twin: name for twin, name in twins.items()}
+    placed = []
+    moved = 0
+    for index, (name, master, point, driver) in enumerate(cells):
+        if name in primaries:
+            continue
+        twin = name + "_twin" if name + "_twin" in twins else None
+
+        def clear_of_straps(candidate):
+            if not args.strap_x:
+                return True
+            first, pitch = args.strap_x
+            spots = [candidate] + ([(candidate[0] + args.twin_offset, candidate[1])] if twin else [])
+            for x, _ in spots:
+                low = x - args.strap_clearance
+                high = x + args.cell_width + args.strap_clearance
+                strap = first + pitch * math.ceil((low - first) / pitch)
+                if strap <= high:
+                    return False
+            return True
+
+        def clear(candidate, others=True):
+            if free_point(candidate, macros, candidate) != candidate or not clear_of_straps(candidate):
+                return False
+            spots = [candidate] + ([(candidate[0] + args.twin_offset, candidate[1])] if twin else [])
+            return not others or all(distance(spot, other) >= args.spread for spot in spots for other in placed)
+
+        # A tap only steps off a strap; a trunk cell also keeps the spread
+        tap = name.startswith("clock_tap_")
+        if name != "clock_trunk_port" and not clear(point, not tap):
+            choices = [(point[0] + shift, point[1]) for step in range(1, 8) for shift in (2.0 * step, -2.0 * step)]
+            if not tap:
+                for step in range(1, 4):
+                    offset = args.spread * step
+                    choices += [(point[0], point[1] + offset), (point[0] + offset, point[1]),
+                                (point[0], point[1] - offset), (point[0] - offset, point[1])]
+            found = next((choice for choice in choices if clear(choice, not tap)), None)
+            if found is not None:
+                point = found
+                moved += 1
+            cells[index] = (name, master, point, driver)
+        placed.append(point)
+        if twin:
+            twin_point = (point[0] + args.twin_offset, point[1])
+            for other, (other_name, other_master, _, other_driver) in enumerate(cells):
+                if other_name == twin:
+                    cells[other] = (other_name, other_master, twin_point, other_driver)
+            placed.append(twin_point)
+    print(f"clock_trunk: {moved} trunk cells and taps moved to keep {args.spread:.0f} um apart and off the straps")
 
 
 def main():
@@ -304,6 +370,8 @@ def main():
     twins = {}
     cells.append(("clock_trunk_port", args.inverter, source, "port"))
     emit(chosen[3], "clock_trunk_port")
+    if args.spread > 0:
+        spread_cells(cells, twins, macros, args)
     masters = {name: master for name, master, _, _ in cells}
     drivers = {name: driver for name, _, _, driver in cells}
 
