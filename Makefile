@@ -9,9 +9,11 @@ SYNTH_DIR := $(BUILD_DIR)/synth
 PNR_DIR := $(BUILD_DIR)/pnr
 TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])')
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-FLOW_FILES := flow/settings.tcl flow/setup.tcl tools/hooks.tcl
+FLOW_VARIANT ?=
+VARIANT_FILES := $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
+FLOW_FILES := flow/settings.tcl flow/setup.tcl tools/hooks.tcl $(VARIANT_FILES)
 HANDOFF_DIR := $(BUILD_DIR)/handoff
-export BUILD_DIR THREADS
+export BUILD_DIR THREADS FLOW_VARIANT
 
 SRAM_LIBS = $(wildcard $(VIEWS)/sky130_sram_*.lib)
 SRAM_LEFS = $(wildcard $(VIEWS)/sky130_sram_*.lef)
@@ -19,10 +21,12 @@ SRAM_LEFS = $(wildcard $(VIEWS)/sky130_sram_*.lef)
 .PHONY: all views synth floorplan place cts-trial handoff signoff image equivalence \
 	ci ci-flow ci-early ci-floorplan check-floorplan check-floorplan-final check-floorplan-fails clean
 
-all: gds handoff eco-gds eco-handoff
+all: gds handoff eco-gds eco-handoff lp-gds lp-handoff
 
 include flow/backend.mk
 include flow/eco1.mk
+include flow/eco_window.mk
+include flow/lp.mk
 include tools/sim.mk
 include tests/index_checks.mk
 
@@ -72,21 +76,32 @@ handoff: $(HANDOFF_FILES)
 	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/constraints/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
 
-# Sign-off of both levels, release 1.0 and ECO 1, with the project's own
-# scripts on both layouts
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures. Every part runs, and the target fails if any part does.
-signoff: gds eco-gds eco-synth eco-sources
-	status=0; \
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/$(TOP)_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+# Sign-off of the three levels, release 1.0, ECO 1 and release 1.2, with
+# the project's own checks on each layout
+# The levels run side by side, each on SIGNOFF_JOBS threads, with their logs
+# under $(BUILD_DIR)/signoff-logs. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the main figures. Every part
+# runs, and the target fails if any part does.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_lp
+signoff: gds eco-gds eco-synth eco-sources lp-gds
+	mkdir -p $(BUILD_DIR)/signoff-logs
+	status=0; pids=""; \
+	for level in $(SIGNOFF_LEVELS); do \
+		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-logs/$$level.log 2>&1 & \
+		pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(SIGNOFF_LEVELS); do tail -n 3 $(BUILD_DIR)/signoff-logs/$$level.log; done; \
 	$(MAKE) check-trunk check-clock-tree scan-sim xcheck check-floorplan-final index-checks-bench || status=1; \
 	$(MAKE) eco-checks || status=1; \
+	$(MAKE) lp-checks || status=1; \
 	exit $$status
 
 # Layout picture
-image: doc/layout.png
-doc/layout.png: $(PNR_DIR)/eco.done scripts/layout_image.tcl
+IMAGE_PNG ?= doc/layout.png
+image: $(IMAGE_PNG)
+$(IMAGE_PNG): $(PNR_DIR)/eco.done scripts/layout_image.tcl
 	DEF=$(PNR_DIR)/final.def VIEWS=$(VIEWS) IMAGE=$(PNR_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
 		$(OPENROAD) -no_init -exit scripts/layout_image.tcl
 	convert $(PNR_DIR)/layout_full.png -resize 900x -colors 64 $@
