@@ -80,7 +80,9 @@ step model python3 -m pytest -q tests/model
 # leave cores idle between them.
 half=$(( (3 * threads + 3) / 4 ))
 eco_sources_ok=0
+lp_sources_ok=0
 step eco_sources make eco-sources && eco_sources_ok=1
+step lp_sources make lp-sources && lp_sources_ok=1
 start_step signoff signoff run "signoff/$top.toml" --only lock,design,bench,coverage,mutants --out "$ci_build/signoff" -j "$half"
 start_step index_checks make BUILD_DIR="$ci_build" THREADS=2 index-checks index-checks-bench
 if [ $eco_sources_ok -eq 1 ]; then
@@ -93,6 +95,19 @@ if [ $eco_sources_ok -eq 1 ]; then
     finish_step eco_signoff
 else
     skipped eco_signoff "the patched sources"
+fi
+
+# Release 1.2 on its patched sources: sign-off of the sources and bench,
+# and every bench run in the four-state simulator with its self-test
+if [ $lp_sources_ok -eq 1 ]; then
+    start_step lp_signoff signoff run "signoff/${top}_lp.toml" --only lock,design,bench,coverage,mutants \
+        --out "$ci_build/signoff-lp" -j "$half"
+    start_step lp_bench_sim make lp-bench-sim lp-bench-sim-selftest
+    finish_step lp_signoff
+    finish_step lp_bench_sim
+else
+    skipped lp_signoff "the patched sources"
+    skipped lp_bench_sim "the patched sources"
 fi
 
 # Run-time SRAM views where the sign-off configuration names them
@@ -122,12 +137,25 @@ else
     skipped eco_early "the ECO's netlist"
 fi
 
-# Unknown outputs after reset on the RTL of both levels
+# Release 1.2's synthesized netlist and its early sign-off
+if [ $lp_sources_ok -eq 1 ] && step lp_synth make THREADS="$threads" lp-synth; then
+    step lp_early signoff run "signoff/${top}_lp.toml" --early build/lp/synth/$top.v \
+        --out "$ci_build/signoff-lp-early" -j "$threads"
+else
+    skipped lp_early "release 1.2's netlist"
+fi
+
+# Unknown outputs after reset on the RTL of the three levels
 step xcheck make BUILD_DIR="$ci_build" xcheck-rtl
 if [ $eco_sources_ok -eq 1 ]; then
     step eco_xcheck make BUILD_DIR="$ci_build" eco-xcheck-rtl
 else
     skipped eco_xcheck "the patched sources"
+fi
+if [ $lp_sources_ok -eq 1 ]; then
+    step lp_xcheck make BUILD_DIR="$ci_build" lp-xcheck-rtl
+else
+    skipped lp_xcheck "the patched sources"
 fi
 
 if [ $failed -gt 0 ]; then
