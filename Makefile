@@ -11,7 +11,8 @@ TOP := $(shell python3 -c 'import json; print(json.load(open("design.json"))["to
 RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_VARIANT ?=
 VARIANT_FILES := $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
-FLOW_FILES := flow/settings.tcl flow/setup.tcl tools/hooks.tcl $(VARIANT_FILES)
+PIN_REFERENCE_DEF ?=
+FLOW_FILES := flow/settings.tcl flow/setup.tcl tools/hooks.tcl $(VARIANT_FILES) $(PIN_REFERENCE_DEF)
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 export BUILD_DIR THREADS FLOW_VARIANT
 

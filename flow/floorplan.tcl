@@ -202,3 +202,58 @@ set_io_pin_constraint -pin_names $sample_ports -region left:*
 set_io_pin_constraint -pin_names $result_ports -region right:*
 set_io_pin_constraint -pin_names [concat $apb_ports $scan_ports] -region bottom:$south_start-$die_width
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -corner_avoidance 20
+
+# Take the signal pins of a reference layout
+# A variant that must keep another layout's pins, pin for pin, takes each
+# signal pin's layer, shape and place from that layout's floorplan DEF.
+if {$pin_reference_def ne ""} {
+    set tech [[ord::get_db] getTech]
+    set reference [open $pin_reference_def]
+    set in_pins 0
+    set name ""
+    set copied 0
+    while {[gets $reference line] >= 0} {
+        if {[regexp {^PINS } $line]} {
+            set in_pins 1
+            continue
+        }
+        if {!$in_pins} {
+            continue
+        }
+        if {[regexp {^END PINS} $line]} {
+            break
+        }
+        if {[regexp {^\s*- (\S+) \+ NET .*\+ USE (\S+)} $line -> pin_name use]} {
+            set name [expr {$use in {POWER GROUND} ? "" : $pin_name}]
+        } elseif {$name ne "" && [regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $line -> layer x0 y0 x1 y1]} {
+            set shape [list $layer $x0 $y0 $x1 $y1]
+        } elseif {$name ne "" && [regexp {\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N} $line -> status x y]} {
+            set bterm [$block findBTerm $name]
+            if {$bterm eq "NULL"} {
+                error "floorplan: the reference pin $name is no port of this design"
+            }
+            foreach bpin [$bterm getBPins] {
+                odb::dbBPin_destroy $bpin
+            }
+            lassign $shape layer x0 y0 x1 y1
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin [$tech findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+            $bpin setPlacementStatus [expr {$status eq "FIXED" ? "FIRM" : $status}]
+            incr copied
+            set name ""
+        } elseif {$name ne "" && [regexp {\+ (PLACED|FIXED) } $line]} {
+            error "floorplan: cannot read the place of pin $name in $pin_reference_def"
+        }
+    }
+    close $reference
+    set signal_pins 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] ni {POWER GROUND}} {
+            incr signal_pins
+        }
+    }
+    if {$copied != $signal_pins} {
+        error "floorplan: $copied pins taken from $pin_reference_def for $signal_pins signal ports"
+    }
+    puts "floorplan: $copied signal pins placed as in $pin_reference_def"
+}

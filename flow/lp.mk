@@ -18,12 +18,15 @@ LP_SIGNOFF_CONFIG := signoff/$(TOP)_lp.toml
 # netlist's area, and 1.2 keeps 1.0's floorplan exactly.
 LP_FLOOR_CELL_AREA := 387965
 
-LP_FLAGS = BUILD_DIR=$(LP_DIR) FLOW_VARIANT=lp TRUNK_REPAIR_ROUNDS="1 2 3 4 5 6" RTL_FILES="$(LP_RTL_FILES)" FLOOR_CELL_AREA=$(LP_FLOOR_CELL_AREA) \
+LP_FLAGS = BUILD_DIR=$(LP_DIR) FLOW_VARIANT=lp PIN_REFERENCE_DEF=$(PNR_DIR)/floorplan.def TRUNK_REPAIR_ROUNDS="1 2 3 4 5 6" RTL_FILES="$(LP_RTL_FILES)" FLOOR_CELL_AREA=$(LP_FLOOR_CELL_AREA) \
 	SIGNOFF_CONFIG=$(LP_SIGNOFF_CONFIG) XCHECK_RTL="$(LP_RTL_FILES)"
 
 .PHONY: lp-bench-sim lp-bench-sim-selftest lp-sources lp-synth lp-floorplan lp-place lp-cts lp-route lp-gds lp-image lp-handoff lp-handoff-checks \
 	lp-checks lp-check-trunk lp-check-clock-tree lp-scan-sim lp-xcheck lp-check-floorplan lp-check-same-floorplan \
 	lp-check-same-floorplan-selftest lp-index-checks-bench lp-equivalence
+
+# The pins are taken from the 1.0 floorplan (flow/settings_lp.tcl), which
+# is made first.
 
 # Patched copy of the RTL and bench
 lp-sources: $(LP_SRC)/.done
@@ -37,7 +40,7 @@ $(LP_SRC)/.done: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) $(LP_P
 	touch $@
 
 # Synthesis and every layout stage, in the 1.0 flow
-lp-synth lp-floorplan lp-place lp-cts lp-route lp-gds: lp-%: $(LP_SRC)/.done
+lp-synth lp-floorplan lp-place lp-cts lp-route lp-gds: lp-%: $(LP_SRC)/.done $(PNR_DIR)/floorplan.odb
 	$(MAKE) $(LP_FLAGS) $*
 
 # Layout picture of the new layout
@@ -101,3 +104,12 @@ lp-bench-sim-selftest: lp-sources
 .PHONY: lp-xcheck-rtl
 lp-xcheck-rtl: $(LP_SRC)/.done
 	$(MAKE) xcheck-rtl XCHECK_RTL="$(LP_RTL_FILES)" SIM_DIR=$(LP_DIR)/sim
+
+# Setup slack of each SRAM select at the slow corner, on 1.1 and on 1.2
+.PHONY: lp-select-slack
+lp-select-slack: lp-gds eco-gds
+	mkdir -p $(ECO_DIR)/reports $(LP_DIR)/reports
+	CHECK_DEF=$(ECO_PNR_DIR)/final.def CHECK_SPEF=$(ECO_PNR_DIR)/final_ss.spef \
+		SELECT_TABLE=$(ECO_DIR)/reports/select_slack.csv $(PNR) scripts/select_slack.tcl
+	CHECK_DEF=$(LP_PNR_DIR)/final.def CHECK_SPEF=$(LP_PNR_DIR)/final_ss.spef \
+		SELECT_TABLE=$(LP_DIR)/reports/select_slack.csv $(PNR) scripts/select_slack.tcl

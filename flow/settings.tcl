@@ -46,6 +46,7 @@ set pin_layer_vertical met2
 set clock_pin_layer met4
 set clock_pin_width 0.6
 set clock_pin_length 2.0
+set pin_reference_def {}
 set signal_layers met1-met5
 
 # Columns of macros, west to east, each listed south to north, and the share

@@ -42,3 +42,8 @@ set balance_pad_lead 0.5
 set tie_separation 1.0
 set eco_slew_guard 0.9
 
+
+# Pins
+# The pin placer follows the netlist, so the 1.2 netlist got other pin
+# places than 1.0's; every signal pin is taken from the 1.0 floorplan.
+set pin_reference_def [expr {[info exists ::env(PIN_REFERENCE_DEF)] ? $::env(PIN_REFERENCE_DEF) : "build/pnr/floorplan.def"}]
