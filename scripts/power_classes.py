@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Power by cell class."""
 import argparse
+import csv
 import re
 import sys
 
@@ -66,11 +67,12 @@ def main():
         print(f"{name:40s} {count:7d} {value:8.2f}")
     print(f"{'total':40s} {rows:7d} {total:8.2f}")
     if args.csv:
-        with open(args.csv, "w") as out:
-            out.write(f"class,cells,{args.label or 'mW'}\n")
+        with open(args.csv, "w", newline="") as out:
+            writer = csv.writer(out)
+            writer.writerow(["class", "cells", args.label or "mW"])
             for name, count, value in lines:
-                out.write(f"{name},{count},{value:.3f}\n")
-            out.write(f"total,{rows},{total:.3f}\n")
+                writer.writerow([name, count, f"{value:.3f}"])
+            writer.writerow(["total", rows, f"{total:.3f}"])
 
 
 if __name__ == "__main__":
