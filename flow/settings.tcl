@@ -46,7 +46,7 @@ set pin_layer_vertical met2
 set clock_pin_layer met4
 set clock_pin_width 0.6
 set clock_pin_length 2.0
-set pin_reference_def {}
+set pin_reference_def ""
 set signal_layers met1-met5
 
 # Columns of macros, west to east, each listed south to north, and the share
@@ -98,15 +98,15 @@ set trunk_first 0
 
 # Span of the register groups behind one clock gate copy, in um; empty
 # keeps the clock tree stage's own (50 um)
-set gate_group_span {}
+set gate_group_span ""
 
 # Clock leaf sizes and delay cells
 # A leaf cell whose sinks lead the latest by more than the size window
 # takes the next smaller size, and a leaf inverter whose sinks lead by more
 # than the pad lead gets a delay cell after routing. Empty leaves each stage
 # its own value (0.3 ns; the skew goal less the aim).
-set leaf_size_window {}
-set balance_pad_lead {}
+set leaf_size_window ""
+set balance_pad_lead ""
 
 # Timing ECO rounds on the extracted layout, and a slew guard under the
 # constraints' limit for them (0 is none)

@@ -6,7 +6,7 @@ import os
 import re
 import sys
 
-BUFFERS = re.compile(r"sky130_fd_sc_hd__(clk)?(buf|dlygate|dlymetal|dlybuf)")
+BUFFERS = re.compile(r"sky130_fd_sc_hd__(clk)?(buf_|bufbuf_|dlygate|dlymetal|dlybuf)")
 INVERTERS = re.compile(r"sky130_fd_sc_hd__(clk|buf)?inv")
 CLOCK_GATES = re.compile(r"lclkp")
 AND_GATE = re.compile(r"sky130_fd_sc_hd__and2_\d")
