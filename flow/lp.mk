@@ -23,7 +23,7 @@ LP_FLAGS = BUILD_DIR=$(LP_DIR) FLOW_VARIANT=lp PIN_REFERENCE_DEF=$(PNR_DIR)/floo
 
 .PHONY: lp-bench-sim lp-bench-sim-selftest lp-sources lp-synth lp-floorplan lp-place lp-cts lp-route lp-gds lp-image lp-handoff lp-handoff-checks \
 	lp-checks lp-check-trunk lp-check-clock-tree lp-scan-sim lp-xcheck lp-check-floorplan lp-check-same-floorplan \
-	lp-check-same-floorplan-selftest lp-index-checks-bench lp-equivalence
+	lp-check-same-floorplan-selftest lp-equivalence
 
 # The pins are taken from the 1.0 floorplan (flow/settings_lp.tcl), which
 # is made first.
@@ -55,8 +55,10 @@ lp-handoff-checks: lp-gds
 	$(MAKE) $(LP_FLAGS) $(ECO_HANDOFF_CHECKS)
 
 # The project's own checks on the new layout
+# The array index assertions stand in the patched RTL, so every bench run
+# of lp-bench-sim holds them.
 lp-checks: lp-check-trunk lp-check-clock-tree lp-scan-sim lp-xcheck lp-check-floorplan lp-check-same-floorplan \
-	lp-index-checks-bench lp-equivalence
+	lp-bench-sim lp-bench-sim-selftest lp-equivalence
 
 lp-check-trunk lp-check-clock-tree lp-scan-sim lp-xcheck lp-check-floorplan-final: lp-%: lp-gds
 	$(MAKE) $(LP_FLAGS) $*
@@ -69,10 +71,6 @@ lp-check-same-floorplan: lp-gds
 
 lp-check-same-floorplan-selftest: lp-gds
 	python3 tests/cases/same_floorplan_faults.py $(PNR_DIR)/final.def $(LP_PNR_DIR)/final.def $(LP_DIR)/floorplan_faults
-
-lp-index-checks-bench: lp-sources
-	OUT=$(LP_DIR)/index_checks THREADS=$(or $(THREADS),1) VERILATOR=$(or $(VERILATOR),verilator) \
-		tests/index_checks/bench.sh lp/design.json
 
 # Routed netlist against the patched RTL
 lp-equivalence: lp-gds
