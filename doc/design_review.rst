@@ -371,6 +371,71 @@ its attempts in runs/eco1.rst.
      - A bit clears only where its byte strobe is 1.
      - bench run ``test=lock_lost`` (each byte strobe alone)
 
+Release 1.2
+-----------
+
+The Release 1.2 section of the plan (power recovery at the workload, in the
+specification) was reviewed against the requirements and the released
+design. The findings P1-1 to P1-4 were entered before the power patch was
+written. The attempts are recorded in runs/lp-power.rst and the whole
+sign-off run of the three levels in runs/signoff-lp.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1-1
+     - A rule on loads of read data is false: in every dump the grid
+       pipeline's ``old5`` loads grid read data in its first three cycles
+       and its tail with no read two cycles before, and the host response
+       register loads stale code-store or covariance data on every write or
+       error completion. Neither value is used, but such an assertion fires
+       in ``test=workload``.
+     - serious
+     - The power patch asserts uses, each qualified by its valid signal,
+       beside each consumer: the grid pipeline's ``valid5`` (3 cycles), the
+       grid requesters' read-valid in the grid accumulator, detector,
+       scheduler, filter and host registers (2 cycles, with the address),
+       the filter's micro-op stage on covariance data (2 cycles), the host's
+       capture of code-store and covariance reads (2 cycles, same address),
+       and the replica's code fetch and sample halves (2 cycles).
+     - the sign-off bench and ``make lp-bench-sim`` (all nine runs pass
+       with no assertion firing), and the fault ``read_use_late`` of
+       ``signoff/vector_tracker_lp.toml`` (the grid dump uses its read a
+       cycle late; ``mixed`` and ``full_scale`` fail on the ``valid5``
+       assertion), also in ``make lp-bench-sim-selftest``
+   * - P1-2
+     - The macro gate's enable is timed to the gate's clock pin, one stage
+       earlier than the macro's, which costs each select path about
+       0.7 ns; the grid selects keep about 1.2 to 1.4 ns at ss, aged.
+     - minor
+     - The select paths' setup slack at ss is tabled beside 1.1's.
+     - ``make lp-select-slack`` and sign-off slack in both modes at ss
+       (runs/signoff-lp.rst)
+   * - P1-3
+     - A gate on one macro clock pin is about 0.08 ns faster than one on a
+       register group; on shared leaves the skew would go from 0.504 ns to
+       about 0.58 ns.
+     - minor
+     - Gates that drive an SRAM clock pin are a leaf kind of their own in
+       the clock tree step, with leaf inverters of their own, and are
+       balanced as such.
+     - ``make lp-check-clock-tree`` at ss, tt and ff with the macro clock
+       pins among the sinks, and sign-off clocks
+   * - P1-4
+     - The plan gave up to 25 mW of saving and said the core-side port 0
+       served only host and filter; the dump writes grid port 0, and the
+       recomputed duties give about 34 mW.
+     - minor
+     - The plan gives 25 to 34 mW and the goal is 100 mW.
+     - sign-off power on the new layout with its breakdown by class beside
+       1.1's (runs/lp-power.rst, runs/signoff-lp.rst)
+
 Release 1.0 findings
 --------------------
 
