@@ -42,3 +42,6 @@ eco1 attempt 2,2026-12-21,ECO routing of the changed nets (stopped after antenna
 eco1 attempt 3,2026-12-21,ECO finish and sign-off slack/electrical (electrical failed),1.222,0.00,0.089,0,"0 router violations; 108 pins over the 1.0 ns slew limit",
 eco1 attempt 4,2026-12-21,ECO finish and sign-off by checks (all passed),1.222,0.00,0.090,0,"0 router violations, 0 DRC markers",559673
 signoff-eco1,2026-12-21,whole sign-off of both levels from a clean checkout (SIGNOFF PASS at both; every project check passes),1.222,0.00,0.090,as eco1 attempt 4,"0 router violations, 0 DRC markers",559673
+lp attempt 1,2026-12-21,sign-off power and timing of the first 1.2 layout (power 94.1 mW; electrical failed),1.115,0.00,0.093,0,"38 trunk faults",
+lp attempt 2,2026-12-21,sign-off power of the 1.2 layout with leaf cells sized to need (power 90.5 mW),not timed,not timed,not timed,0,"30 trunk faults before repair",
+lp attempt 3,2026-12-21,sign-off power and timing with 65 um gate copy groups (power 89.7 mW; clock-pin slew 0.149 ns),0.943,0.00,0.095,0,"29 trunk faults before repair, 6 after three rounds",
