@@ -1036,3 +1036,70 @@ run of release 1.0 and ECO 1) the patch added 109 cells: the planned 87
 and 22 buffers, 21 beside far sources and one on a scan tail from the west
 half. It took out 400 decap and fill cells, moved none of 1.0's, and
 rerouted 268 nets.
+
+Release 1.2: gated SRAM clocks
+------------------------------
+
+Release 1.2 is a new layout of the 1.1 function with less power at the
+workload, on the 1.0 floorplan: the same outline, pins, macro places and
+power straps, so that it replaces 1.1 in the chip as it is. Release 1.0
+and 1.1 stay as they are and make still rebuilds both of their layouts
+byte for byte. The level is ``vector_tracker_lp``, with the goal
+``power_mw`` at most 100 at the workload and settings of 1.1.
+
+In 1.1 the workload took 127.8 mW, 85.6 mW of it in the ten SRAMs: 50 mW
+of fixed charge and 35.6 mW at their clock pins, which the macros' Liberty
+charges with the same energy on every edge, selected or not. The RTL change
+after freeze that this report gives reason for is one patch,
+``lp/power.patch``, which make applies after the ECO 1 patches to the copy
+under ``build/lp/src``:
+
+* Each ``core_clk`` port of an SRAM wrapper gets its own ``clock_gate``,
+  enabled by that port's select, so the macro's clock pin pulses only in
+  cycles where the port is selected. The two ``sample_clk`` write ports
+  stay free.
+* Each wrapper's read-data register gets a second gate, enabled by a
+  register of the read select (select and not write) of the cycle before,
+  so it loads only in the cycle after a read and a write's unknown output
+  never reaches it.
+* Both gates take ``scan_en`` as their test enable, like every other gate,
+  so every macro clock runs in scan shift as in 1.1.
+
+Ports, registers, packets and cycle counts do not change. With a gated
+clock the macro's output holds between reads, where the 1.1 model made it
+unknown after an unselected edge, so a consumer that used read data late
+would no longer show up as an unknown. The patch therefore asserts, beside
+each consumer, that every use of read data, qualified by its valid signal,
+follows its read by exactly the planned cycles:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Consumer
+     - Use
+     - Cycles after the read
+   * - grid pipeline
+     - ``valid5`` with an old power word to add
+     - 3
+   * - grid accumulator, detector, scheduler, filter, host registers
+     - the grid read-valid of each requester, with its address
+     - 2
+   * - filter
+     - micro-op stage 3 with a covariance operand
+     - 2
+   * - host registers
+     - capture of a code-store or covariance read, with its address
+     - 2
+   * - replica generator
+     - code fetch and sample halves
+     - 2
+
+Loads that are not uses are left alone: ``old5`` outside ``valid5``, the
+host response register on a write or error completion.
+
+The clock tree step takes a gate that drives an SRAM clock pin as a leaf
+kind of its own, with leaf inverters of its own, because it runs about
+0.08 ns ahead of a gate on a register group. The gate takes the place of
+1.1's SRAM clock buffer, so no clock level is added. The rest of the
+layout follows the 1.0 flow with the settings of ``flow/settings_lp.tcl``,
+each with its reason there and in runs/lp-power.rst.

@@ -68,6 +68,24 @@ against the 0.150 ns limit (1.1: 0.140 ns), and the balancing stage, which
 no longer met its goal, added 547 delay cells (2.5 mW). The span went back
 to 50 um.
 
+**Released layout.** Attempt 2's leaf sizes and 50 um gate groups, with
+attempt 3's tie cells and slew guard, trunk cells also kept off the met4
+straps (taps under a strap had their trunk nets routed on met2 and met3),
+the trunk routed first in detail, the signal pins taken from the 1.0
+floorplan (the pin placer had moved 172 of them with the 1.2 netlist), and
+up to six rounds of the trunk repair, which routed the faulty trunk nets
+again with a new router seed each round. Sign-off power 91.96 mW, the
+trunk passed after two repair rounds, and every limit holds. The balancing
+stage did not reach its 0.5 ns goal on this layout (0.526 ns after three
+rounds, 0.548 ns on the final extraction), and its 793 delay cells took
+3.35 mW, so this layout stands 1.4 mW above attempt 2.
+
+What limits the figure now: 50 mW of fixed charge, 12.3 mW in the
+registers' clock pins (the free-running registers of the filter pipeline
+and the correlator take 3.4 uW each, and gating them is an RTL change
+outside this release), and about 25 mW in the clock network, whose wire
+and pin load the tree's slew limits set.
+
 Trials that decided nothing kept: a 20% slew margin in the repairs on
 global routes and in the timing ECO chained reset buffers until setup at
 ss read -9.46 ns; a trunk repair that blocked met4 and met5 at each fault
@@ -81,7 +99,9 @@ while the faulty nets were routed again raised the faults from 17 to 53.
      - Attempt 1
      - Attempt 2
      - Attempt 3
+     - Released
    * - SRAM fixed charge
+     - 50.00
      - 50.00
      - 50.00
      - 50.00
@@ -91,38 +111,46 @@ while the faulty nets were routed again raised the faults from 17 to 53.
      - 1.07
      - 1.07
      - 1.07
+     - 1.07
    * - macro and read-data clock gates
      - (none)
      - 0.27 (112)
      - 0.26 (112)
      - 0.23 (97)
+     - 0.26 (111)
    * - register clock gates and copies
      - 5.45 (1,917)
      - 5.42 (1,889)
      - 5.26 (1,889)
      - 4.61 (1,586)
+     - 5.26 (1,883)
    * - trunk cells and pairs
      - 4.24 (79)
      - 5.14 (112)
      - 5.14 (112)
      - 4.68 (96)
+     - 4.58 (90)
    * - taps
      - 3.30 (80)
      - 3.23 (88)
      - 2.64 (88)
      - 2.16 (83)
+     - 2.36 (88)
    * - leaf inverters
      - 6.15 (256)
      - 6.13 (264)
      - 5.48 (264)
      - 4.93 (239)
+     - 5.39 (263)
    * - leaf buffers
      - 5.61 (507)
      - 4.80 (435)
      - 4.04 (435)
      - 4.10 (435)
+     - 4.13 (437)
    * - SRAM clock buffers
      - 0.10 (18)
+     - (none)
      - (none)
      - (none)
      - (none)
@@ -131,31 +159,38 @@ while the faulty nets were routed again raised the faults from 17 to 53.
      - 2.53 (609)
      - 1.14 (209)
      - 2.46 (547)
+     - 3.35 (793)
    * - pclk and sample_clk trees
      - 0.12
      - 0.10
      - 0.10
+     - 0.09
      - 0.09
    * - registers
      - 13.28
      - 12.29
      - 12.29
      - 12.29
+     - 12.30
    * - buffers of timing-driven placement
      - 0.68 (7,531)
      - 0.72 (8,058)
      - 0.72 (7,577)
      - 0.73 (7,754)
+     - 0.74 (7,676)
    * - data logic, port, slew and hold buffers
      - 2.37
      - 2.39
      - 2.40
      - 2.40
+     - 2.43
    * - total
      - 127.76
      - 94.09
      - 90.55
      - 89.75
+     - 91.96
+
 
 .. list-table:: core_clk tree, slow corner aged unless named
    :header-rows: 1
@@ -165,23 +200,28 @@ while the faulty nets were routed again raised the faults from 17 to 53.
      - Attempt 1
      - Attempt 2
      - Attempt 3
+     - Released
    * - insertion / skew
      - 3.170 / 0.504 ns
      - 3.342 / 0.507 ns
      - 3.219 / 0.500 ns
      - 3.309 / 0.540 ns
+     - 3.381 / 0.548 ns
    * - tree transition
      - 0.448 ns
      - 0.471 ns
      - 0.479 ns
      - 0.487 ns
+     - 0.477 ns
    * - clock-pin slew, typical
      - 0.140 ns
      - 0.139 ns
      - 0.140 ns
      - 0.149 ns
+     - 0.141 ns
    * - trunk faults before repair
      - 0
      - 38
      - 30
      - 29
+     - 5, none after two rounds
