@@ -79,21 +79,16 @@ handoff: $(HANDOFF_FILES)
 
 # Sign-off of the three levels, release 1.0, ECO 1 and release 1.2, with
 # the project's own checks on each layout
-# The levels run side by side, each on SIGNOFF_JOBS threads, with their logs
-# under $(BUILD_DIR)/signoff-logs. SIGNOFF_FLAGS=--record renews
-# runs/signoff.csv after a change that moves the main figures. Every part
-# runs, and the target fails if any part does.
-SIGNOFF_JOBS ?= $(THREADS)
+# The levels run one after the other: three side by side took all 47 GB,
+# and the router's checker of one level was killed for memory.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures. Every part runs, and the target fails if any part does.
 SIGNOFF_LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_lp
 signoff: gds eco-gds eco-synth eco-sources lp-gds
-	mkdir -p $(BUILD_DIR)/signoff-logs
-	status=0; pids=""; \
+	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(BUILD_DIR)/signoff-logs/$$level.log 2>&1 & \
-		pids="$$pids $$!"; \
+		signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	done; \
-	for pid in $$pids; do wait $$pid || status=1; done; \
-	for level in $(SIGNOFF_LEVELS); do tail -n 3 $(BUILD_DIR)/signoff-logs/$$level.log; done; \
 	$(MAKE) check-trunk check-clock-tree scan-sim xcheck check-floorplan-final index-checks-bench || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	$(MAKE) lp-checks || status=1; \
