@@ -21,6 +21,61 @@ picoseconds (setup at ss aged +1.222 ns in both, hold at ff +0.090 ns
 against +0.094 ns, from the whole sign-off run of both levels on commit
 617caf9).
 
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of the 1.1 function in which each SRAM port on
+``core_clk`` is clocked only in the cycles it is selected. It replaces 1.1
+in the chip as it is: its outline, pins (layers, shapes, places and
+order), macro places and strap ends are 1.0's, held by the sign-off frozen
+check against 1.1 and by ``make lp-check-same-floorplan`` against 1.0. The
+ports, registers, packets and cycle counts do not change, so nothing
+changes at the pins. ``make lp-handoff`` writes its views, the same set as
+1.0's, to ``build/lp/handoff/``.
+
+What changes for you are figures, from the whole sign-off run of the three
+levels on commit 47b1260 (runs/signoff-lp.rst) and the project's checks
+on the same build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - power at the workload, typical corner
+     - 127.8 mW
+     - 91.96 mW
+   * - static IR drop, ``VPWR`` / ``VGND``
+     - 0.51% / 0.51%
+     - 0.36% / 0.35%
+   * - setup slack, ss aged, func / shift
+     - +1.222 / +2.762 ns
+     - +0.958 ns func, +2.621 ns shift
+   * - hold slack, ff / ss aged
+     - +0.090 / +0.244 ns
+     - +0.076 ns, +0.111 ns
+   * - ``core_clk`` insertion, ss aged / tt / ff
+     - 3.170 / 1.651 / 1.138 ns
+     - 3.381 / 1.731 / 1.175 ns
+   * - ``core_clk`` skew, ss aged / tt / ff
+     - 0.504 / 0.283 / 0.218 ns
+     - 0.548 / 0.292 / 0.211 ns
+   * - transition on the tree, ss aged
+     - 0.448 ns
+     - 0.477 ns
+   * - clock-pin slew, typical
+     - 0.140 ns
+     - 0.141 ns
+   * - scan chains 0 to 13 (``core_clk``)
+     - 621 to 623 flip-flops
+     - 623 or 624 flip-flops (8,880 in all)
+
+The hand-off constraints, timing models and SPEF of 1.2 are written from
+its own layout, so take them with its GDS, not 1.1's. In scan
+shift the SRAM clock gates are held open by ``scan_en``, so the macros'
+clocks run as in 1.1.
+
 Views
 -----
 
