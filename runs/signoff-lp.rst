@@ -63,7 +63,12 @@ The project's checks on the three layouts, in the same run::
     lp-netlist-toggle-resets: synth: BENCH PASS, final: BENCH PASS        1.2, run on the same build
 
 The lines are shortened; the last was run on the same build after the
-run, from commit b24670d.
+run, from commit b24670d, as was the same-floorplan check's fault test on
+the 1.2 layout (``make lp-check-same-floorplan-selftest``: all 5 faults
+caught). The hand-off views of 1.2 were built on the same build after the
+run (``make lp-handoff lp-handoff-checks``): every worst slack of the
+hand-off files equals sign-off's, the models lie within 2.3 ps of the
+block, and each self-test failed on its bad input.
 
 Release 1.2 against 1.1
 -----------------------
