@@ -1,4 +1,6 @@
-# Sign-off configuration shared by release 1.0 and ECO 1
+# Sign-off configuration shared by every level
+# The workload run of [power] stands in each level's own file, since the
+# 32-lane level names its cases in the run.
 
 [[mode]]
 name = "func"
@@ -212,8 +214,6 @@ text = ["4'b00_11: write_word = sched_pkt_word3;", "default:  write_word = filt_
 reason = "Time-base and filter packets are two words long, so the word index stops at 2 for their sources, and no source has the code 3"
 
 [power]
-workload = "test=workload"
-
 # Feed points at the strap ends on the block edge, written by
 # scripts/power_sources.py from the floorplan DEF
 sources.VGND = [

@@ -7,6 +7,10 @@ synth = "build/synth/vector_tracker.v"
 def = "build/pnr/final.def"
 gds = "build/pnr/final.gds"
 
+# Power at the workload run of the 24-lane cases
+[power]
+workload = "test=workload"
+
 
 # The array index checks bound into every run of the bench (tests/index_checks)
 # must fail when the scheduler reads cfg_slot past its end. The sign-off

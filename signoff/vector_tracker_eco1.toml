@@ -8,6 +8,10 @@ synth = "build/eco1/synth/vector_tracker.v"
 def = "build/eco1/pnr/final.def"
 gds = "build/eco1/pnr/final.gds"
 
+# Power at the workload run of the 24-lane cases
+[power]
+workload = "test=workload"
+
 # The routed layout of release 1.0 is the start. The decap and fill taken
 # out of the patch's window and slots are not cells to this check, so they
 # are listed by the patch (build/eco1/reports/removed_cells.txt, each with
