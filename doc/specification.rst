@@ -1103,3 +1103,67 @@ kind of its own, with leaf inverters of its own, because it runs about
 1.1's SRAM clock buffer, so no clock level is added. The rest of the
 layout follows the 1.0 flow with the settings of ``flow/settings_lp.tcl``,
 each with its reason there and in runs/lp-power.rst.
+
+Release 2.0: 32 lanes
+---------------------
+
+Release 2.0 is the 1.2 function with ``LANES`` at 32, which widens the
+search window from 12 to 16 chips. The RTL change is one patch,
+``l32/lanes.patch``, which make applies after the 1.2 patches to the copy
+under ``build/l32/src``. It sets the default of ``LANES`` to 32 in every
+module that takes it, and the top passes its value to each unit. Ports,
+registers and packet formats do not change, and the formulas of ``LANES``
+in this document apply with L = 32. The level is
+``vector_tracker_l32``, and it replaces 1.2 in the chip with the same pins
+and outline.
+
+The reference model takes the lane count, and the case generator writes a
+32-lane set of the model's cases (``--lanes 32``) beside the 24-lane set,
+which stays as it is. The testbench reads the lane count from ``ID`` and
+takes the 32-lane cases with ``+cases=tests/cases_l32``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 24 lanes (1.2)
+     - 32 lanes (2.0)
+   * - search window, ``LANES/2`` chips
+     - 12 chips
+     - 16 chips
+   * - grid words used, ``72*LANES`` cell words, 144 prediction-set words
+       and 24 carried corrections, of 2,560
+     - 1,896
+     - 2,472
+   * - pass length ``PASS_CYCLES``, ``1024 + LANES``
+     - 1,048
+     - 1,056
+   * - ``EPOCH_CYCLES`` of the workload run's last epoch
+     - 37,760
+     - 38,030
+   * - lane offset ``l* - LANES/2``, half-chips
+     - -12 to +11
+     - -16 to +15
+   * - ``code_err``, units of 2^-16 half-chips
+     - -786,432 to 720,896
+     - -1,048,576 to 983,040
+   * - ``ID``, lane field in bits 15:0
+     - ``0x56540018`` (24)
+     - ``0x56540020`` (32)
+
+At 32 lanes the grid leaves 88 words unused (2,472 to 2,559) where 24
+lanes leave 664. The I/Q and power words of a cell are 1,152 words apart,
+so they still lie in different memories.
+
+``EPOCH_CYCLES`` is the register's value after the workload run, the same in
+the four-state simulator and in Verilator. At 32 lanes it stays 70 cycles
+within the limit of 38,100, against 340 at 24 lanes. ``FILTER_CYCLES``
+read 7,746 at both lane counts.
+
+The interpolation term of ``code_err`` is at most half a half-chip either
+way, but an edge lane has no outer neighbour, which the detector takes as
+0, so the term there points inward. The code error therefore spans exactly
+the lane offsets, from ``-LANES/2`` half-chips at lane 0 to
+``LANES/2 - 1`` at the last lane. At 32 lanes that is -16 to +15
+half-chips (-8 to +7.5 chips), and ``code_err`` fits in the detector's
+22-bit register, which holds up to 32 half-chips either way.

@@ -47,10 +47,10 @@ class Epoch:
 class Case:
     """A scenario: host setup, blocks, host actions and the model's results."""
 
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, lanes=vt.DEFAULT_LANES):
         self.name = name
         self.rng = np.random.default_rng(seed)
-        self.engine = vt.Engine()
+        self.engine = vt.Engine(lanes=lanes)
         self.host = sc.HostSetup()
         self.epochs = []
         self.actions = {}
@@ -202,24 +202,24 @@ def default_receiver():
 
 # Scenarios
 
-def workload():
-    case = Case("workload", seed=1)
+def workload(lanes=vt.DEFAULT_LANES):
+    case = Case("workload", seed=1, lanes=lanes)
     satellites = sc.constellation(case.rng)
     tracking_setup(case, [1] * 12, satellites, default_receiver())
     case.epochs = [Epoch() for _ in range(3)]
     return case
 
 
-def mixed():
-    case = Case("mixed", seed=2)
+def mixed(lanes=vt.DEFAULT_LANES):
+    case = Case("mixed", seed=2, lanes=lanes)
     satellites = sc.constellation(case.rng)
     tracking_setup(case, [1, 3] * 6, satellites, default_receiver())
     case.epochs = [Epoch(), Epoch(signal_on=False), Epoch(signal_on=False), Epoch(), Epoch(), Epoch()]
     return case
 
 
-def full_scale():
-    case = Case("full_scale", seed=4)
+def full_scale(lanes=vt.DEFAULT_LANES):
+    case = Case("full_scale", seed=4, lanes=lanes)
     engine = case.engine
     host = case.host
     satellites = sc.constellation(case.rng)
@@ -259,11 +259,14 @@ def full_scale():
     case.epochs = [Epoch() for _ in range(2)]
 
     # Preload channel 2's power words so that the next block saturates them
+    # The lanes are counted from the prompt lane, so that the preloaded words
+    # stay two to five half-chips off the peak at any lane count.
     def preload(engine):
-        values = {(1, 16): 0xFFFF0000, (1, 15): 0xFA000000, (1, 17): 0xFFFFFFFF, (1, 14): 0x12345678,
-                  (0, 16): 0xFFFFFFF0, (2, 16): 0xFFFFFFF0}
+        values = {(1, 4): 0xFFFF0000, (1, 3): 0xFA000000, (1, 5): 0xFFFFFFFF, (1, 2): 0x12345678,
+                  (0, 4): 0xFFFFFFF0, (2, 4): 0xFFFFFFF0}
         actions = []
-        for (b, lane), value in sorted(values.items()):
+        for (b, offset), value in sorted(values.items()):
+            lane = engine.lanes // 2 + offset
             addr = vt.GRID_BASE + 4 * (engine.power_base + engine.cell(2, b, lane))
             actions.append(("W", addr, value, 0))
         return actions
@@ -305,8 +308,8 @@ def filter_exceptions(case, satellites):
     host.write(*control)
 
 
-def timebase():
-    case = Case("timebase", seed=6)
+def timebase(lanes=vt.DEFAULT_LANES):
+    case = Case("timebase", seed=6, lanes=lanes)
     satellites = sc.constellation(case.rng)
     tracking_setup(case, [1] * 12, satellites, default_receiver())
     filter_exceptions(case, satellites)
@@ -421,7 +424,9 @@ SCENARIOS = {
 def main():
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
     parser.add_argument("names", nargs="*", help="scenarios to write (default: all)")
-    parser.add_argument("--out", type=Path, default=CASES)
+    parser.add_argument("--out", type=Path, default=CASES, help="output folder (default: tests/cases)")
+    parser.add_argument("--lanes", type=int, default=vt.DEFAULT_LANES, choices=vt.LANE_COUNTS,
+                        help="correlator lanes of the design (default: %(default)s)")
     parser.add_argument("--verbose", action="store_true", help="print the model's log")
     args = parser.parse_args()
 
@@ -431,8 +436,8 @@ def main():
 
     for name in [name for name in args.names if name != "fma32"] or SCENARIOS:
         began = time.time()
-        print("case %s: building" % name, flush=True)
-        case = SCENARIOS[name]()
+        print("case %s: building at %d lanes" % (name, args.lanes), flush=True)
+        case = SCENARIOS[name](args.lanes)
         case.run()
         case.write_files(args.out / name)
         engine = case.engine

@@ -15,6 +15,8 @@ INTERVAL_TOLERANCE = 150
 # The capture takes samples from this sample_clk edge after sample_rst_n is released
 CAPTURE_START_EDGE = 5
 CHANNELS = 12
+DEFAULT_LANES = 24
+LANE_COUNTS = range(24, 33, 2)
 GRID_WORDS = 2560
 COV_WORDS = 256
 
@@ -176,8 +178,8 @@ def detect(powers, lanes, lock_ratio):
 class Engine:
     """The engine at epoch granularity: registers, memories, packets."""
 
-    def __init__(self, lanes=24, release="1.1"):
-        assert 24 <= lanes <= 32 and lanes % 2 == 0
+    def __init__(self, lanes=DEFAULT_LANES, release="1.1"):
+        assert lanes in LANE_COUNTS
         assert release in RELEASES
         self.lanes = lanes
         self.release = release
