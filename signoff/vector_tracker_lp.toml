@@ -8,6 +8,10 @@ synth = "build/lp/synth/vector_tracker.v"
 def = "build/lp/pnr/final.def"
 gds = "build/lp/pnr/final.gds"
 
+# Power at the workload run of the 24-lane cases
+[power]
+workload = "test=workload"
+
 # Release 1.2 replaces 1.1 in the chip with no change at the pins
 [frozen]
 start = "build/eco1/pnr/final.def"
@@ -36,5 +40,23 @@ fails = "bench"
 [[fault]]
 name = "index_out_of_range"
 patch = "tests/faults/index_out_of_range.patch"
+build = "make lp-sources"
+fails = "bench"
+
+# The power patch, where this fault is planted, gates each macro clock by
+# its select. The bench must fail when the grid memories' write port is
+# clocked a cycle after its select, losing the first write of every burst.
+[[fault]]
+name = "macro_gate_late"
+patch = "tests/faults/macro_gate_late.patch"
+build = "make lp-sources"
+fails = "bench"
+
+# A read-data register is clocked only in the cycle after its read. The
+# bench must fail when the read port's register in sram_512x32 is clocked in
+# the read's own cycle, where it takes the word of the read before.
+[[fault]]
+name = "read_gate_current"
+patch = "tests/faults/read_gate_current.patch"
 build = "make lp-sources"
 fails = "bench"
