@@ -464,6 +464,9 @@ set trunk_plan_options {--pairs --trunk-load 0.34 --pair-load 0.40 --buffer-load
 if {$trunk_spread > 0} {
     lappend trunk_plan_options --spread $trunk_spread \
         --strap-x [expr {$core_x0 + $strap_pitch_met4 / 2}] [expr {$strap_pitch_met4 / 2}]
+    if {$trunk_strap_clearance ne ""} {
+        lappend trunk_plan_options --strap-clearance $trunk_strap_clearance
+    }
 }
 set trunk_nets [list $port_net]
 set trunk_cells {}

@@ -47,6 +47,39 @@ set margin_x [snap_up $core_margin $site_width]
 set margin_y [snap_up $core_margin $row_height]
 set die_width [expr {$core_width + 2 * $margin_x}]
 set die_height [expr {$core_height + 2 * $margin_y}]
+
+# Take the outline of a reference floorplan
+# A variant that must keep another layout's outline reads its die and the
+# extent of its rows, and the netlist's utilization is then only reported.
+if {$outline_reference_def ne ""} {
+    set reference [open $outline_reference_def]
+    set row_box {}
+    while {[gets $reference line] >= 0} {
+        if {[regexp {^UNITS DISTANCE MICRONS (\d+)} $line -> units]} {
+        } elseif {[regexp {^DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $line -> die_x die_y]} {
+        } elseif {[regexp {^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY 1 STEP (\d+) 0} $line -> x y count step]} {
+            set x1 [expr {$x + $count * $step}]
+            if {$row_box eq {}} {
+                set row_box [list $x $y $x1 $y]
+            }
+            lassign $row_box bx0 by0 bx1 by1
+            set row_box [list [expr {min($bx0, $x)}] [expr {min($by0, $y)}] [expr {max($bx1, $x1)}] [expr {max($by1, $y)}]]
+        }
+    }
+    close $reference
+    if {![info exists units] || ![info exists die_x] || $row_box eq {}} {
+        error "floorplan: no units, die or rows in $outline_reference_def"
+    }
+    lassign $row_box bx0 by0 bx1 by1
+    set margin_x [expr {double($bx0) / $units}]
+    set margin_y [expr {double($by0) / $units}]
+    set core_width [expr {double($bx1 - $bx0) / $units}]
+    set core_height [expr {double($by1 - $by0) / $units + $row_height}]
+    set die_width [expr {double($die_x) / $units}]
+    set die_height [expr {double($die_y) / $units}]
+    puts [format "floorplan: outline taken from %s, utilization %.2f%%" $outline_reference_def \
+        [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+}
 puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um" $core_width $core_height $die_width $die_height]
 
 initialize_floorplan -site $site_name \

@@ -10,6 +10,10 @@ source flow/floorplan.tcl
 scan_swap
 protect_synchronisers $scan_sync_patterns
 source flow/pdn.tcl
+if {[llength $spare_cells]} {
+    source flow/spares.tcl
+    add_spare_clusters
+}
 save_stage floorplan
 check_macros
 check_supplies

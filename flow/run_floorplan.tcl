@@ -12,4 +12,10 @@ protect_synchronisers $scan_sync_patterns
 
 source flow/pdn.tcl
 
+# Add the spare cells
+if {[llength $spare_cells]} {
+    source flow/spares.tcl
+    add_spare_clusters
+}
+
 save_stage floorplan

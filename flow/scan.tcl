@@ -344,7 +344,7 @@ proc remove_unloaded_cells {} {
         set again 0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || [$master getType] ne "CORE"} {
+            if {[$master isBlock] || [$master getType] ne "CORE" || [string match spare_* [$inst getName]]} {
                 continue
             }
             set outputs [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}]

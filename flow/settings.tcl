@@ -27,6 +27,8 @@ set dont_use {
 # synthesized netlist before scan and taps. The stand-in top used while the
 # RTL is written is far smaller, so FLOOR_CELL_AREA can override the measure.
 set core_utilization 0.46
+set utilization_tolerance ""
+set outline_reference_def ""
 set core_aspect 1.5
 set core_margin 10.0
 set site_name unithd
@@ -95,6 +97,7 @@ set trial_max_skew 0.6
 # first.
 set trunk_spread 0
 set trunk_first 0
+set trunk_strap_clearance ""
 
 # Span of the register groups behind one clock gate copy, in um; empty
 # keeps the clock tree stage's own (50 um)
@@ -112,6 +115,10 @@ set balance_pad_lead ""
 # constraints' limit for them (0 is none)
 set eco_rounds 1
 set eco_slew_guard 0
+
+# Spare cells
+# None unless a variant lists a cluster's cells.
+set spare_cells {}
 
 # Settings of a layout variant
 # A variant (FLOW_VARIANT=NAME) overrides the settings above in

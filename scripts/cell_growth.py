@@ -17,6 +17,7 @@ MACRO = re.compile(r"^sky130_sram_")
 
 # Groups of added cells, by the instance names that each flow step gives
 GROUPS = [
+    ("spare cells and their ties", re.compile(r"^spare_"), None),
     ("clock tree buffers and inverters", re.compile(r"^(clock_|pclk_|sample_clk_)"), None),
     ("clock gate copies", re.compile(r"_copy_\d+$"), "sdlclkp"),
     ("buffers from timing-driven placement", re.compile(r"^rebuffer\d+$"), None),

@@ -28,10 +28,13 @@ class Failures:
         return ok
 
 
-def read_settings(path):
+def read_settings(path, settings=None):
     text = open(path).read()
-    settings = {}
-    for match in re.finditer(r"^set (\w+) (\{.*?\n\}|\{[^\n]*\}|[^\n]+)$", text, re.M | re.S):
+    settings = {} if settings is None else settings
+    for match in re.finditer(r"^(?:set (\w+) (\{.*?\n\}|\{[^\n]*\}|[^\n]+)|source (flow/settings_\w+\.tcl))$", text, re.M | re.S):
+        if match.group(3):
+            read_settings(match.group(3), settings)
+            continue
         value = match.group(2).strip()
         if value.startswith("{"):
             value = value[1:-1]
@@ -122,6 +125,66 @@ def find_macro(components, name, sizes):
     return found
 
 
+def check_spares(settings, placed, units, directions, clock_of, failures):
+    """Spare clusters: their cells, ties, clock, places and reach."""
+    wanted = sorted(settings.get("spare_cells", "").split())
+    components = placed["components"]
+    spares = {path: item for path, item in components.items() if path.startswith("spare_")}
+    if not wanted:
+        failures.check(not spares, f"{len(spares)} spare cells where the settings list none")
+        return
+    tie = settings["spare_tie"]
+    reach = float(settings["spare_reach"])
+    clusters = {}
+    for path, item in spares.items():
+        clusters.setdefault(path.split("_")[1], []).append((path, item))
+    print(f"check_floorplan: {len(spares)} spare cells in {len(clusters)} clusters")
+    pin_net = {}
+    for net, members in placed["nets"].items():
+        for component, pin in members:
+            pin_net[(component, pin)] = net
+    centres = []
+    flops = []
+    for cluster, cells in sorted(clusters.items()):
+        masters = sorted(item[0] for _, item in cells)
+        failures.check(masters == sorted(wanted + [tie]), f"spare cluster {cluster} holds {masters}")
+        ties = {f"spare_{cluster}_lo", f"spare_{cluster}_hi"}
+        for path, (master, status, x, y, _) in cells:
+            failures.check(status in ("FIXED", "FIRM"), f"spare cell {path} is {status}, not fixed")
+            for (cell, pin), direction in directions.items():
+                if cell != master or pin in ("VPWR", "VGND", "VPB", "VNB"):
+                    continue
+                net = pin_net.get((path, pin))
+                if direction == "OUTPUT" and master != tie:
+                    failures.check(net is None, f"spare output {path}/{pin} drives net {net}")
+                elif direction == "INPUT" and pin == "CLK":
+                    failures.check(clock_of(path) == "core_clk", f"spare flip-flop {path} is clocked from {clock_of(path)}")
+                    flops.append(path)
+                elif direction == "INPUT":
+                    failures.check(net in ties, f"spare input {path}/{pin} is on {net}, not its cluster's tie")
+        xs = [item[2] for _, item in cells]
+        ys = [item[3] for _, item in cells]
+        centres.append(((min(xs) + max(xs)) / 2 / units, (min(ys) + max(ys)) / 2 / units))
+    print(f"check_floorplan: {len(flops)} spare flip-flops clocked from core_clk stand off the scan chains: "
+          f"{', '.join(sorted(flops)[:3])} ... {sorted(flops)[-1] if flops else ''}")
+
+    # Every row within reach of a cluster
+    worst = (0.0, None)
+    for x0, y0, x1, _ in placed["rows"][::4]:
+        x = x0
+        while True:
+            point = (x / units, y0 / units)
+            distance = min(((point[0] - cx) ** 2 + (point[1] - cy) ** 2) ** 0.5 for cx, cy in centres)
+            if distance > worst[0]:
+                worst = (distance, point)
+            if x >= x1:
+                break
+            x = min(x + 15 * units, x1)
+    print(f"check_floorplan: every fourth row lies within {worst[0]:.0f} um of a spare cluster "
+          f"(farthest point {worst[1][0]:.0f}, {worst[1][1]:.0f} um)")
+    failures.check(worst[0] <= reach, f"a row point lies {worst[0]:.0f} um from the nearest spare cluster, over {reach:.0f} um")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("floorplan_def")
@@ -131,6 +194,9 @@ def main():
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
+    variant = os.environ.get("FLOW_VARIANT", "")
+    if variant:
+        read_settings(f"flow/settings_{variant}.tcl", settings)
     build_dir = os.environ.get("BUILD_DIR", "build")
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms/sky130hd/lef")
     lefs = [os.path.join(platform, "sky130_fd_sc_hd_merged.lef")] + sorted(glob.glob(f"{build_dir}/views/sky130_sram_*.lef"))
@@ -164,8 +230,14 @@ def main():
     target = float(settings["core_utilization"])
     print(f"check_floorplan: utilization {100 * utilization:.2f}% "
           f"(cells {cell_area:.0f} + macros {macro_area:.0f} over core {core_area:.0f} um2)")
-    failures.check(target - 0.01 <= utilization <= target + 0.001,
-                   f"utilization {100 * utilization:.2f}% is not the planned {100 * target:.0f}%")
+    if settings.get("utilization_tolerance", "").strip('"'):
+        tolerance = float(settings["utilization_tolerance"])
+        failures.check(abs(utilization - target) <= tolerance,
+                       f"utilization {100 * utilization:.2f}% is not the planned {100 * target:.1f}% "
+                       f"within {100 * tolerance:.1f} points")
+    else:
+        failures.check(target - 0.01 <= utilization <= target + 0.001,
+                       f"utilization {100 * utilization:.2f}% is not the planned {100 * target:.0f}%")
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     failures.check(abs(aspect - float(settings["core_aspect"])) < 0.01, f"core aspect {aspect:.3f}")
 
@@ -272,7 +344,7 @@ def main():
         for component, pin in members:
             pin_net[(component, pin)] = net
     flops = {path for path, item in components.items() if SCAN_FLOP.match(item[0])}
-    plain = [path for path, item in components.items() if PLAIN_FLOP.match(item[0])]
+    plain = [path for path, item in components.items() if PLAIN_FLOP.match(item[0]) and not path.startswith("spare_")]
     failures.check(not plain, f"{len(plain)} flops have no scan mux, first {plain[:3]}")
 
     def driver(net):
@@ -362,6 +434,8 @@ def main():
     failures.check(stitched == flops, f"{len(flops - stitched)} scan flops are on no chain")
     core_lengths = [lengths[i] for i in range(14)]
     failures.check(max(core_lengths) - min(core_lengths) <= 3, f"core_clk chains range from {min(core_lengths)} to {max(core_lengths)} flops")
+
+    check_spares(settings, placed, units, directions, clock_of, failures)
 
     if failures.items:
         sys.exit(f"check_floorplan: {len(failures.items)} failures")

@@ -7,6 +7,7 @@ import sys
 
 # Classes in report order: name, test on (instance, cell)
 CLASSES = [
+    ("spare cells", lambda i, c: i.startswith("spare_")),
     ("SRAM macros (clock pins and outputs)", lambda i, c: c.startswith("sky130_sram_")),
     ("macro clock gates", lambda i, c: "lclkp" in c and re.search(r"_mem\d*\..*u_macro_gate", i)),
     ("read-data clock gates", lambda i, c: "lclkp" in c and re.search(r"_mem\d*\..*u_data_gate", i)),

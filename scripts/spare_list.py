@@ -1,0 +1,44 @@
+#!/usr/bin/env python3
+"""Spare cell list for the hand-off."""
+import argparse
+import csv
+import re
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    parser.add_argument("csv_file")
+    args = parser.parse_args()
+
+    text = open(args.def_file).read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        sys.exit(f"spare_list: no COMPONENTS in {args.def_file}")
+
+    # Collect the spare cells with their places
+    rows = []
+    for item in section.group(1).split(";"):
+        match = re.search(r"-\s+(spare_\S+)\s+(\S+).*?\+\s+(PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item, re.S)
+        if match:
+            name, master, status, x, y, orient = match.groups()
+            rows.append([name, master, f"{int(x) / units:.3f}", f"{int(y) / units:.3f}", orient, status])
+        elif re.search(r"-\s+spare_", item):
+            sys.exit(f"spare_list: cannot read the place of {item.split()[1]}")
+    if not rows:
+        sys.exit(f"spare_list: no spare cell in {args.def_file}")
+
+    # Write them by cluster
+    rows.sort()
+    with open(args.csv_file, "w", newline="") as handle:
+        writer = csv.writer(handle)
+        writer.writerow(["instance", "master", "x_um", "y_um", "orient", "status"])
+        writer.writerows(rows)
+    clusters = {row[0].split("_")[1] for row in rows}
+    print(f"spare_list: {len(rows)} spare cells in {len(clusters)} clusters written to {args.csv_file}")
+
+
+if __name__ == "__main__":
+    main()
