@@ -12,7 +12,8 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 FLOW_VARIANT ?=
 VARIANT_FILES := $(if $(FLOW_VARIANT),flow/settings_$(FLOW_VARIANT).tcl)
 PIN_REFERENCE_DEF ?=
-FLOW_FILES := flow/settings.tcl flow/setup.tcl tools/hooks.tcl $(VARIANT_FILES) $(PIN_REFERENCE_DEF)
+OUTLINE_REFERENCE_DEF ?=
+FLOW_FILES := flow/settings.tcl flow/setup.tcl tools/hooks.tcl $(VARIANT_FILES) $(PIN_REFERENCE_DEF) $(OUTLINE_REFERENCE_DEF)
 HANDOFF_DIR := $(BUILD_DIR)/handoff
 export BUILD_DIR THREADS FLOW_VARIANT
 
@@ -22,12 +23,14 @@ SRAM_LEFS = $(wildcard $(VIEWS)/sky130_sram_*.lef)
 .PHONY: all views synth floorplan place cts-trial handoff signoff image equivalence \
 	ci ci-flow ci-early ci-floorplan check-floorplan check-floorplan-final check-floorplan-fails clean
 
-all: gds handoff eco-gds eco-handoff lp-gds lp-handoff
+all: gds handoff eco-gds eco-handoff lp-gds lp-handoff l32-gds l32-handoff
 
 include flow/backend.mk
 include flow/eco1.mk
 include flow/eco_window.mk
 include flow/lp.mk
+include flow/l32.mk
+include tests/l32_bench.mk
 include tools/sim.mk
 include tests/index_checks.mk
 
@@ -50,7 +53,7 @@ $(SYNTH_DIR)/$(TOP).v: $(RTL_FILES) $(SYNTH_SDC) constraints/func.sdc constraint
 
 # Floorplan, scan swap and power grid
 floorplan: $(PNR_DIR)/floorplan.odb
-$(PNR_DIR)/floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(FLOW_FILES) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/run_floorplan.tcl
+$(PNR_DIR)/floorplan.odb: $(SYNTH_DIR)/$(TOP).v $(FLOW_FILES) flow/floorplan.tcl flow/scan.tcl flow/pdn.tcl flow/spares.tcl flow/run_floorplan.tcl
 	mkdir -p $(PNR_DIR)
 	$(PNR) flow/run_floorplan.tcl 2>&1 | tee $(PNR_DIR)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -77,21 +80,30 @@ handoff: $(HANDOFF_FILES)
 	cp $(HANDOFF_SDCS) $(HANDOFF_DIR)/constraints/
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
 
-# Sign-off of the three levels, release 1.0, ECO 1 and release 1.2, with
-# the project's own checks on each layout
+# Sign-off of every level, with the project's own checks on each layout
+# Releases 1.0, 1.1 and 1.2 are rebuilt and compared with the builds that
+# their recorded sign-off runs judged (signoff/released_builds.txt). A level
+# whose netlists, DEF and GDS all equal those keeps its recorded sign-off
+# and is not run again; any other level is signed off and checked here.
 # The levels run one after the other: three side by side took all 47 GB,
 # and the router's checker of one level was killed for memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures. Every part runs, and the target fails if any part does.
-SIGNOFF_LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_lp
-signoff: gds eco-gds eco-synth eco-sources lp-gds
+RELEASED_LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_lp
+LEVEL_CHECKS_$(TOP) := check-trunk check-clock-tree scan-sim xcheck check-floorplan-final index-checks-bench
+LEVEL_CHECKS_$(TOP)_eco1 := eco-checks
+LEVEL_CHECKS_$(TOP)_lp := lp-checks
+signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-		signoff run signoff/$$level.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	$(MAKE) check-trunk check-clock-tree scan-sim xcheck check-floorplan-final index-checks-bench || status=1; \
-	$(MAKE) eco-checks || status=1; \
-	$(MAKE) lp-checks || status=1; \
+	$(foreach level,$(RELEASED_LEVELS),\
+	if python3 scripts/layout_digest.py --check signoff/released_builds.txt --level $(level); then \
+		echo "signoff: $(level) equals its released build and keeps its recorded sign-off"; \
+	else \
+		signoff run signoff/$(level).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+		$(MAKE) $(LEVEL_CHECKS_$(level)) || status=1; \
+	fi; ) \
+	signoff run signoff/$(TOP)_l32.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) l32-checks l32-handoff l32-handoff-checks || status=1; \
 	exit $$status
 
 # Layout picture

@@ -40,8 +40,16 @@ $(LP_SRC)/.done: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) $(LP_P
 	touch $@
 
 # Synthesis and every layout stage, in the 1.0 flow
-lp-synth lp-floorplan lp-place lp-cts lp-route lp-gds: lp-%: $(LP_SRC)/.done $(PNR_DIR)/floorplan.odb
+# The floorplan is a file of this make, because the 2.0 layout takes its
+# outline from it, and two makes must not write it at once.
+lp-synth lp-floorplan: lp-%: $(LP_SRC)/.done $(PNR_DIR)/floorplan.odb
 	$(MAKE) $(LP_FLAGS) $*
+
+lp-place lp-cts lp-route lp-gds: lp-%: $(LP_SRC)/.done $(LP_PNR_DIR)/floorplan.odb
+	$(MAKE) $(LP_FLAGS) $*
+
+$(LP_PNR_DIR)/floorplan.odb: $(LP_SRC)/.done $(PNR_DIR)/floorplan.odb
+	$(MAKE) $(LP_FLAGS) floorplan
 
 # Layout picture of the new layout
 lp-image: lp-gds

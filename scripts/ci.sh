@@ -81,8 +81,10 @@ step model python3 -m pytest -q tests/model
 half=$(( (3 * threads + 3) / 4 ))
 eco_sources_ok=0
 lp_sources_ok=0
+l32_sources_ok=0
 step eco_sources make eco-sources && eco_sources_ok=1
 step lp_sources make lp-sources && lp_sources_ok=1
+step l32_sources make l32-sources && l32_sources_ok=1
 start_step signoff signoff run "signoff/$top.toml" --only lock,design,bench,coverage,mutants --out "$ci_build/signoff" -j "$half"
 start_step index_checks make BUILD_DIR="$ci_build" THREADS=2 index-checks index-checks-bench
 if [ $eco_sources_ok -eq 1 ]; then
@@ -97,17 +99,33 @@ else
     skipped eco_signoff "the patched sources"
 fi
 
-# Release 1.2 on its patched sources: sign-off of the sources and bench,
-# and every bench run in the four-state simulator with its self-test
+# Releases 1.2 and 2.0 on their patched sources: sign-off of the sources
+# and bench, and every bench run in the four-state simulator with its
+# self-test
+# Both levels stop their coverage and mutant checks on the pending bench
+# runs within minutes, so they run side by side.
 if [ $lp_sources_ok -eq 1 ]; then
     start_step lp_signoff signoff run "signoff/${top}_lp.toml" --only lock,design,bench,coverage,mutants \
         --out "$ci_build/signoff-lp" -j "$half"
-    start_step lp_bench_sim make lp-bench-sim lp-bench-sim-selftest
+fi
+if [ $l32_sources_ok -eq 1 ]; then
+    start_step l32_signoff signoff run "signoff/${top}_l32.toml" --only lock,design,bench,coverage,mutants \
+        --out "$ci_build/signoff-l32" -j "$half"
+fi
+if [ $lp_sources_ok -eq 1 ]; then
     finish_step lp_signoff
-    finish_step lp_bench_sim
+    step lp_bench_sim make lp-bench-sim lp-bench-sim-selftest
 else
     skipped lp_signoff "the patched sources"
     skipped lp_bench_sim "the patched sources"
+fi
+if [ $l32_sources_ok -eq 1 ]; then
+    finish_step l32_signoff
+    step l32_bench_sim make -j 2 cases-check cases-check-selftest l32-bench-sim l32-lock-lost-sweep \
+        l32-lock-lost-sweep-selftest
+else
+    skipped l32_signoff "the patched sources"
+    skipped l32_bench_sim "the patched sources"
 fi
 
 # Run-time SRAM views where the sign-off configuration names them
@@ -145,7 +163,15 @@ else
     skipped lp_early "release 1.2's netlist"
 fi
 
-# Unknown outputs after reset on the RTL of the three levels
+# Release 2.0's synthesized netlist and its early sign-off
+if [ $l32_sources_ok -eq 1 ] && step l32_synth make THREADS="$threads" l32-synth; then
+    step l32_early signoff run "signoff/${top}_l32.toml" --early build/l32/synth/$top.v \
+        --out "$ci_build/signoff-l32-early" -j "$threads"
+else
+    skipped l32_early "release 2.0's netlist"
+fi
+
+# Unknown outputs after reset on the RTL of the four levels
 step xcheck make BUILD_DIR="$ci_build" xcheck-rtl
 if [ $eco_sources_ok -eq 1 ]; then
     step eco_xcheck make BUILD_DIR="$ci_build" eco-xcheck-rtl
@@ -156,6 +182,11 @@ if [ $lp_sources_ok -eq 1 ]; then
     step lp_xcheck make BUILD_DIR="$ci_build" lp-xcheck-rtl
 else
     skipped lp_xcheck "the patched sources"
+fi
+if [ $l32_sources_ok -eq 1 ]; then
+    step l32_xcheck make BUILD_DIR="$ci_build" l32-xcheck-rtl
+else
+    skipped l32_xcheck "the patched sources"
 fi
 
 if [ $failed -gt 0 ]; then
