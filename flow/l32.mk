@@ -50,7 +50,7 @@ L32_TRIAL_DIR := $(L32_DIR)/spare_trial
 .PHONY: l32-spare-trial
 l32-spare-trial: $(LP_PNR_DIR)/cts.odb
 	rm -rf $(L32_TRIAL_DIR) && mkdir -p $(L32_TRIAL_DIR)
-	SPARE_TRIAL_DIR=$(L32_TRIAL_DIR) SPARE_TRIAL_START=$(LP_PNR_DIR)/cts.odb SPARE_TRIAL_CLUSTERS="11 37 52 77 95" \
+	SPARE_TRIAL_DIR=$(L32_TRIAL_DIR) SPARE_TRIAL_START=$(LP_PNR_DIR)/cts.odb SPARE_TRIAL_CLUSTERS="11 37 52 77 90" \
 		BUILD_DIR=$(LP_DIR) FLOW_VARIANT=l32 $(PNR) flow/spare_trial.tcl 2>&1 | tee $(L32_TRIAL_DIR)/trial.log; \
 		test $${PIPESTATUS[0]} -eq 0
 	sed -e 's#build/lp/pnr/final.def#$(L32_TRIAL_DIR)/trial.def#' -e '/^\[frozen\]/,$$d' $(LP_SIGNOFF_CONFIG) \

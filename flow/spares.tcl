@@ -164,6 +164,7 @@ proc add_spare_clusters {{only {}}} {
     set anchors [spare_anchors $spare_pitch $spare_south_keepout]
     set index 0
     set count 0
+    set clusters 0
     foreach anchor $anchors {
         if {[llength $only] && $index ni $only} {
             incr index
@@ -205,8 +206,9 @@ proc add_spare_clusters {{only {}}} {
             incr count
         }
         set_dont_touch [get_nets [list ${prefix}_lo ${prefix}_hi]]
+        incr clusters
         incr index
     }
     global_connect
-    puts "spares: $count spare cells in [expr {[llength $only] ? [llength $only] : $index}] clusters, pitch $spare_pitch um"
+    puts "spares: $count spare cells in $clusters clusters, pitch $spare_pitch um"
 }
