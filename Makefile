@@ -89,6 +89,8 @@ handoff: $(HANDOFF_FILES)
 # and the router's checker of one level was killed for memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures. Every part runs, and the target fails if any part does.
+# The checks run one at a time, because the hand-off and its checks share
+# a sign-off output folder.
 RELEASED_LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_lp
 LEVEL_CHECKS_$(TOP) := check-trunk check-clock-tree scan-sim xcheck check-floorplan-final index-checks-bench
 LEVEL_CHECKS_$(TOP)_eco1 := eco-checks
@@ -100,10 +102,12 @@ signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 		echo "signoff: $(level) equals its released build and keeps its recorded sign-off"; \
 	else \
 		signoff run signoff/$(level).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) $(LEVEL_CHECKS_$(level)) || status=1; \
+		$(MAKE) -j1 -k $(LEVEL_CHECKS_$(level)) || status=1; \
 	fi; ) \
 	signoff run signoff/$(TOP)_l32.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) l32-checks l32-handoff l32-handoff-checks || status=1; \
+	for checks in l32-checks l32-handoff l32-handoff-checks; do \
+		$(MAKE) -j1 -k $$checks || status=1; \
+	done; \
 	exit $$status
 
 # Layout picture

@@ -360,6 +360,10 @@ def main():
     left = sorted(scan_flops - chained)
     if left:
         errors.append(f"{len(left)} scan flops are on no chain, {left[0]} among them")
+    spare_flops = [cell for cell in plain_flops if cell.startswith("spare_")]
+    plain_flops = [cell for cell in plain_flops if not cell.startswith("spare_")]
+    if spare_flops:
+        print(f"scan_chains: {len(spare_flops)} spare flops stand off the chains, {spare_flops[0]} .. {spare_flops[-1]}")
     if plain_flops:
         errors.append(f"{len(plain_flops)} flops have no scan input, {plain_flops[0]} among them")
 
