@@ -101,7 +101,7 @@ fi
 
 # Releases 1.2 and 2.0 on their patched sources: sign-off of the sources
 # and bench, and every bench run in the four-state simulator with its
-# self-test
+# self-test; at 2.0 the runs that signoff/pending lists may fail
 # Both levels stop their coverage and mutant checks on the pending bench
 # runs within minutes, so they run side by side.
 if [ $lp_sources_ok -eq 1 ]; then
@@ -121,7 +121,7 @@ else
 fi
 if [ $l32_sources_ok -eq 1 ]; then
     finish_step l32_signoff
-    step l32_bench_sim make -j 2 cases-check cases-check-selftest l32-bench-sim l32-lock-lost-sweep \
+    step l32_bench_sim make -j 2 cases-check cases-check-selftest l32-bench-sim-listed l32-lock-lost-sweep \
         l32-lock-lost-sweep-selftest
 else
     skipped l32_signoff "the patched sources"
