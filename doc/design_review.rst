@@ -436,6 +436,72 @@ sign-off run of the three levels in runs/signoff-lp.rst.
      - sign-off power on the new layout with its breakdown by class beside
        1.1's (runs/lp-power.rst, runs/signoff-lp.rst)
 
+Release 2.0
+-----------
+
+The Release 2.0 section of the plan (the 32-lane derivative) was reviewed
+against the requirements, the earlier findings and the project's
+LANES-dependent RTL, bench, model, configurations, flow and records. The
+plan was corrected for each finding before the layout was made. The runs
+are recorded in runs/l32-layout.rst and runs/signoff-l32.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L32-1
+     - A spare flip-flop with its clock tied off is an unclocked register,
+       which the flow's ``check_setup`` and sign-off's constrained check
+       refuse, and a spare scan flop off the chains fails the floorplan
+       check.
+     - serious
+     - Each spare flip-flop is a plain ``dfrtp`` on ``core_clk``, taken by
+       the clock tree as a counted, balanced sink, with data tied low and
+       reset tied released. Five clusters were first added to a copy of the
+       1.2 layout, and no check refused them.
+     - ``make l32-spare-trial``; the flow's constraint check after global
+       placement; sign-off's constrained check on the 2.0 layout; the
+       floorplan check, which lists the spare flip-flops off the chains
+   * - L32-2
+     - The workload run's name changes with ``+cases=tests/cases_l32``,
+       and the shared configuration's ``[power]`` workload could not name
+       it. The case generator had no lane option.
+     - serious
+     - The workload setting stands in each level's file (1.0 to 1.2
+       unchanged). The generator takes ``--lanes``, and its default
+       rewrites ``tests/cases`` unchanged.
+     - sign-off's power check names ``test=workload,cases=cases_l32``;
+       ``make cases-check`` and its self-test
+   * - L32-3
+     - The 1.2 flow fixes the cell area at 1.0's, which the floorplan check
+       also reads, so it would report 45.95% for the larger block.
+     - serious
+     - The outline is read from the 1.2 floorplan, and utilization is
+       measured (46.65% with the spares) and held to 46.5% within 0.2
+       points.
+     - ``make l32-check-floorplan`` and
+       ``make l32-check-utilization-selftest`` (1.0's fixed area fails)
+   * - L32-4
+     - Band 1 is nearest the clock port, so its new sinks cost balancing
+       padding, skew and hold, not insertion.
+     - moderate
+     - Macro places kept as 1.0; skew read from the trial tree before
+       routing (0.531 ns at ss); delay cells and hold buffers counted
+       beside 1.2's.
+     - ``make l32-check-clock-tree``; the cell growth table of
+       runs/signoff-l32.rst
+   * - L32-5
+     - The plan gave the code error as plus or minus 16 chips.
+     - minor
+     - The lane offset runs from -16 to +15 half-chips, in units of
+       2^-16 half-chip.
+     - specification and integration notes, Release 2.0
+
 Release 1.0 findings
 --------------------
 

@@ -76,6 +76,89 @@ its own layout, so take them with its GDS, not 1.1's. In scan
 shift the SRAM clock gates are held open by ``scan_en``, so the macros'
 clocks run as in 1.1.
 
+Release 2.0
+-----------
+
+Release 2.0 is the 1.2 function at 32 correlator lanes, laid out anew with
+spare cells for later metal-only changes. It replaces 1.2 in the chip as it
+is: the outline, pins (layers, shapes, places and order), macro places and
+strap ends are 1.0's, held by the sign-off frozen check against 1.2 and by
+``make l32-check-same-floorplan`` against 1.0. Ports, registers, packets
+and the filter do not change, so nothing changes at the pins. What changes
+for software is the search window and the lane count:
+
+- ``ID`` reads ``0x56540020``, lane count 32 in bits 15:0 (``0x56540018``
+  at 24 lanes). Software that sizes its grid reads from the lane count
+  finds the 32-lane map, 2,472 of the 2,560 grid words.
+- A channel is found when its code prediction is off by up to 8 chips
+  either way (6 at 24 lanes). The lane offset in ``code_err`` runs from -16
+  to +15 half-chips, so ``code_err`` runs from -1,048,576 to 983,040 in
+  units of 2^-16 half-chip. Scale host corrections by 2^-16 half-chip as
+  before, not by the window.
+- A pass is 1,056 cycles and an epoch 38,030 cycles in the workload run, 70
+  cycles within the 38,100-cycle limit.
+
+``make l32-handoff`` writes the views, the same set as 1.2's, to
+``build/l32/handoff/``, and with them ``vector_tracker_spares.csv``, which
+lists every spare cell by instance, cell, place and orientation. There
+are 95 clusters on a 250 um grid over the standard-cell rows, each of two
+``inv_2``, two ``nand2_2``, a ``nor2_2``, an ``a21oi_2``, a ``mux2_2``, an
+``xor2_2``, a ``buf_2`` and a ``dfrtp_2``, with a ``conb_1`` whose low
+output ties every data input and whose high output holds the flip-flop's
+reset released. Outputs are open. Each spare flip-flop is clocked by
+``core_clk`` through the clock tree like any register, so a change that
+uses one needs no clock rework; it is on no scan chain. A change that uses a
+spare gate cuts its input from the cluster's tie net and connects it in
+metal. The 30 um strip of rows under the macro columns along the south
+edge has no cluster, because clusters there needed clock taps of their own
+where the trunk runs; its rows lie up to 421 um from a cluster, every other
+row within 200 um.
+
+What changes for you are figures, from the whole sign-off run from a clean
+checkout of commit 7842e9b (runs/signoff-l32.rst) and the project's checks
+on the same build. The shift mode's worst path is now the raw
+``core_rst_n`` to the fourth correlator group's resets, which the
+constraints bound to 12 ns:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 2.0
+   * - power at the workload, typical corner
+     - 91.96 mW
+     - 95.13 mW
+   * - static IR drop, ``VPWR`` / ``VGND``
+     - 0.36% / 0.35%
+     - 0.36% / 0.36%
+   * - setup slack, ss aged, func / shift
+     - +0.958 / +2.621 ns
+     - +0.979 / +0.785 ns
+   * - hold slack, ff / ss aged
+     - +0.076 / +0.111 ns
+     - +0.077 / +0.165 ns
+   * - ``core_clk`` insertion, ss aged / tt / ff
+     - 3.381 / 1.731 / 1.175 ns
+     - 3.335 / 1.713 / 1.167 ns
+   * - ``core_clk`` skew, ss aged / tt / ff
+     - 0.548 / 0.292 / 0.211 ns
+     - 0.521 / 0.275 / 0.200 ns
+   * - transition on the tree, ss aged
+     - 0.477 ns
+     - 0.432 ns
+   * - clock-pin slew, typical
+     - 0.141 ns
+     - 0.138 ns
+   * - scan chains 0 to 13 (``core_clk``)
+     - 623 or 624 flip-flops
+     - 658 or 659 flip-flops (9,221 in all)
+
+Take the hand-off constraints, timing models and SPEF of 2.0 with its own
+GDS. The sign-off bench's run ``lock_lost`` cannot place a register clear
+in the core cycle of a fall at 32 lanes, so that case rests on the
+project's swept run (``make l32-lock-lost-sweep``); see the README.
+
 Views
 -----
 

@@ -1167,3 +1167,15 @@ the lane offsets, from ``-LANES/2`` half-chips at lane 0 to
 ``LANES/2 - 1`` at the last lane. At 32 lanes that is -16 to +15
 half-chips (-8 to +7.5 chips), and ``code_err`` fits in the detector's
 22-bit register, which holds up to 32 half-chips either way.
+
+The 2.0 layout keeps the 1.0 outline, pins, macro places and strap ends.
+Its outline is read from the 1.2 floorplan, and the netlist's area is
+measured against it: 433,464 um2 of standard cells with the spares (scan
+flip-flops counted as their plain twins) and 2,589,028 um2 of macros over
+the 6,478,248 um2 core, 46.65% where 1.0 was sized to 46%. The floorplan
+check holds the level to 46.5% within 0.2 points. Spare clusters of ten
+cells and a tie cell (``flow/settings_l32.tcl``) stand on a 250 um grid
+over the rows, placed and fixed before global placement. Each cluster's
+``dfrtp_2`` is a ``core_clk`` sink of the clock tree, on no scan chain,
+with its data tied low and its reset held released. The rows within 35 um
+of the south edge take no cluster (run record Release 2.0 layout, Attempts).

@@ -46,3 +46,6 @@ lp attempt 1,2026-12-21,sign-off power and timing of the first 1.2 layout (power
 lp attempt 2,2026-12-21,sign-off power of the 1.2 layout with leaf cells sized to need (power 90.5 mW),not timed,not timed,not timed,0,"30 trunk faults before repair",
 lp attempt 3,2026-12-21,sign-off power and timing with 65 um gate copy groups (power 89.7 mW; clock-pin slew 0.149 ns),0.943,0.00,0.095,0,"29 trunk faults before repair, 6 after three rounds",
 signoff-lp,2026-12-21,"whole sign-off of the three levels from a clean checkout of 47b1260, ECO and 1.2 levels again from b24670d (1.0 and 1.1 SIGNOFF PASS; 1.2 SIGNOFF OPEN on the Verilator bench hang; every project check passes)",0.958,0.00,0.076,0,"0 router violations, 0 DRC markers",566451
+l32 layout 1,2026-12-21,"routed with 100 spare clusters; 7 trunk faults after six repair rounds (power 96.02 mW; slacks from the flow)",0.945,0.00,0.083,0,"0 router violations, 7 trunk faults",
+l32 layout 2,2026-12-21,"routed with trunk cells 3 um off the straps; 3 trunk faults after six repair rounds (power 95.89 mW; slacks from the flow)",0.843,0.00,0.095,0,"0 router violations, 3 trunk faults",
+l32 layout 3,2026-12-21,"routed with no cluster in the south strip (95 clusters); trunk clean after two repair rounds (power 95.13 mW; slacks from sign-off)",0.979,0.00,0.077,0,"0 router violations, 0 trunk faults",611240
