@@ -62,13 +62,13 @@ Placement met the constraints with 0.682 ns to spare (-0.418 ns with the
 at ss (1.2: 0.560 ns). The spare flip-flops in the narrow strips along the
 west and south edges took clock taps of their own: the trunk grew to 106
 nets, 134 cells and 106 taps (1.2: 70, 90 and 88). Routing left no
-violation, but the trunk check found 7 faults, and six repair rounds left
+violation, but the trunk check found 6 faults, and six repair rounds left
 7, all on trunk nets in the 30 um strip along the south edge, among them
 ``clock_trunk_82`` standing 1 um beside a met4 strap.
 
 **Layout 2: trunk cells 3 um off the straps.** The trunk planner kept each
 trunk cell and tap 3 um from a strap's centre line, where it had kept
-1 um. The faults fell from 12 to between 4 and 6 in each repair round, but
+1 um. The faults fell from 11 to 3 or 5 after each repair round, but
 never to none: 3 stayed, on ``clock_trunk_77_net``, whose met5 wire in the
 south strip ran head to head with ``clock_trunk_80_pair_net`` on one track
 and tapered to 1.6 um for 4 um, and on a pair net at a macro corner.
@@ -76,7 +76,7 @@ and tapered to 1.6 um for 4 um, and on a pair net at a macro corner.
 **Layout 3 (released): no cluster in the south strip.** The grid's points
 whose nearest rows lie within 35 um of the south edge take no cluster,
 which leaves 95 clusters (1,045 cells). The trunk has 66 nets, 88 cells
-and 103 taps, and the trunk check found 5 faults after routing, 5 after the
+and 103 taps, and the trunk check found 4 faults after routing, 4 after the
 first repair round and none after the second. Every row outside the strip
 lies within 200 um of a cluster; the rows in it lie up to 421 um away (841
 of 93,300 row points sampled every 15 um, all with y under 41 um).
@@ -106,9 +106,9 @@ of 93,300 row points sampled every 15 um, all with y under 41 um).
      - 0.531 ns
    * - trunk faults after routing, then after each repair round
      - none after two rounds
-     - 7, 8, 8, 8, 8, 8, 7
-     - 12, 4, 6, 4, 6, 4, 3
-     - 5, 5, 0
+     - 6, 7, 7, 7, 7, 7, 7
+     - 11, 3, 5, 3, 5, 3, 3
+     - 4, 4, 0
    * - setup / hold after the ECO, ss aged (flow)
      - +0.958 / +0.111 ns (sign-off)
      - +0.945 / +0.106 ns
