@@ -115,7 +115,7 @@ where the trunk runs; its rows lie up to 421 um from a cluster, every other
 row within 200 um.
 
 What changes for you are figures, from the whole sign-off run from a clean
-checkout of commit 7842e9b (runs/signoff-l32.rst) and the project's checks
+checkout of commit 32013ce (runs/signoff-l32.rst) and the project's checks
 on the same build. The shift mode's worst path is now the raw
 ``core_rst_n`` to the fourth correlator group's resets, which the
 constraints bound to 12 ns:
