@@ -138,6 +138,39 @@ IR checks stopped because the configuration named the workload run by its
 plusargs rather than by its name, ``test=workload,cases=cases_l32``, which
 was then corrected.
 
+Band 1 and routing congestion
+-----------------------------
+
+The correlator array stays one cluster around the replica generator in
+band 1, between the west and middle macro columns. Standard cells (taps,
+fill and decap aside) in the band's x range at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Placed design
+     - Cells in band 1
+     - Cell area
+     - Share of the band
+   * - Release 1.2
+     - 11,185
+     - 129,163 um2
+     - 12.6%
+   * - Release 2.0 (layout 3)
+     - 12,613
+     - 146,965 um2
+     - 14.3%
+
+The global route of the routing stage, the congestion report of the
+router for the whole block, left no overflow on any layer at 2.0, with
+usage on met1 to met5 of 12.8%, 17.6%, 19.8%, 11.4% and 4.5% (1.2:
+12.5%, 17.0%, 19.0%, 11.1%), and the incremental global route after
+repair left 320 edges over capacity (1.2: 1,246), which its own passes
+cleared. Detailed routing then reported no violation. These figures were
+read from the stage's log after the layouts were made: the routing stage
+runs global and detailed routing in one go, so no run stopped between
+them, and no heat map picture of the congestion was made.
+
 Power by class
 --------------
 
