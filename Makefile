@@ -33,6 +33,7 @@ include flow/l32.mk
 include tests/l32_bench.mk
 include tools/sim.mk
 include tests/index_checks.mk
+include tests/bench_rev2.mk
 
 # Run-time SRAM views
 views: $(VIEWS)/.done
@@ -81,10 +82,10 @@ handoff: $(HANDOFF_FILES)
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
 
 # Sign-off of every level, with the project's own checks on each layout
-# Releases 1.0, 1.1 and 1.2 are rebuilt and compared with the builds that
-# their recorded sign-off runs judged (signoff/released_builds.txt). A level
-# whose netlists, DEF and GDS all equal those keeps its recorded sign-off
-# and is not run again; any other level is signed off and checked here.
+# Every level is rebuilt, compared with the build of its release
+# (signoff/released_builds.txt) and judged by the sign-off command, since
+# the bench is an input of every level's verdict as much as the layout is.
+# A layout that differs from its release fails the target.
 # The levels run one after the other: three side by side took all 47 GB,
 # and the router's checker of one level was killed for memory.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
@@ -97,13 +98,11 @@ LEVEL_CHECKS_$(TOP)_eco1 := eco-checks
 LEVEL_CHECKS_$(TOP)_lp := lp-checks
 signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 	status=0; \
+	$(foreach level,$(RELEASED_LEVELS) $(TOP)_l32,\
+	python3 scripts/layout_digest.py --check signoff/released_builds.txt --level $(level) || status=1; ) \
 	$(foreach level,$(RELEASED_LEVELS),\
-	if python3 scripts/layout_digest.py --check signoff/released_builds.txt --level $(level); then \
-		echo "signoff: $(level) equals its released build and keeps its recorded sign-off"; \
-	else \
-		signoff run signoff/$(level).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-		$(MAKE) -j1 -k $(LEVEL_CHECKS_$(level)) || status=1; \
-	fi; ) \
+	signoff run signoff/$(level).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -j1 -k $(LEVEL_CHECKS_$(level)) || status=1; ) \
 	signoff run signoff/$(TOP)_l32.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for checks in l32-checks l32-handoff l32-handoff-checks; do \
 		$(MAKE) -j1 -k $$checks || status=1; \
