@@ -128,6 +128,11 @@ else
     skipped l32_bench_sim "the patched sources"
 fi
 
+# Staged bench revision: the design and bench groups at release 2.0 on a
+# copy of the tree with bench_rev2/ laid over it, and the self-test of the
+# count of landed lock_lost probes
+step bench_rev2 make BUILD_DIR="$ci_build" THREADS="$threads" bench-rev2-ci bench-rev2-landed-selftest
+
 # Run-time SRAM views where the sign-off configuration names them
 step views make views
 
