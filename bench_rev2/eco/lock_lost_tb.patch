@@ -535,9 +535,9 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +    $display("LOST landed: fall cycle %0d clears %0d reads, next cycle %0d clears %0d reads", landed[0], landed[1],
 +             landed[2], landed[3]);
 +    if (short_of_plan)
-+      lost_fail(5, $sformatf({"%0d clears and %0d reads landed in the cycle of a fall and %0d and %0d in the cycle ",
-+                              "after, of %0d, %0d, %0d and %0d placed"}, landed[0], landed[1], landed[2], landed[3],
-+                             placed[0], placed[1], placed[2], placed[3]));
++      lost_fail(5, {$sformatf("%0d clears and %0d reads landed in the cycle of a fall and %0d and %0d in the cycle",
++                              landed[0], landed[1], landed[2], landed[3]),
++                    $sformatf(" after, of %0d, %0d, %0d and %0d placed", placed[0], placed[1], placed[2], placed[3])});
 +  endtask
 +
 +  // Channels on a constant stream

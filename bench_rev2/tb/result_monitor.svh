@@ -186,8 +186,8 @@
     int length = packet_length(partial_word[0]);
     if (partial_length == 1 && length > 1)
       return "";
-    return $sformatf({"packet %08h to cut holds %0d of its %0d words as core_rst_n falls, expected partly taken, ",
-                      "its first word alone"}, partial_word[0], partial_length, length);
+    return {$sformatf("packet %08h to cut holds %0d of its %0d words as core_rst_n falls,", partial_word[0],
+                      partial_length, length), " expected partly taken, its first word alone"};
   endfunction
 
   task automatic check_monitor_end();
