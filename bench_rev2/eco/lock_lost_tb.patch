@@ -12,10 +12,10 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  
  The bench's own threads wait on timed delays from its clock generator, never
  on an event control, as described under "Waiting without event controls".
-@@ -139,6 +139,20 @@
+@@ -142,6 +142,20 @@
         slot in use, grid and covariance words in every macro; reset values
         after the resets in scan mode
-      - @apb_map@
+      - 0.1
 +   * - ``lock_lost``
 +     - a constant sample stream on the fast sample clock; ``LOCK_RATIO`` 0
 +       over one epoch, then 255 for channels 0 to 10; a filter enable,
@@ -29,11 +29,11 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +       land where they were placed; host clears, each byte strobe alone,
 +       bits 31:12; the first transfer after each reset; the packet cut by
 +       ``core_rst_n`` in flight
-+     - @lock_lost@
++     - 1.2
  
  The model's runs also read ``LOCK`` and ``NEW_MEAS`` after every detection
  packet. In every run the SRAM models stop the run with ``$error`` when port 0
-@@ -216,9 +230,9 @@
+@@ -222,9 +236,9 @@
  asserts ``sample_rst_n`` for the given cycles and presents sample i after
  exactly the given idle cycles.
  
@@ -46,7 +46,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  task that takes that word, since a thread woken for the word would act only
  at a later edge. ``result_ready`` is otherwise held high, so a hold that came
  a cycle late would let the packet's second word through. As ``core_rst_n``
-@@ -230,6 +244,36 @@
+@@ -236,6 +250,36 @@
  starts), as the gate-level runs of release 2.0 did from one of their
  random starts.
  
@@ -83,7 +83,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The SRAM models make a read port's output unknown once after its read, not
  at every idle edge, and the watchdog wakes once every 100 us, so the bench
  adds little work to the design's own in most cycles.
-@@ -351,7 +395,8 @@
+@@ -358,7 +402,8 @@
       - sample stream and sample resets
     * - ``case_runner.svh``
       - reading a case, replaying it and the final reads
