@@ -502,6 +502,74 @@ are recorded in runs/l32-layout.rst and runs/signoff-l32.rst.
        2^-16 half-chip.
      - specification and integration notes, Release 2.0
 
+Bench revision 2
+----------------
+
+The Bench revision 2 section of the plan (a revised sign-off bench on which
+releases 1.2 and 2.0 can be signed off) was read against the requirements,
+the sign-off command's rules for a bench and its lock, the locked bench and
+its ``lock_lost`` patch, the sign-off configurations, the pending list and
+the 1.2 and 2.0 run records. The model-run tasks, the case runner, the
+sample driver, the APB map tests, the index checks, the RTL and the digest
+script were not read in detail for the findings, and nothing was run for
+them. The revised bench stands in ``bench_rev2/`` at the paths it will take,
+and its runs are recorded in runs/bench-rev2.rst.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - BR2-1
+     - ``make signoff`` judged a released level only when its layout
+       digest differed, and the digests cover netlists, DEF and GDS alone,
+       so 1.0 to 1.2 would keep verdicts given on the old bench.
+     - serious
+     - ``make signoff`` compares every level's layout with its release and
+       judges all four levels through the sign-off command.
+     - the whole run from a clean checkout once the lock has taken the
+       revision (not run yet)
+   * - BR2-2
+     - Trigger indices move with every RTL or bench change, so a wait on
+       an event control can fall into the bits that the Verilator build
+       loses, and a hang would count as a caught fault or mutant.
+     - serious
+     - The bench's threads wait on timed delays from its clock generator
+       and test their conditions on those steps. The event controls that
+       stay are listed in the bench README with their reasons.
+     - every run at every level in Verilator (``make bench-rev2``); each
+       fault's run and message in runs/bench-rev2.rst
+   * - BR2-3
+     - Counting only the words taken after the core reset lets a packet
+       that completed before the reset pass, and a hold set one poll late
+       would leave nothing in flight without notice. ``lock_lost`` has the
+       same race.
+     - serious
+     - The hold is set in the task that takes the first word, and the run
+       fails unless the packet is partly taken when ``core_rst_n`` falls,
+       in ``resets`` and in ``lock_lost``.
+     - gatesim's three random starts and all ones at every level;
+       ``make bench-rev2-hold-late`` and ``make bench-rev2-word-after-reset``
+   * - BR2-4
+     - The staged groups left out the design check, and no run time was
+       asked for against the command's 40 seconds.
+     - moderate
+     - The design group joins the staged groups, and each level's Verilator
+       time is recorded with the machine's load.
+     - the design group of ``make bench-rev2`` at every level; the time
+       table in runs/bench-rev2.rst
+   * - BR2-5
+     - Only 24 and 32 lanes were to be shown, while 30 lanes, with a drift
+       of 0.404 ns a detection, is the hardest.
+     - moderate
+     - ``lock_lost`` and its clear-wins fault run on scratch builds at 24,
+       26, 28, 30 and 32 lanes.
+     - ``make bench-rev2-lanes``, with the counts of landed probes
+
 Release 1.0 findings
 --------------------
 
