@@ -3,7 +3,9 @@ Bench revision 2, staged runs at every level
 
 The revised sign-off bench stands in ``bench_rev2/`` at the paths it will
 take in the tree. These runs took the tree of commit 3d909f2 with
-``bench_rev2/`` laid over a copy of it (``make bench-rev2``): the copy's own
+``bench_rev2/`` laid over a copy of it (``make bench-rev2-layouts``, then
+the ``bench-rev2-LEVEL-GROUP`` targets that ``make bench-rev2`` runs): the
+copy's own
 ``make eco-sources lp-sources l32-sources`` built the patched sources of
 releases 1.1, 1.2 and 2.0 with the revised bench and the revised
 ``lock_lost`` patch, and the released netlists and layouts were linked in
@@ -13,7 +15,7 @@ that failed could be taken as listed. Each of the groups design, bench,
 coverage, mutants, gatesim and faults then ran at each of the four levels
 through ``signoff run --only GROUP`` with its own output folder, eight
 groups at a time with ``-j 2`` each, on 21 December 2026. Other work shared
-the machine (load average 17 to 25 over the runs, of 15 cores), so the
+the machine (load average 12 to 25 over the runs, on 15 cores), so the
 times below are long.
 
 Verdicts
@@ -121,9 +123,10 @@ group started:
 Every level stays under the command's 40 seconds, at a load well above the
 machine's 15 cores. The locked bench took 44 s at 1.1 (load about 4) and
 52 s at 1.2, where ``toggle_resets`` ran to its watchdog, in runs on the
-same day. The build of the revised bench takes longer than the locked bench's, most
-of it in the compiler on the bench's own file; the command's time limits
-were not reached.
+same day. On a quieter machine (load average about 4), ``tb/run.sh`` on
+the copy built release 1.0's bench in 271 s with four jobs and ran its
+eight runs in 20.8 s (21.7 s for the locked bench in its README), and
+release 1.1's nine runs took 23.8 s.
 
 Coverage and mutants
 --------------------
@@ -152,15 +155,15 @@ Coverage and mutants
      - 29 of 30 / 19 of 20
      - not measured (stopped on ``toggle_resets``)
 
-The bars are 90% of lines and branches and 26 of 30 and 14 of 20 mutants.
+The bars are 90% of lines and of branches, and 85% and 70% of the mutants.
 One mutant of the 30 was proved equivalent and one of the control draw set
 aside by the command's rule at every level, and each was redrawn.
 
 The mutant check draws the same 30 and 20 mutants at every level (the draw
 follows each expression's text). At 1.0 and 1.1 the revised bench catches
 every mutant that the locked bench caught, and one more in control logic:
-``pass_scheduler``'s ``held_index`` loaded in every cycle (mutant 97 at 1.0,
-98 at 2.0), the survivor that the locked bench's README explained as out of
+``pass_scheduler``'s ``held_index`` loaded in every cycle (mutant 97 at 1.0
+and 1.1, 98 at 1.2 and 2.0), the survivor that the locked bench's README explained as out of
 reach. ``toggle_resets`` now plays a noise block on the fast sample clock,
 so that it ends while the known block's epoch runs and is held, and pulses
 ``sample_rst_n`` during the hold. The held epoch must run on the noise
@@ -170,7 +173,7 @@ model's. The mutant runs it on the other buffer and fails there, at 1.2 and
 
 Two mutants survive at every level, the payload copy's clock gate on an
 inverted clock (mutant 9) and ``host_rd_req`` without reset (101 at 1.0,
-103 at 2.0). No test was found for them. The bench README gives the reason
+102 at 1.1, 103 at 1.2 and 2.0). No test was found for them. The bench README gives the reason
 for each: the payload stays stable for a cycle at both edges of the copy,
 and the one extra grid read after a core reset is granted at once, before a
 new transfer can reach the core, and its word goes only to the idle host
@@ -334,3 +337,10 @@ Not run or not shown
   figures equal the recorded ones at every level (1,048 pass, 37,760 epoch
   and 7,746 filter cycles at 24 lanes; 1,056, 38,030 and 7,746 at 32).
 - Mutants 9 and 103 survive with a written reason and no test.
+- The check on the held noise block of ``toggle_resets`` is a negative one:
+  its epoch fails only if all four detections repeat the known block's,
+  since the bench has no model of the detections on noise. The block is
+  played on the fast sample clock, as the runs already did for the rest of
+  a first block, so that it ends while an epoch runs.
+- ``lock_lost`` at 26, 28 and 30 lanes and the two resets faults ran in
+  Verilator only.
