@@ -123,10 +123,35 @@ group started:
 Every level stays under the command's 40 seconds, at a load well above the
 machine's 15 cores. The locked bench took 44 s at 1.1 (load about 4) and
 52 s at 1.2, where ``toggle_resets`` ran to its watchdog, in runs on the
-same day. On a quieter machine (load average about 4), ``tb/run.sh`` on
-the copy built release 1.0's bench in 271 s with four jobs and ran its
-eight runs in 20.8 s (21.7 s for the locked bench in its README), and
-release 1.1's nine runs took 23.8 s.
+same day. On a quieter machine, scratch builds of both benches at each
+level ran one run at a time, as ``tb/run.sh`` does (Verilator processor
+time of all runs, with the load average):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revised bench
+     - Locked bench
+   * - 1.0
+     - 25.6 s (2.5)
+     - 25.0 s (2.2)
+   * - 1.1
+     - 31.4 s (4.5)
+     - 31.6 s (2.7)
+   * - 1.2
+     - 30.7 s (3.8)
+     - 37.6 s (4.4), ``toggle_resets`` to its watchdog
+   * - 2.0
+     - 30.1 s (3.3)
+     - 34.9 s (3.5), ``toggle_resets`` to its watchdog, ``lock_lost``
+       failed
+
+``tb/run.sh`` on the staged copy built release 1.0's bench in 271 s with
+four jobs and ran its runs in 20.8 s (load about 4). The revised bench's
+generated C++ is larger (8.7 to 11.4 MB against 5.5 MB), because Verilator
+copies each timed wait into every call, so its build takes longer than the
+locked bench's.
 
 Coverage and mutants
 --------------------
@@ -328,11 +353,13 @@ Not run or not shown
   levels through the command (finding BR2-1), waits until the lock has
   taken ``bench_rev2/``; ``make signoff`` was not run in this job.
 - The revised bench's stimulus was compared with the locked bench's port by
-  port, from a trace of every input port and the clocks, in Verilator at
-  release 1.0 only. Six runs drive the same values at the same picoseconds
-  over the whole run (``workload``, ``mixed``, ``timebase``, ``full_scale``,
-  ``handshake_sweep``, ``apb_map``), so the power that sign-off takes from
-  ``workload`` cannot move. ``resets`` differs from its core reset on and
+  port, from a trace of every input port and the clocks, in Verilator. At
+  release 1.0 six runs drive the same values at the same picoseconds over
+  the whole run (``workload``, ``mixed``, ``timebase``, ``full_scale``,
+  ``handshake_sweep``, ``apb_map``), and ``workload`` does so at 1.2 and
+  2.0 too (19,429 and 20,581 port changes), so the power that sign-off
+  takes from ``workload`` cannot move. The other runs were not traced at
+  1.1, 1.2 and 2.0. ``resets`` differs from its core reset on and
   ``toggle_resets`` from the added noise block on, as intended. The bench
   figures equal the recorded ones at every level (1,048 pass, 37,760 epoch
   and 7,746 filter cycles at 24 lanes; 1,056, 38,030 and 7,746 at 32).
@@ -344,3 +371,19 @@ Not run or not shown
   a first block, so that it ends while an epoch runs.
 - ``lock_lost`` at 26, 28 and 30 lanes and the two resets faults ran in
   Verilator only.
+- The timed waits still rest on the trigger of Verilator's delay scheduler,
+  which sits at bit 1 of its word in the 1.0 and 1.1 builds and at bit 24 in
+  the 1.2 and 2.0 builds, out of the lost bits today. Whether the upstream
+  fault can reach that trigger was not found out.
+- The check that ``pclk`` rises where ``lock_lost`` moved it to was never
+  made to fail. The count of landed probes was: a scratch bench whose fall
+  probes were moved by half a core period failed check 5 with "1 clears and
+  1 reads landed in the cycle of a fall and 2 and 2 in the cycle after, of
+  3, 2, 2 and 3 placed".
+- A thread that finds the APB bus busy takes its place in the queue at its
+  poll, not at the moment its condition became true. No trace showed a
+  case where that changed the order.
+- Commit 3d909f2 says that the four-state simulator required the two
+  messages to be built from whole format strings. The cause was Verilator:
+  a ``$sformatf`` whose format is a concatenation of strings printed a
+  number there.

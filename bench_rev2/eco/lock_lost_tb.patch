@@ -83,7 +83,7 @@ diff -ruN a/tb/README.rst b/tb/README.rst
  The SRAM models make a read port's output unknown once after its read, not
  at every idle edge, and the watchdog wakes once every 100 us, so the bench
  adds little work to the design's own in most cycles.
-@@ -358,7 +402,8 @@
+@@ -359,7 +403,8 @@
       - sample stream and sample resets
     * - ``case_runner.svh``
       - reading a case, replaying it and the final reads
