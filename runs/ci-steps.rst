@@ -131,3 +131,29 @@ sign-off run of runs/signoff-l32.rst shared the machine (8 threads)::
 An earlier run on commit 13bfe93, under a heavier load, took 49 min 52 s
 and failed its one step ``l32_bench_sim`` on ``lock_lost``, before the
 step took the listed miss: ``ci: 25 passed, 1 failed``.
+
+Staged bench step
+-----------------
+
+``make ci`` gained the step ``bench_rev2``: a copy of the tree with
+``bench_rev2/`` laid over it, the sign-off command's design and bench groups
+at release 2.0 on the revised bench, and the self-test of the count of
+landed ``lock_lost`` probes. Through ``.ci/run`` from a clean worktree of
+commit e81a853, with an empty home and ``THREADS=4``, every step passed in
+52 min 28 s, 10 min 41 s more than on 32013ce. The new step took 9 min 18 s,
+most of it in the Verilator build of the revised bench; for its first half
+hour the machine also ran the project's other bench builds::
+
+    ci: step signoff passed in 859 s
+    ci: step eco_signoff passed in 1272 s
+    ci: step lp_signoff passed in 918 s
+    ci: step l32_signoff passed in 924 s
+    ci: step bench_rev2 passed in 558 s
+    ci: 27 passed, 0 failed
+
+An earlier run on commit 3d909f2, before the revised bench's README had
+landed, failed the new step in 1 s: the revised ``lock_lost`` patch did not
+apply to the locked README (``2 out of 5 hunks FAILED``), and ``ci: 26
+passed, 1 failed`` after 62 min 31 s under a load average near 20. A run on
+613fb48 before it was stopped when its sign-off steps were ended by mistake
+with other runs, and is not counted.
