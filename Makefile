@@ -33,7 +33,7 @@ include flow/l32.mk
 include tests/l32_bench.mk
 include tools/sim.mk
 include tests/index_checks.mk
-include tests/bench_rev2.mk
+include tests/bench_checks.mk
 
 # Run-time SRAM views
 views: $(VIEWS)/.done
@@ -88,8 +88,10 @@ handoff: $(HANDOFF_FILES)
 # A layout that differs from its release fails the target.
 # The levels run one after the other: three side by side took all 47 GB,
 # and the router's checker of one level was killed for memory.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures. Every part runs, and the target fails if any part does.
+# The bench checks (lock_lost at every lane count, the resets faults) run
+# last, two at a time. SIGNOFF_FLAGS=--record renews runs/signoff.csv after
+# a change that moves the main figures. Every part runs, and the target
+# fails if any part does.
 # The checks run one at a time, because the hand-off and its checks share
 # a sign-off output folder.
 RELEASED_LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_lp
@@ -107,6 +109,7 @@ signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 	for checks in l32-checks l32-handoff l32-handoff-checks; do \
 		$(MAKE) -j1 -k $$checks || status=1; \
 	done; \
+	$(MAKE) -j2 -k bench-checks || status=1; \
 	exit $$status
 
 # Layout picture

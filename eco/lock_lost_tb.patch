@@ -10,12 +10,12 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +description that the model does not cover: resets, the APB handshake, the
 +address map and, from release 1.1, the loss-of-lock flags.
  
- Each run is chosen by a plusarg ``+test=NAME`` and ends with ``BENCH PASS``
- or ``BENCH FAIL`` on its last line. Errors are printed as ``ERROR`` lines
-@@ -134,6 +134,18 @@
+ The bench's own threads wait on timed delays from its clock generator, never
+ on an event control, as described under "Waiting without event controls".
+@@ -142,6 +142,20 @@
         slot in use, grid and covariance words in every macro; reset values
         after the resets in scan mode
-      - 0.2
+      - 0.1
 +   * - ``lock_lost``
 +     - a constant sample stream on the fast sample clock; ``LOCK_RATIO`` 0
 +       over one epoch, then 255 for channels 0 to 10; a filter enable,
@@ -24,34 +24,31 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +     - ``LOCK_LOST`` after every detection: set by each failed lock test of
 +       a locked channel and by the epoch start that applies the filter
 +       enable, and by nothing else, and first read set in the core cycle
-+       after the fall; clears that land in the core cycle of a fall leave
-+       the flag set; host clears, each byte strobe alone, bits 31:12; the
-+       first transfer after each reset
-+     - 1.3
++       after the fall; clears placed in the core cycle of a fall leave the
++       flag set, and clears and reads placed there and in the cycle after
++       land where they were placed; host clears, each byte strobe alone,
++       bits 31:12; the first transfer after each reset; the packet cut by
++       ``core_rst_n`` in flight
++     - 1.2
  
  The model's runs also read ``LOCK`` and ``NEW_MEAS`` after every detection
  packet. In every run the SRAM models stop the run with ``$error`` when port 0
-@@ -143,9 +155,14 @@
- checks that ``pready`` and ``pslverr`` are 0 while ``presetn`` is asserted
- and that ``pready`` rises only in an access phase.
- 
--The runs together take 21.7 s in Verilator and 16.8 s in the simulator,
--compilation of each run included. With the load average near 12 the
--Verilator runs take about 38 s, close to the 40 s that sign-off allows.
-+The runs of release 1.0 together take 21.7 s in Verilator and 16.8 s in the
-+simulator, compilation of each run included. The ``lock_lost`` run was
-+timed only in Verilator and only beside the others on a slower machine, where
-+it took 2.2 s and they took 36.4 s together. It therefore adds about 6 % to
-+their time, which is the 1.3 s in the table. With the load average near 12
-+the Verilator runs of release 1.0 take about 38 s, close to the 40 s that
-+sign-off allows, and 6 % more would put the nine runs at about 40 s there
-+(not measured at that load).
- In a profile of the workload run, a third of the time goes to the design's
- multiply-add: its pipeline registers load in every cycle, so its whole
- combinational body is evaluated at every ``core_clk`` edge, filter busy or
-@@ -210,6 +227,21 @@
+@@ -222,9 +236,9 @@
  asserts ``sample_rst_n`` for the given cycles and presents sample i after
  exactly the given idle cycles.
+ 
+-In ``resets`` a core reset cuts a result packet. The receiver holds
+-``result_ready`` low from the first word of the next packet until
+-``core_rst_n`` has fallen. It sets the hold in the
++In ``resets`` and in the core reset of ``lock_lost`` a core reset cuts a
++result packet. The receiver holds ``result_ready`` low from the first word
++of the next packet until ``core_rst_n`` has fallen. It sets the hold in the
+ task that takes that word, since a thread woken for the word would act only
+ at a later edge. ``result_ready`` is otherwise held high, so a hold that came
+ a cycle late would let the packet's second word through. As ``core_rst_n``
+@@ -236,6 +250,36 @@
+ starts), as the gate-level runs of release 2.0 did from one of their
+ random starts.
  
 +The ``lock_lost`` run sees a fall of ``LOCK`` only through the detection
 +packet that follows it a fixed number of cycles later, so it times its
@@ -60,18 +57,33 @@ diff -ruN a/tb/README.rst b/tb/README.rst
 +evenly over the lanes. Every detection therefore takes the same time, three
 +passes after the one before, and the packet of the next channel can be
 +predicted to the cycle. A transfer is served in the core cycle that follows
-+from the phase of its ``pclk`` edge against ``core_clk``, and that phase
-+moves by about 3.2 ns from one channel to the next. Reads of ``LOCK`` near
-+the first detections bracket the launch time whose transfer is served in
-+the cycle in which ``LOCK`` changes, and the clears and ``LOCK_LOST`` reads
-+near the later falls are judged against that bracket. The run takes a read
-+and a write launched at the same edge to be served in the same core cycle,
-+which the interface description does not state.
++from the phase of its ``pclk`` edge against ``core_clk``. Since ``pclk`` is
++asynchronous to ``core_clk``, the run moves ``pclk`` before each probe so
++that it rises at the chosen launch time. It lengthens one low phase by less
++than a period while the bus is idle, and shortens none. The launch times
++fall on even picoseconds, so ``pclk`` never rises with ``core_clk``.
++
++Reads of ``LOCK`` near the rises of the first epoch bracket the launch time
++whose transfer is served in the cycle in which ``LOCK`` changes, and each
++read halves the bracket until it is under 0.5 ns wide. The falls of the
++second epoch then take five probes spread over that cycle, three
++``LOCK_LOST`` clears and two reads, and five over the cycle after it, two
++clears and three reads. The run fails unless each lands where it was
++placed, and it prints where they landed, for example::
++
++   LOST landed: fall cycle 3 clears 2 reads, next cycle 2 clears 3 reads
++
++The placement is the same at every lane count from 24 to 32. Left to the
++drift of ``pclk`` between detections three passes apart, which is 3.248 ns
++at 24 lanes but 0.404 ns at 30 and 0.544 ns at 32, the probes would not
++reach the cycle of a fall at 30 or 32 lanes. The run takes a read and a
++write launched at the same edge to be served in the same core cycle, which
++the interface description does not state.
 +
  The SRAM models make a read port's output unknown once after its read, not
  at every idle edge, and the watchdog wakes once every 100 us, so the bench
- adds no work to the design's own in most cycles.
-@@ -234,7 +266,8 @@
+ adds little work to the design's own in most cycles.
+@@ -359,7 +403,8 @@
       - sample stream and sample resets
     * - ``case_runner.svh``
       - reading a case, replaying it and the final reads
@@ -141,7 +153,7 @@ diff -ruN a/tb/tests_apb.svh b/tb/tests_apb.svh
 diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 --- a/tb/tests_lock_lost.svh
 +++ b/tb/tests_lock_lost.svh
-@@ -0,0 +1,626 @@
+@@ -0,0 +1,634 @@
 +// Loss-of-lock flag run
 +
 +  // Checks of the run
@@ -219,12 +231,12 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +    still_block_done = 1'b0;
 +    sample_fast = 1'b1;
 +    for (int s = 0; s < BLOCK_SAMPLES; s++) begin
-+      @(posedge sample_clk);
++      wait_sample();
 +      #(DRIVE_DELAY);
 +      sample_valid = 1'b1;
 +      {sample_q, sample_i} = 4'b0000;
 +    end
-+    @(posedge sample_clk);
++    wait_sample();
 +    #(DRIVE_DELAY);
 +    sample_valid = 1'b0;
 +    sample_fast = 1'b0;
@@ -241,33 +253,31 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +  task automatic wait_detection(input int channel, input int from, output int index);
 +    index = find_detection(channel, from);
 +    while (index < 0) begin
-+      @(packets_received);
++      wait_rise(PCLK);
 +      index = find_detection(channel, from);
 +    end
 +  endtask
 +
-+  function automatic longint now_ps();
-+    return longint'(now_ns() * 1000.0);
-+  endfunction
-+
-+  function automatic longint packet_ps(input int index);
-+    return longint'(packets[index].at_ns * 1000.0);
-+  endfunction
-+
 +  // Probes against the falls of LOCK
 +  // A change of LOCK[c] is seen only through its detection packet, which
 +  // follows it by a fixed number of core cycles. Each probe is one transfer
-+  // launched at a chosen pclk edge and placed by its offset from the
++  // launched at a chosen pclk rise and placed by its offset from the
 +  // packet's last word. The core serves a transfer in a cycle set by the
 +  // first core edge that sees the request, so the serving cycle moves by one
-+  // for every core period of offset. Reads of LOCK bracket the offset at
-+  // which the serving cycle becomes the cycle in which LOCK changes (the
-+  // change's cycle). Detections are three passes apart, so each probe falls
-+  // at a new phase of pclk against core_clk. The next probe goes where the
-+  // bracket allows: a LOCK_LOST clear or read certain to be served in the
-+  // cycle of a fall, then one in the cycle after, else a LOCK read that
-+  // narrows the bracket. A read and a write launched at the same edge are
-+  // taken to be served in the same core cycle.
++  // for every core period of offset. Reads of LOCK near the rises of the
++  // first epoch bracket the offset at which the serving cycle becomes the
++  // cycle in which LOCK changes (the change's cycle), halving the bracket at
++  // each read. The falls of the second epoch then take LOCK_LOST clears and
++  // reads spread over the change's cycle and the cycle after it. A read and
++  // a write launched at the same edge are taken to be served in the same
++  // core cycle.
++  //
++  // pclk is asynchronous to core_clk, so before each probe the run moves
++  // pclk to rise at the chosen launch time, which it can reach at every lane
++  // count. Detections three passes apart drift against pclk by only 0.404 ns
++  // at 30 lanes and 0.544 ns at 32, too little to sweep the core cycle. The
++  // launch is kept on an even picosecond, and core_clk rises on odd ones at
++  // the sign-off period, so the two clocks never rise together.
 +  localparam int PROBE_NONE  = 0;
 +  localparam int PROBE_LOCK  = 1;
 +  localparam int PROBE_READ  = 2;
@@ -282,21 +292,21 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +  } probe_t;
 +
 +  probe_t probes[$];
-+  longint pclk_origin_ps;
 +  longint core_ps;
-+  longint pclk_ps;
 +  bit     change_old_seen = 1'b0;
 +  bit     change_new_seen = 1'b0;
 +  longint change_old_ps = 0;
 +  longint change_new_ps = 0;
-+  int     planned_same_clears = 0;
-+  int     planned_same_reads = 0;
-+  int     planned_after_reads = 0;
-+  int     planned_after_clears = 0;
 +
-+  function automatic longint edge_at_or_after(input longint at_ps);
-+    return pclk_origin_ps + ((at_ps - pclk_origin_ps + pclk_ps - 1) / pclk_ps) * pclk_ps;
-+  endfunction
++  // Probes of the falls in channel order: kind, cycle (0 the change's, 1 the
++  // one after) and place in sixths of the part of that cycle which the
++  // bracket makes certain
++  localparam int FALL_PROBES = 10;
++  localparam int FALL_KIND [FALL_PROBES] = '{PROBE_CLEAR, PROBE_READ, PROBE_READ, PROBE_CLEAR, PROBE_CLEAR,
++                                             PROBE_READ, PROBE_READ, PROBE_CLEAR, PROBE_CLEAR, PROBE_READ};
++  localparam int FALL_CYCLE [FALL_PROBES] = '{0, 1, 0, 1, 0, 1, 0, 1, 0, 1};
++  localparam int FALL_SIXTH [FALL_PROBES] = '{1, 1, 2, 2, 3, 3, 4, 4, 5, 5};
++  int fall_probes_planned = 0;
 +
 +  function automatic string probe_name(input int kind);
 +    case (kind)
@@ -308,70 +318,58 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +  endfunction
 +
 +  // Choose the probe for a detection expected at predicted_ps
-+  task automatic plan_probe(input bit fall, input longint predicted_ps, output int kind, output longint launch_ps);
++  // A probe at an offset from new to old plus one core period is served in
++  // the change's cycle, and one a core period later in the cycle after.
++  function automatic void plan_probe(input bit fall, input longint predicted_ps, output int kind,
++                                     output longint launch_ps);
 +    longint target;
-+    longint pclk_edge;
-+    longint offset;
 +    kind = PROBE_NONE;
 +    launch_ps = 0;
 +
-+    // Probe the change's cycle, then the cycle after it
-+    if (fall && change_old_seen && change_new_seen) begin
-+      pclk_edge = edge_at_or_after(predicted_ps + change_new_ps);
-+      if (pclk_edge - predicted_ps <= change_old_ps + core_ps) begin
-+        launch_ps = pclk_edge;
-+        if (planned_same_clears < 2 || planned_same_reads > 0) begin
-+          kind = PROBE_CLEAR;
-+          planned_same_clears++;
-+        end else begin
-+          kind = PROBE_READ;
-+          planned_same_reads++;
-+        end
-+        return;
-+      end
-+      pclk_edge = edge_at_or_after(predicted_ps + change_new_ps + core_ps);
-+      if (pclk_edge - predicted_ps <= change_old_ps + 2 * core_ps) begin
-+        launch_ps = pclk_edge;
-+        if (planned_after_reads == 0 || planned_after_clears > 0) begin
-+          kind = PROBE_READ;
-+          planned_after_reads++;
-+        end else begin
-+          kind = PROBE_CLEAR;
-+          planned_after_clears++;
-+        end
-+        return;
-+      end
-+    end
++    // Place a clear or a read in the change's cycle or the cycle after it
++    if (fall && change_old_seen && change_new_seen && change_new_ps < change_old_ps + core_ps &&
++        fall_probes_planned < FALL_PROBES) begin
++      int n = fall_probes_planned;
++      longint low = change_new_ps + FALL_CYCLE[n] * core_ps;
++      longint high = change_old_ps + (FALL_CYCLE[n] + 1) * core_ps;
++      kind = FALL_KIND[n];
++      target = low + (high - low) * FALL_SIXTH[n] / 6;
++      fall_probes_planned++;
 +
 +    // Narrow the bracket of the change with a LOCK read
-+    if (!change_old_seen && !change_new_seen)
-+      target = -150000;
-+    else if (!change_old_seen)
-+      target = change_new_ps - 60000;
-+    else if (!change_new_seen)
-+      target = change_old_ps + 60000;
-+    else
-+      target = (change_old_ps + change_new_ps) / 2;
-+    if (!(change_old_seen && change_new_seen && change_new_ps - change_old_ps <= 500)) begin
-+      pclk_edge = edge_at_or_after(predicted_ps + target);
-+      if (pclk_edge - predicted_ps - target > pclk_ps / 2)
-+        pclk_edge -= pclk_ps;
-+      for (int k = 0; k < 2; k++) begin
-+        offset = pclk_edge - predicted_ps;
-+        if (!(change_old_seen && offset <= change_old_ps) && !(change_new_seen && offset >= change_new_ps)) begin
-+          kind = PROBE_LOCK;
-+          launch_ps = pclk_edge;
-+          return;
-+        end
-+        pclk_edge += (offset <= change_old_ps) ? pclk_ps : -pclk_ps;
-+      end
++    end else if (!(change_old_seen && change_new_seen && change_new_ps - change_old_ps <= 500)) begin
++      kind = PROBE_LOCK;
++      if (!change_old_seen && !change_new_seen)
++        target = -150000;
++      else if (!change_old_seen)
++        target = change_new_ps - 60000;
++      else if (!change_new_seen)
++        target = change_old_ps + 60000;
++      else
++        target = (change_old_ps + change_new_ps) / 2;
++    end else begin
++      return;
 +    end
++    launch_ps = predicted_ps + target;
++    if (launch_ps % 2 != 0)
++      launch_ps++;
++  endfunction
 +
-+    // Otherwise clear just before the change
-+    if (fall && change_old_seen && change_new_seen) begin
-+      kind = PROBE_CLEAR;
-+      launch_ps = edge_at_or_after(predicted_ps + change_old_ps - pclk_ps + 1);
-+    end
++  // Move pclk so that it rises at the given time
++  // One low phase is lengthened by less than a period, and none is
++  // shortened. The bus is held idle from before that phase to its end, so
++  // no transfer sees the move.
++  task automatic move_pclk(input longint rise_ps);
++    bit waited;
++    apb_claim(waited);
++
++    // Step off any pclk edge, so that the fall that takes the stretch is certain
++    #(DRIVE_DELAY);
++    delay_to(stretch_pclk(rise_ps));
++    if ((rise_ps - now_ps()) % (2 * half_ps[PCLK]) != 0)
++      fail($sformatf("pclk rose at %0d ps after its move, not a whole number of periods before %0d ps", now_ps(),
++                     rise_ps));
++    apb_busy = 1'b0;
 +  endtask
 +
 +  // One probe near the detection of a channel, then LOCK and LOCK_LOST
@@ -395,14 +393,15 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +    kind = PROBE_NONE;
 +    if (probe_on)
 +      plan_probe(was_locked, predicted_ps, kind, launch_ps);
-+    if (kind != PROBE_NONE && launch_ps - now_ps() < 20000) begin
++    if (kind != PROBE_NONE && launch_ps - now_ps() < 100000) begin
 +      $display("LOST probe of channel %0d dropped, its edge has passed", channel);
 +      kind = PROBE_NONE;
 +    end
 +    if (kind != PROBE_NONE) begin
++      move_pclk(launch_ps);
 +      // Wait until just before the edge, since the master drives from the next one
-+      #(real'(launch_ps - 5000 - now_ps()) / 1000.0);
-+      if (edge_at_or_after(now_ps()) != launch_ps)
++      delay_to(launch_ps - 5000);
++      if (next_rise(PCLK) != launch_ps)
 +        fail($sformatf("probe of channel %0d: the next pclk edge is not the planned one", channel));
 +      if (kind == PROBE_CLEAR)
 +        apb_write(REG_LOCK_LOST, 32'(1) << channel, probe_err);
@@ -477,6 +476,9 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +  task automatic judge_probes();
 +    int same_clears = 0;
 +    int unjudged = 0;
++    int landed [4] = '{0, 0, 0, 0};
++    int placed [4] = '{0, 0, 0, 0};
++    bit short_of_plan = 1'b0;
 +    if (!change_old_seen || !change_new_seen || change_new_ps <= change_old_ps) begin
 +      lost_fail(5, $sformatf("LOCK reads give no bracket of the change (old %0d ps, new %0d ps, seen %b%b)",
 +                             change_old_ps, change_new_ps, change_old_seen, change_new_seen));
@@ -501,6 +503,8 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +      end
 +      $display("LOST %s of channel %0d at %0.3f ns, %s: %b", probe_name(probe.kind), probe.channel,
 +               probe.offset_ps / 1000.0, where, probe.value);
++      if (same || (later && probe.offset_ps <= change_old_ps + 2 * core_ps))
++        landed[(same ? 0 : 2) + (probe.kind == PROBE_CLEAR ? 0 : 1)]++;
 +      if (probe.kind == PROBE_READ) begin
 +        // The flag is set in the cycle after the fall
 +        if (probe.value !== later)
@@ -521,6 +525,19 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +    $display("LOST %0d clears landed in the cycle of a fall, %0d probes not judged", same_clears, unjudged);
 +    if (same_clears == 0)
 +      lost_fail(5, "no clear landed in the cycle of a fall");
++
++    // Every probe of a fall lands where it was placed
++    for (int n = 0; n < FALL_PROBES; n++)
++      placed[2 * FALL_CYCLE[n] + (FALL_KIND[n] == PROBE_CLEAR ? 0 : 1)]++;
++    for (int k = 0; k < 4; k++)
++      if (landed[k] < placed[k])
++        short_of_plan = 1'b1;
++    $display("LOST landed: fall cycle %0d clears %0d reads, next cycle %0d clears %0d reads", landed[0], landed[1],
++             landed[2], landed[3]);
++    if (short_of_plan)
++      lost_fail(5, {$sformatf("%0d clears and %0d reads landed in the cycle of a fall and %0d and %0d in the cycle",
++                              landed[0], landed[1], landed[2], landed[3]),
++                    $sformatf(" after, of %0d, %0d, %0d and %0d placed", placed[0], placed[1], placed[2], placed[3])});
 +  endtask
 +
 +  // Channels on a constant stream
@@ -578,7 +595,7 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +    sample_valid = 1'b0;
 +    #(200.0);
 +    sample_rst_n = 1'b1;
-+    repeat (4) @(posedge sample_clk);
++    wait_sample(4);
 +    #(3.7);
 +    presetn = 1'b1;
 +    #(37.0);
@@ -586,10 +603,7 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +    first_lost_read(32'h0, 6, "after power-up");
 +    read_lanes();
 +    watchdog_ns = now_ns() + 4.0e6;
-+    core_ps = longint'(core_period * 1000.0);
-+    pclk_ps = longint'(pclk_period * 1000.0);
-+    @(posedge pclk);
-+    pclk_origin_ps = now_ps();
++    core_ps = 2 * half_ps[CORE];
 +    spacing_ps = 3 * (1024 + lanes) * core_ps;
 +
 +    // Epoch 1: every channel gains lock
@@ -689,7 +703,7 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +    end
 +
 +    // APB reset alone keeps the flags
-+    @(posedge pclk);
++    wait_rise(PCLK);
 +    #(DRIVE_DELAY);
 +    presetn = 1'b0;
 +    #(100.0);
@@ -719,10 +733,12 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +    clear_and_check(flags, 32'h0000_0700, 4'b0010, 4);
 +
 +    // Core reset with a packet on the port and a LOCK_LOST read in flight
-+    ready_percent = 20;
-+    `WAIT_FOR(partial_length != 0, partial_length)
-+    $display("LOST core_rst_n at %0.1f us with LOCK_LOST %03h, %0d words of a packet taken", now_ns() / 1000.0, flags,
-+             partial_length);
++    // The receiver holds result_ready low from the packet's first word until
++    // core_rst_n falls, as in the resets run.
++    arm_cut();
++    `WAIT_FOR(partial_length != 0)
++    $display("LOST core_rst_n at %0.1f us with LOCK_LOST %03h, %0d words of a packet taken",
++             partial_first_ns / 1000.0, flags, partial_length);
 +    fork
 +      begin
 +        apb_read(REG_LOCK_LOST, data, err);
@@ -730,14 +746,18 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +          lost_fail(7, $sformatf("LOCK_LOST read cut by core_rst_n returned %08h", data));
 +      end
 +      begin
-+        #(40.1);
++        delay_to(longint'(partial_first_ns * 1000.0) + 40100);
 +        core_rst_n = 1'b0;
++        if (cut_fault() != "")
++          lost_fail(7, cut_fault());
++        else
++          lost_pass(7);
++        set_ready(1'b0, 100);
 +        #(150.0);
 +        core_rst_n = 1'b1;
 +        first_lost_read(32'h0, 6, "after core_rst_n in mid-traffic");
 +      end
 +    join
-+    ready_percent = 100;
 +    if (flags == 0)
 +      lost_fail(7, "no flag was set at the core reset");
 +    expect_lost(32'h0, 7, "after core_rst_n in mid-traffic");
@@ -759,7 +779,7 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 +    expect_lost(32'h0, 7, "once channel 0 gained lock after core_rst_n");
 +
 +    // Leave the port between packets
-+    `WAIT_FOR(partial_length == 0, partial_length)
++    `WAIT_FOR(partial_length == 0)
 +
 +    for (int k = 0; k < LOST_CHECKS; k++) begin
 +      if (lost_evidence[k] == 0 && lost_errors[k] == 0)
@@ -771,7 +791,7 @@ diff -ruN a/tb/tests_lock_lost.svh b/tb/tests_lock_lost.svh
 diff -ruN a/tb/vector_tracker_tb.sv b/tb/vector_tracker_tb.sv
 --- a/tb/vector_tracker_tb.sv
 +++ b/tb/vector_tracker_tb.sv
-@@ -135,6 +135,7 @@
+@@ -277,6 +277,7 @@
    `include "tests_model.svh"
    `include "tests_reset.svh"
    `include "tests_apb.svh"
@@ -779,7 +799,7 @@ diff -ruN a/tb/vector_tracker_tb.sv b/tb/vector_tracker_tb.sv
  
    // Watchdog
    initial begin
-@@ -158,6 +159,7 @@
+@@ -301,6 +302,7 @@
        "toggle_resets":   test_toggle_resets();
        "handshake_sweep": test_handshake_sweep();
        "apb_map":         test_apb_map();

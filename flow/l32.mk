@@ -83,10 +83,10 @@ l32-handoff-checks: l32-gds
 # l32-bench-sim holds them.
 .PHONY: l32-checks l32-check-trunk l32-check-clock-tree l32-scan-sim l32-xcheck l32-check-floorplan \
 	l32-check-floorplan-final l32-check-utilization-selftest l32-check-same-floorplan \
-	l32-check-same-floorplan-selftest l32-equivalence l32-netlist-toggle-resets l32-lock-lost-sweep
+	l32-check-same-floorplan-selftest l32-equivalence
 l32-checks: l32-check-trunk l32-check-clock-tree l32-scan-sim l32-xcheck l32-check-floorplan \
 	l32-check-utilization-selftest l32-check-same-floorplan l32-check-same-floorplan-selftest \
-	l32-equivalence l32-netlist-toggle-resets cases-check l32-bench-sim l32-lock-lost-sweep l32-lock-lost-sweep-selftest
+	l32-equivalence cases-check l32-bench-sim
 
 l32-check-trunk l32-check-clock-tree l32-scan-sim l32-xcheck l32-check-floorplan-final: l32-%: l32-gds
 	$(MAKE) $(L32_FLAGS) $*
@@ -113,67 +113,6 @@ l32-check-same-floorplan-selftest: l32-gds
 # Routed netlist against the patched RTL
 l32-equivalence: l32-gds
 	EQUIVALENCE_NETLIST=$(L32_PNR_DIR)/final.v $(PROVE_EQUIVALENCE) $(TOP) $(L32_PNR_DIR) $(L32_SYNTH_DIR) $(L32_RTL_FILES)
-
-# Run toggle_resets on both netlists in the four-state simulator
-# Sign-off's Verilator build never wakes this run's main thread (its
-# pending row), so this run stands in for its gate-level runs.
-L32_NETLIST_SIM = $(L32_DIR)/netlist_sim
-define l32_netlist_run
-	mkdir -p $(L32_NETLIST_SIM)
-	{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "+incdir+$(abspath $(L32_SRC)/tb)"; \
-	  echo "$(LP_SIM_CELLS)/primitives.v"; echo "$(LP_SIM_CELLS)/sky130_fd_sc_hd.v"; \
-	  ls $(abspath $(L32_SRC))/tb/models/*.sv; echo "$(abspath $(1))"; \
-	  echo "$(abspath $(L32_SRC)/tb/vector_tracker_tb.sv)"; } > $(L32_NETLIST_SIM)/$(2).f
-	tools/bench_sim.sh $(L32_NETLIST_SIM)/$(2).f vector_tracker_tb +test=toggle_resets +cases=$(L32_CASES) +period_ns=12.658 \
-		> $(L32_NETLIST_SIM)/$(2).log 2>&1; status=$$?; \
-		last=$$(grep -E '^(RUN|BENCH|ERROR) ' $(L32_NETLIST_SIM)/$(2).log | tail -1); \
-		echo "l32-netlist-toggle-resets: $(2): $$last"; \
-		test $$status -eq 0 && test "$$last" = "BENCH PASS"
-endef
-
-l32-netlist-toggle-resets: l32-gds
-	$(call l32_netlist_run,$(L32_SYNTH_DIR)/$(TOP).v,synth)
-	$(call l32_netlist_run,$(L32_PNR_DIR)/final.v,final)
-
-# Run lock_lost with the clears swept across the fall's cycle
-# The bench places its probes three passes apart. At 32 lanes that moves
-# each probe only 0.544 ns against pclk, so no clear of the sign-off run
-# lands in the core cycle of a fall (its pending row). A core period of
-# 12.6568 ns, 0.01% short of the specification's, moves the probes 3.26 ns
-# a pass as at 24 lanes; the two clocks are unrelated in the design.
-L32_SWEEP_PERIOD := 12.6568
-L32_SWEEP_DIR := $(L32_DIR)/lock_lost_sweep
-define l32_sweep_run
-	mkdir -p $(L32_SWEEP_DIR)
-	{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "+incdir+$(abspath $(1)/tb)"; \
-	  echo "$(LP_SIM_CELLS)/primitives.v"; echo "$(LP_SIM_CELLS)/sky130_fd_sc_hd.v"; \
-	  ls $(abspath $(1))/tb/models/*.sv; \
-	  grep -v '^\s*$$' $(1)/rtl/files.f | sed 's|^|$(abspath $(1))/|'; \
-	  echo "$(abspath $(1)/tb/vector_tracker_tb.sv)"; } > $(L32_SWEEP_DIR)/$(2).f
-	tools/bench_sim.sh $(L32_SWEEP_DIR)/$(2).f vector_tracker_tb +test=lock_lost +cases=$(L32_CASES) \
-		+period_ns=$(L32_SWEEP_PERIOD) > $(L32_SWEEP_DIR)/$(2).log 2>&1; echo $$? > $(L32_SWEEP_DIR)/$(2).status
-	grep -E '^(LOST [0-9]+ clears landed|RUN|BENCH|ERROR) ' $(L32_SWEEP_DIR)/$(2).log | tail -4
-endef
-
-l32-lock-lost-sweep: $(L32_SRC)/.done
-	$(call l32_sweep_run,$(L32_SRC),sweep)
-	test "$$(cat $(L32_SWEEP_DIR)/sweep.status)" = 0
-	test "$$(grep -E '^(RUN|BENCH|ERROR) ' $(L32_SWEEP_DIR)/sweep.log | tail -1)" = "BENCH PASS"
-	grep -qE '^LOST [1-9][0-9]* clears landed in the cycle of a fall' $(L32_SWEEP_DIR)/sweep.log
-	@echo "l32-lock-lost-sweep: PASS, clears landed in the cycle of a fall and left the flag set"
-
-# Show that the swept run fails when a clear wins over a fall in one cycle
-.PHONY: l32-lock-lost-sweep-selftest
-l32-lock-lost-sweep-selftest: $(L32_SRC)/.done
-	rm -rf $(L32_SWEEP_DIR)/clear_wins && mkdir -p $(L32_SWEEP_DIR)/clear_wins
-	cp -r $(L32_SRC)/rtl $(L32_SRC)/tb $(L32_SWEEP_DIR)/clear_wins/
-	patch -p1 --no-backup-if-mismatch -d $(L32_SWEEP_DIR)/clear_wins < tests/faults/clear_wins.patch
-	$(call l32_sweep_run,$(L32_SWEEP_DIR)/clear_wins,clear_wins)
-	if [ "$$(grep -E '^(RUN|BENCH|ERROR) ' $(L32_SWEEP_DIR)/clear_wins.log | tail -1)" = "BENCH PASS" ]; then \
-		echo "l32-lock-lost-sweep-selftest: the clear that wins passed the run"; exit 1; \
-	fi
-	grep -m 3 'left it clear' $(L32_SWEEP_DIR)/clear_wins.log
-	@echo "l32-lock-lost-sweep-selftest: the clear that wins failed the run as it must"
 
 # Unknown outputs after reset on the patched RTL alone, for CI
 .PHONY: l32-xcheck-rtl

@@ -66,7 +66,7 @@ lp-handoff-checks: lp-gds
 # The array index assertions stand in the patched RTL, so every bench run
 # of lp-bench-sim holds them.
 lp-checks: lp-check-trunk lp-check-clock-tree lp-scan-sim lp-xcheck lp-check-floorplan lp-check-same-floorplan \
-	lp-bench-sim lp-bench-sim-selftest lp-netlist-toggle-resets lp-netlist-toggle-resets-selftest lp-equivalence
+	lp-bench-sim lp-bench-sim-selftest lp-equivalence
 
 lp-check-trunk lp-check-clock-tree lp-scan-sim lp-xcheck lp-check-floorplan-final: lp-%: lp-gds
 	$(MAKE) $(LP_FLAGS) $*
@@ -120,42 +120,3 @@ lp-select-slack: lp-gds eco-gds
 	CHECK_DEF=$(LP_PNR_DIR)/final.def CHECK_SPEF=$(LP_PNR_DIR)/final_ss.spef \
 		SELECT_TABLE=$(LP_DIR)/reports/select_slack.csv $(PNR) scripts/select_slack.tcl
 
-# Run toggle_resets on the synthesized and routed netlists in the
-# four-state simulator
-# Sign-off's gate-level runs of toggle_resets end on the watchdog in
-# Verilator (signoff/pending); this run stands in for them.
-LP_NETLIST_SIM = $(LP_DIR)/netlist_sim
-LP_SIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-define lp_netlist_run
-	mkdir -p $(LP_NETLIST_SIM)
-	{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "+incdir+$(abspath $(LP_SRC)/tb)"; \
-	  echo "$(LP_SIM_CELLS)/primitives.v"; echo "$(LP_SIM_CELLS)/sky130_fd_sc_hd.v"; \
-	  ls $(abspath $(LP_SRC))/tb/models/*.sv; echo "$(abspath $(1))"; \
-	  echo "$(abspath $(LP_SRC)/tb/vector_tracker_tb.sv)"; } > $(LP_NETLIST_SIM)/$(2).f
-	tools/bench_sim.sh $(LP_NETLIST_SIM)/$(2).f vector_tracker_tb +test=toggle_resets +period_ns=12.658 \
-		> $(LP_NETLIST_SIM)/$(2).log 2>&1; status=$$?; \
-		last=$$(grep -E '^(RUN|BENCH|ERROR) ' $(LP_NETLIST_SIM)/$(2).log | tail -1); \
-		echo "lp-netlist-toggle-resets: $(2): $$last"; \
-		test $$status -eq 0 && test "$$last" = "BENCH PASS"
-endef
-
-.PHONY: lp-netlist-toggle-resets lp-netlist-toggle-resets-selftest
-lp-netlist-toggle-resets: lp-gds
-	$(call lp_netlist_run,$(LP_SYNTH_DIR)/$(TOP).v,synth)
-	$(call lp_netlist_run,$(LP_PNR_DIR)/final.v,final)
-
-# Show that the run fails on a routed netlist whose pass start is held low
-lp-netlist-toggle-resets-selftest: lp-gds
-	mkdir -p $(LP_NETLIST_SIM)
-	python3 -c 'import re, sys; t = open(sys.argv[1]).read(); \
-		t, n = re.subn(r"(u_scheduler\.pass_go\$$_DFF_PP0_ +\(\.D\()[^)]*\)", r"\g<1>1'"'"'b0)", t); \
-		sys.exit("pass_go not found") if n != 1 else open(sys.argv[2], "w").write(t)' \
-		$(LP_PNR_DIR)/final.v $(LP_NETLIST_SIM)/pass_go_held.v
-	if $(MAKE) -s lp-netlist-held-run; then \
-		echo "lp-netlist-toggle-resets-selftest: the held pass start passed the bench"; exit 1; \
-	fi
-	@echo "lp-netlist-toggle-resets-selftest: the held pass start failed the bench as it must"
-
-.PHONY: lp-netlist-held-run
-lp-netlist-held-run:
-	$(call lp_netlist_run,$(LP_NETLIST_SIM)/pass_go_held.v,pass_go_held)

@@ -101,9 +101,7 @@ fi
 
 # Releases 1.2 and 2.0 on their patched sources: sign-off of the sources
 # and bench, and every bench run in the four-state simulator with its
-# self-test; at 2.0 the runs that signoff/pending lists may fail
-# Both levels stop their coverage and mutant checks on the pending bench
-# runs within minutes, so they run side by side.
+# self-test, side by side
 if [ $lp_sources_ok -eq 1 ]; then
     start_step lp_signoff signoff run "signoff/${top}_lp.toml" --only lock,design,bench,coverage,mutants \
         --out "$ci_build/signoff-lp" -j "$half"
@@ -121,17 +119,22 @@ else
 fi
 if [ $l32_sources_ok -eq 1 ]; then
     finish_step l32_signoff
-    step l32_bench_sim make -j 2 cases-check cases-check-selftest l32-bench-sim-listed l32-lock-lost-sweep \
-        l32-lock-lost-sweep-selftest
+    step l32_bench_sim make -j 2 cases-check cases-check-selftest l32-bench-sim
 else
     skipped l32_signoff "the patched sources"
     skipped l32_bench_sim "the patched sources"
 fi
 
-# Staged bench revision: the design and bench groups at release 2.0 on a
-# copy of the tree with bench_rev2/ laid over it, and the self-test of the
-# count of landed lock_lost probes
-step bench_rev2 make BUILD_DIR="$ci_build" THREADS="$threads" bench-rev2-ci bench-rev2-landed-selftest
+# Bench checks: lock_lost at 32 lanes with its count of landed probes and
+# with a clear that wins over a fall, the two resets faults, and the count's
+# self-test (make bench-checks runs every lane count)
+if [ $lp_sources_ok -eq 1 ] && [ $l32_sources_ok -eq 1 ]; then
+    step bench_checks make -j 2 \
+        BENCH_CHECKS_JOBS=$(( (threads + 1) / 2 )) lock-lost-lanes-32 lock-lost-clear-wins-32 resets-faults \
+        landed-probes-selftest
+else
+    skipped bench_checks "the patched sources"
+fi
 
 # Run-time SRAM views where the sign-off configuration names them
 step views make views

@@ -12,15 +12,31 @@
   localparam int APB_NEXT_EDGE = 0;   // setup phase driven from the next pclk edge
   localparam int APB_NOW       = 1;   // setup phase driven at once, between edges
 
-  task automatic apb_claim();
-    while (apb_busy) @(posedge pclk);
+  // Take the bus, or wait for it at pclk rises in the order of arrival
+  // The #0 lets the threads that polled at the same rise claim it first, as
+  // they did when the change that they waited for woke them earlier.
+  int apb_tickets = 0;
+  int apb_turn = 0;
+
+  task automatic apb_claim(output bit waited);
+    int ticket;
+    waited = apb_busy;
+    if (apb_busy) begin
+      ticket = apb_tickets++;
+      do begin
+        wait_rise(PCLK);
+        #0;
+      end while (apb_busy || ticket != apb_turn);
+      apb_turn++;
+    end
     apb_busy = 1'b1;
   endtask
 
   task automatic apb_access(input bit write, input logic [15:0] addr, input logic [31:0] wdata,
                             input logic [3:0] strb, output logic [31:0] rdata, output bit err,
                             input int start = APB_NEXT_EDGE, output int waits);
-    apb_claim();
+    bit waited;
+    apb_claim(waited);
     apb_reset_seen = (presetn !== 1'b1);
 
     // Drive the setup phase
@@ -35,7 +51,10 @@
       pstrb   = write ? strb : 4'h0;
       pprot   = 3'($urandom);
     end else begin
-      @(posedge pclk);
+      // A thread that stands on a pclk rise polled there, so the setup phase
+      // starts from that rise, unless the thread waited there for the bus.
+      if (waited || !rising_now(PCLK))
+        wait_rise(PCLK);
       #(DRIVE_DELAY);
       psel    = 1'b1;
       penable = 1'b0;
@@ -47,12 +66,12 @@
     end
 
     // Wait in the access phase
-    @(posedge pclk);
+    wait_rise(PCLK);
     #(DRIVE_DELAY);
     penable = 1'b1;
     waits = 0;
     do begin
-      @(posedge pclk);
+      wait_rise(PCLK);
       waits++;
       if (waits > APB_WAIT_LIMIT) begin
         fail($sformatf("pready watchdog: %s of %04h held for %0d pclk cycles",
@@ -160,7 +179,8 @@
   endtask
 
   task automatic pclk_cycles(input int count);
-    repeat (count) @(posedge pclk);
+    repeat (count)
+      wait_rise(PCLK);
   endtask
 
   // Front end in reset: no transfer completes

@@ -171,7 +171,7 @@
     sample_valid = 1'b0;
     #(200.0);
     sample_rst_n = 1'b1;
-    repeat (4) @(posedge sample_clk);
+    wait_sample(4);
     #(3.7);
     presetn = 1'b1;
     #(37.0);
@@ -190,7 +190,7 @@
     logic [31:0] data;
     events_done = 1'b0;
     foreach (event_ops[k]) begin
-      `WAIT_FOR(packets_received > event_ops[k].after_packet, packets_received)
+      `WAIT_FOR(packets_received > event_ops[k].after_packet)
       if (event_ops[k].write) begin
         write32(event_ops[k].addr, event_ops[k].data);
       end else begin
@@ -261,8 +261,9 @@
   endtask
 
   task automatic finish_case(input bit read_grid = 1'b0);
-    `WAIT_FOR(packets_received >= expected_packets && stream_done, packets_received or stream_done)
-    `WAIT_FOR(events_done, events_done)
+    `WAIT_FOR(packets_received >= expected_packets && stream_done)
+    while (!events_done)
+      wait_drive(PCLK);
     $display("CASE all %0d packets in at %0.1f us", packets_received, now_ns() / 1000.0);
     wait_engine_idle();
     check_reads(final_reads, "final");
@@ -271,7 +272,8 @@
       check_reads(grid_reads, "grid");
     end
     // Let a stray packet show up
-    repeat (200) @(posedge core_clk);
-    if (packets_received != expected_packets)
-      fail($sformatf("%0d packets received, %0d expected", packets_received, expected_packets));
+    repeat (200)
+      wait_rise(CORE);
+    if (packets_before_now() != expected_packets)
+      fail($sformatf("%0d packets received, %0d expected", packets_before_now(), expected_packets));
   endtask

@@ -12,6 +12,7 @@
   int      words_received = 0;
   logic [31:0] partial_word [4];
   int      partial_length = 0;
+  realtime partial_first_ns = 0.0;
 
   // Expected words, compared as they arrive
   logic [31:0] expect_word[$];
@@ -22,18 +23,39 @@
   int          words_checked = 0;
 
   // Back-pressure: result_ready low while held, else high with the given odds
-  bit ready_hold_low = 1'b0;
-  int ready_percent  = 100;
+  bit      ready_hold_low = 1'b0;
+  int      ready_percent  = 100;
+  longint  ready_change_ps = -1;
+
+  // Holds set by the receiver as it takes a word, since a thread woken for
+  // that word would act only at a later edge
+  int      hold_after_packets = -1;
+  bit      cut_armed = 1'b0;
+
+  function automatic void set_ready(input bit hold_low, input int percent);
+    if (hold_low != ready_hold_low || percent != ready_percent)
+      ready_change_ps = now_ps();
+    ready_hold_low = hold_low;
+    ready_percent = percent;
+  endfunction
 
   // Drive result_ready after the edge, and only while it can change
-  // A process woken in every cycle costs a time step of its own per cycle.
+  // The driver looks at every core_clk rise, which is a time step of the
+  // design's anyway, and drives only while result_ready is random or a cut
+  // is armed, or once a setting changed before that rise. A drive in every
+  // cycle costs a time step of its own per cycle.
   initial begin
+    bit      idle = 1'b0;
+    longint  idle_ps = -1;
+    start_clocks();
     forever begin
-      @(posedge core_clk);
-      #(DRIVE_DELAY);
-      result_ready = !ready_hold_low && ($urandom_range(99) < ready_percent);
-      if (result_ready && ready_percent >= 100)
-        @(ready_hold_low or ready_percent);
+      wait_rise(CORE);
+      if (!idle || cut_armed || (ready_change_ps > idle_ps && ready_change_ps < now_ps())) begin
+        #(DRIVE_DELAY);
+        result_ready = !ready_hold_low && ($urandom_range(99) < ready_percent);
+        idle = result_ready && ready_percent >= 100 && !cut_armed;
+        idle_ps = now_ps();
+      end
     end
   end
 
@@ -72,6 +94,14 @@
     partial_word[partial_length] = data;
     partial_length++;
     length = packet_length(partial_word[0]);
+    if (partial_length == 1)
+      partial_first_ns = now_ns();
+
+    // Hold the port from the first word of the packet to cut
+    if (cut_armed && partial_length == 1) begin
+      cut_armed = 1'b0;
+      set_ready(1'b1, ready_percent);
+    end
     if (length == 0) begin
       fail($sformatf("result packet of unknown type %08h", partial_word[0]));
       partial_length = 0;
@@ -90,6 +120,8 @@
       end
       packets_received++;
       partial_length = 0;
+      if (packets_received == hold_after_packets)
+        set_ready(1'b1, ready_percent);
     end else if (partial_length >= length) begin
       fail($sformatf("result packet %08h has no last word after %0d words", partial_word[0], partial_length));
       partial_length = 0;
@@ -127,6 +159,36 @@
         take_word(result_data, result_last);
     end
   end
+
+  function automatic longint packet_ps(input int index);
+    return longint'(packets[index].at_ns * 1000.0);
+  endfunction
+
+  // Packets complete before now, whether or not the receiver has taken a
+  // word at this very edge
+  function automatic int packets_before_now();
+    int count = packets_received;
+    while (count > 0 && packets[count - 1].at_ns >= now_ns())
+      count--;
+    return count;
+  endfunction
+
+  // Arm the cut of the next packet by core_rst_n, with result_ready high
+  // until its first word is taken
+  task automatic arm_cut();
+    set_ready(1'b0, 100);
+    cut_armed = 1'b1;
+  endtask
+
+  // At the fall of core_rst_n the packet to cut must be in flight, with its
+  // first word alone taken, as the hold from that word leaves it
+  function automatic string cut_fault();
+    int length = packet_length(partial_word[0]);
+    if (partial_length == 1 && length > 1)
+      return "";
+    return {$sformatf("packet %08h to cut holds %0d of its %0d words as core_rst_n falls,", partial_word[0],
+                      partial_length, length), " expected partly taken, its first word alone"};
+  endfunction
 
   task automatic check_monitor_end();
     if (partial_length != 0)

@@ -38,11 +38,11 @@
   // random samples are presented with sample_valid 1 from the release up to
   // the capture's start edge, and the capture must not take them.
   task automatic sample_reset_pulse(input int reset_cycles, input int idle_cycles, input bit junk = 1'b0);
-    @(posedge sample_clk);
+    wait_sample();
     #(DRIVE_DELAY);
     sample_valid = 1'b0;
     sample_rst_n = 1'b0;
-    repeat (reset_cycles) @(posedge sample_clk);
+    wait_sample(reset_cycles);
     #(DRIVE_DELAY);
     sample_rst_n = 1'b1;
     sample_reset_release_ns.push_back(now_ns());
@@ -52,7 +52,7 @@
         sample_valid = (k < CAPTURE_START_EDGE - 1);
         {sample_q, sample_i} = 4'($urandom);
       end
-      @(posedge sample_clk);
+      wait_sample();
       if (junk && k < idle_cycles - 1)
         #(DRIVE_DELAY);
     end
@@ -79,7 +79,7 @@
         on_edge = 1'b1;
       end
       if (!on_edge)
-        @(posedge sample_clk);
+        wait_sample();
       #(DRIVE_DELAY);
       sample_valid = 1'b1;
       {sample_q, sample_i} = periodic ? samples[fresh_samples % BLOCK_SAMPLES] : samples[i % MAX_SAMPLES];
@@ -92,7 +92,7 @@
         sample_fast = 1'b0;
       end
     end
-    @(posedge sample_clk);
+    wait_sample();
     #(DRIVE_DELAY);
     sample_valid = 1'b0;
     stream_running = 1'b0;

@@ -150,7 +150,7 @@
     // ports straight to the registers
     write32(REG_BIN_STEP, 32'h2468_ACE0);
     write32(REG_CHAN_EN, 32'h0000_0A5A);
-    @(posedge pclk);
+    wait_rise(PCLK);
     #(DRIVE_DELAY);
     scan_mode = 1'b1;
     core_rst_n = 1'b0;
@@ -164,7 +164,7 @@
     check_reset_values("after resets in scan mode");
     write32(REG_BIN_STEP, 32'h1357_9BDF);
     expect_read(REG_BIN_STEP, 32'h1357_9BDF, 32'hFFFF_FFFF, "BIN_STEP written in scan mode");
-    @(posedge pclk);
+    wait_rise(PCLK);
     #(DRIVE_DELAY);
     scan_mode = 1'b0;
     expect_read(REG_BIN_STEP, 32'h1357_9BDF, 32'hFFFF_FFFF, "BIN_STEP after scan mode");

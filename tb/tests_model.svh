@@ -44,7 +44,7 @@
     int next = 0;
     lock_checker_on = 1'b1;
     while (lock_checker_on) begin
-      `WAIT_FOR(packets_received > next || !lock_checker_on, packets_received or lock_checker_on)
+      `WAIT_FOR(packets_received > next || !lock_checker_on)
       while (lock_checker_on && next < packets_received) begin
         packet_t packet = packets[next];
         next++;
@@ -71,7 +71,7 @@
   task automatic break_checker();
     int next = 0;
     while (lock_checker_on) begin
-      `WAIT_FOR(packets_received > next || !lock_checker_on, packets_received or lock_checker_on)
+      `WAIT_FOR(packets_received > next || !lock_checker_on)
       while (lock_checker_on && next < packets_received) begin
         packet_t packet = packets[next];
         next++;
@@ -138,7 +138,7 @@
 
   task automatic wait_packet(input int kind, input int epoch_field, input int channel = -1);
     while (find_packet(kind, epoch_field, channel) < 0)
-      @(packets_received);
+      wait_rise(PCLK);
   endtask
 
   task automatic report_figures();
@@ -231,12 +231,12 @@
         int next;
         logic [31:0] new_meas_before;
         logic [31:0] new_meas;
-        `WAIT_FOR(packets_received > event_ops[k].after_packet, packets_received)
+        `WAIT_FOR(packets_received > event_ops[k].after_packet)
         epoch_field = packet_epoch(packets[event_ops[k].after_packet]);
         read32(REG_NEW_MEAS, new_meas_before);
         next = event_ops[k].after_packet + 1;
         forever begin
-          `WAIT_FOR(packets_received > next || !lock_checker_on, packets_received or lock_checker_on)
+          `WAIT_FOR(packets_received > next || !lock_checker_on)
           if (!lock_checker_on)
             return;
           if (packet_type(packets[next]) == 1 && packet_channel(packets[next]) == 0 &&
@@ -367,6 +367,7 @@
       if (event_ops[k].after_packet >= hold_first)
         event_ops.delete(k);
     skip_final_read[REG_DROP_COUNT] = 1'b1;
+    hold_after_packets = hold_first;
     start_case();
     fork
       lock_checker();
@@ -374,25 +375,28 @@
     join_none
 
     // Hold the port over one epoch, then take words at random
-    `WAIT_FOR(packets_received >= hold_first, packets_received)
+    // The receiver sets the hold as it takes the last packet before that epoch.
+    `WAIT_FOR(packets_received >= hold_first)
     stop_checkers();
-    ready_hold_low = 1'b1;
     $display("READY held low at %0.1f us after %0d packets", now_ns() / 1000.0, packets_received);
-    `WAIT_FOR(blocks_sent >= last_epoch + 1, blocks_sent)
+    while (blocks_sent < last_epoch + 1)
+      wait_drive(SAMPLE);
     $display("READY released at %0.1f us", now_ns() / 1000.0);
     if (words_received != check_word_limit)
       fail("words moved while result_ready was low");
-    ready_percent = 60;
-    ready_hold_low = 1'b0;
+    set_ready(1'b0, 60);
 
     // Wait for the last epoch's filter packet
     while (find_packet(3, (last_epoch + 1) % 256) < 0)
-      @(packets_received);
+      wait_rise(PCLK);
     host_traffic_on = 1'b0;
-    `WAIT_FOR(!apb_busy, apb_busy)
-    `WAIT_FOR(events_done, events_done)
+    while (apb_busy)
+      wait_drive(PCLK);
+    while (!events_done)
+      wait_drive(PCLK);
     wait_engine_idle();
-    repeat (100) @(posedge core_clk);
+    repeat (100)
+      wait_rise(CORE);
 
     // Packets from the hold on
     next_expected = hold_first;

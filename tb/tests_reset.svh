@@ -282,7 +282,7 @@
       samples[k] = still_sample(k);
     sample_total = 3 * BLOCK_SAMPLES;
     write32(REG_CTRL, CTRL_RUN | CTRL_CAPTURE);
-    repeat (4) @(posedge sample_clk);
+    wait_sample(4);
     fork
       drive_samples();
     join_none
@@ -330,7 +330,8 @@
     end
     $display("SWEEP %0d points in all, longest APB wait %0d pclk cycles", handshake_points, apb_max_waits);
     stream_stop = 1'b1;
-    `WAIT_FOR(!stream_running, stream_running)
+    while (stream_running)
+      wait_drive(SAMPLE);
   endtask
 
   // Configuration of a case for a run with the filter off, without CTRL
@@ -399,18 +400,20 @@
     join_none
 
     // presetn during epoch 0, with a read in flight and a write at release
-    `WAIT_FOR(packets_received >= 1, packets_received)
-    $display("RESET presetn at %0.1f us", now_ns() / 1000.0);
+    // The pulse is timed from the first packet, which the poll sees later.
+    `WAIT_FOR(packets_received >= 1)
+    $display("RESET presetn at %0.1f us", packets[0].at_ns / 1000.0);
     fork
       begin
         apb_read(grid_address(SCRATCH_FIRST), data, err);
       end
       begin
-        #(60.3);
+        delay_to(packet_ps(0) + 60300);
         presetn = 1'b0;
         #(137.0);
         presetn = 1'b1;
-        `WAIT_FOR(!apb_busy, apb_busy)
+        while (apb_busy)
+          wait_drive(PCLK);
         apb_write(grid_address(SCRATCH_FIRST + 1), 32'h1234_5678, err, 4'hF, APB_NOW);
         if (err)
           fail("write in the first cycle after presetn: pslverr");
@@ -425,24 +428,30 @@
     // only those from its start edge. From the reset on, the stream repeats
     // the case's first block, so the block that the capture fills then holds
     // known samples only if it started on the right one.
-    `WAIT_FOR(packets_received >= 2, packets_received)
+    `WAIT_FOR(packets_received >= 2)
     $display("RESET sample_rst_n at %0.1f us", now_ns() / 1000.0);
     request_reset_cycles = 3;
     request_idle_cycles = CAPTURE_START_EDGE - 1;
     request_junk = 1'b1;
     sample_reset_request = 1'b1;
     periodic = 1'b1;
-    `WAIT_FOR(!sample_reset_request, sample_reset_request)
+    while (sample_reset_request)
+      wait_drive(SAMPLE, 0);
 
     // core_rst_n with a packet on the port and a read in flight
-    `WAIT_FOR(packets_received >= limit_packet, packets_received)
+    // The receiver holds result_ready low from the first word of the packet
+    // to cut until core_rst_n falls, so the packet is in flight then. A
+    // packet counts as come out after the reset only from a word taken after
+    // the fall.
+    `WAIT_FOR(packets_received >= limit_packet)
     stop_checkers();
-    ready_percent = 20;
-    `WAIT_FOR(partial_length != 0 || stream_done, partial_length or stream_done)
-    if (partial_length == 0)
+    arm_cut();
+    `WAIT_FOR(partial_length != 0 || stream_done)
+    if (partial_length == 0) begin
+      cut_armed = 1'b0;
       fail("no packet on the port to cut");
-    $display("RESET core_rst_n at %0.1f us, %0d words of a packet taken", now_ns() / 1000.0, partial_length);
-    first_after = packets_received;
+    end
+    $display("RESET core_rst_n at %0.1f us, %0d words of a packet taken", partial_first_ns / 1000.0, partial_length);
     fork
       begin
         apb_read(grid_address(SCRATCH_FIRST + 2), data, err);
@@ -450,9 +459,14 @@
           fail($sformatf("read cut by core_rst_n returned %08h, the word holds %08h", data, scratch[2]));
       end
       begin
-        #(40.1);
+        delay_to(longint'(partial_first_ns * 1000.0) + 40100);
         core_rst_n = 1'b0;
-        `WAIT_FOR(!apb_busy, apb_busy)
+        if (cut_fault() != "")
+          fail(cut_fault());
+        first_after = packets_received;
+        set_ready(1'b0, 100);
+        while (apb_busy)
+          wait_drive(PCLK);
         // Transfers complete at once while the core is in reset
         apb_access(1'b1, grid_address(SCRATCH_FIRST + 3), 32'hDEAD_BEEF, 4'hF, data, err, APB_NEXT_EDGE, waits);
         if (!err)
@@ -465,7 +479,6 @@
         scratch[4] = 32'hCAFE_0004;
       end
     join
-    ready_percent = 100;
     wait_core_ready();
     check_scratch(3, "write during core_rst_n");
     check_scratch(4, "write after core_rst_n");
@@ -483,7 +496,7 @@
     restart_first = packets_received;
     if (restart_first != first_after)
       fail($sformatf("%0d packets came out after core_rst_n before the restart", restart_first - first_after));
-    `WAIT_FOR(packets_received >= restart_first + 4 || stream_done, packets_received or stream_done)
+    `WAIT_FOR(packets_received >= restart_first + 4 || stream_done)
     if (packets_received < restart_first + 4) begin
       fail("no epoch after the restart");
       return;
@@ -506,7 +519,8 @@
         fail("the first epoch after core_rst_n is not on the first block that ended once RUN was set");
     end
     stream_stop = 1'b1;
-    `WAIT_FOR(!stream_running, stream_running)
+    while (stream_running)
+      wait_drive(SAMPLE);
   endtask
 
   // Core registers at their reset values
@@ -525,14 +539,20 @@
   // DR-4: resets near a block boundary. Blocks alternate between the case's
   // first block, whose detections are known, and noise, so that a capture
   // writing the buffer in use would change a known epoch's results.
+  // A held block is played on the fast sample clock, so that it ends while
+  // the previous epoch runs and its toggle waits for that epoch's end.
   typedef struct {
     bit      noise;
     int      reset_kind;
     realtime delta;
     realtime width;
+    bit      held;
   } block_plan_t;
 
   localparam int RESET_NONE = -1;
+
+  // Cycles from a held block's end to its epoch start, at most
+  localparam int HELD_CYCLES = 40000;
 
   block_plan_t plan[$];
   logic [3:0]  noise_block [BLOCK_SAMPLES];
@@ -550,8 +570,10 @@
       // Play a block fast after a core reset, as its epoch checks no interval
       if (b > 0 && plan[b - 1].reset_kind == RESET_CORE && plan[b].reset_kind == RESET_NONE)
         sample_fast = 1'b1;
+      if (plan[b].held)
+        sample_fast = 1'b1;
       for (int s = 0; s < BLOCK_SAMPLES; s++) begin
-        @(posedge sample_clk);
+        wait_sample();
         #(DRIVE_DELAY);
         sample_valid = 1'b1;
         {sample_q, sample_i} = plan[b].noise ? noise_block[s] : samples[s];
@@ -560,7 +582,7 @@
       sample_fast = 1'b0;
       plan_end_ns.push_back(last_edge);
       plan_noise.push_back(plan[b].noise);
-      plan_optional.push_back(plan[b].reset_kind != RESET_NONE);
+      plan_optional.push_back(plan[b].reset_kind != RESET_NONE && !plan[b].held);
       if (plan[b].reset_kind == RESET_NONE)
         continue;
 
@@ -577,20 +599,50 @@
       join_none
       if (plan[b].delta < 0.0)
         plan_end_ns[plan_end_ns.size() - 1] = -1.0e9;
-      @(posedge sample_clk);
+      wait_sample();
       #(DRIVE_DELAY);
       sample_valid = 1'b0;
       #(plan[b].delta > 0.0 ? plan[b].delta + plan[b].width : plan[b].width);
       if (plan[b].reset_kind == RESET_CORE) begin
         core_restart_pending = 1'b1;
-        `WAIT_FOR(!core_restart_pending, core_restart_pending)
+        while (core_restart_pending)
+          wait_drive(SAMPLE, 0);
       end
-      repeat (4) @(posedge sample_clk);
+      wait_sample(4);
     end
-    @(posedge sample_clk);
+    wait_sample();
     #(DRIVE_DELAY);
     sample_valid = 1'b0;
     plan_done = 1'b1;
+  endtask
+
+  // Channel 3's detection came last, and its epoch's channel 0 reported
+  // after the last block ended
+  function automatic bit last_block_reported();
+    int last = packets.size() - 1;
+    if (last < 0 || packet_type(packets[last]) != 1 || packet_channel(packets[last]) != 3)
+      return 1'b0;
+    for (int k = last - 1; k >= 0; k--)
+      if (packet_type(packets[k]) == 1 && packet_channel(packets[k]) == 0)
+        return packet_epoch(packets[k]) == packet_epoch(packets[last]) &&
+               packets[k].at_ns > plan_end_ns[plan_end_ns.size() - 1];
+    return 1'b0;
+  endfunction
+
+  // An epoch on noise must not repeat the known block's detections, or it
+  // ran on the other buffer
+  task automatic check_noise_epoch(input int first, input int block);
+    int compared = 0;
+    int repeated = 0;
+    for (int j = first; j < packets.size() && j < first + 12; j++)
+      if (packet_type(packets[j]) == 1 && packet_epoch(packets[j]) == packet_epoch(packets[first])) begin
+        compared++;
+        if (same_as_first_epoch(packets[j]))
+          repeated++;
+      end
+    if (compared > 0 && repeated == compared)
+      fail($sformatf("all %0d detections of epoch %0d on noise block %0d repeat the model's", compared,
+                     packet_epoch(packets[first]), block));
   endtask
 
   task automatic test_toggle_resets();
@@ -608,12 +660,17 @@
 
     // A sample reset and a core reset each near the toggle's change, each
     // followed by a block that must start an epoch
+    // The last block is noise, held while the known block's epoch runs, and
+    // a sample reset well after its toggle sets the capture's block index
+    // back to 0. The held epoch must still run on the noise in buffer 1, so
+    // no samples follow that could overwrite it.
     plan = '{
-      '{1'b0, RESET_NONE,   0.0,                   0.0},
-      '{1'b0, RESET_SAMPLE, sample_period + 3.2,   9.0},
-      '{1'b1, RESET_NONE,   0.0,                   0.0},
-      '{1'b0, RESET_CORE,   sample_period + 9.5,   20.0},
-      '{1'b0, RESET_NONE,   0.0,                   0.0}
+      '{1'b0, RESET_NONE,   0.0,                   0.0,  1'b0},
+      '{1'b0, RESET_SAMPLE, sample_period + 3.2,   9.0,  1'b0},
+      '{1'b1, RESET_NONE,   0.0,                   0.0,  1'b0},
+      '{1'b0, RESET_CORE,   sample_period + 9.5,   20.0, 1'b0},
+      '{1'b0, RESET_NONE,   0.0,                   0.0,  1'b0},
+      '{1'b1, RESET_SAMPLE, 2.0 * sample_period,   50.0, 1'b1}
     };
     watchdog_ns = now_ns() + (plan.size() + 2) * 1.1e6;
 
@@ -631,21 +688,19 @@
 
     // Configure again after each core reset
     while (!plan_done) begin
-      `WAIT_FOR(core_restart_pending || plan_done, core_restart_pending or plan_done)
+      `WAIT_FOR(core_restart_pending || plan_done)
       if (core_restart_pending) begin
         wait_core_ready();
         rewrite_registers(1'b0);
         write32(REG_CTRL, CTRL_RUN | CTRL_CAPTURE);
-        repeat (4) @(posedge sample_clk);
+        wait_sample(4);
         core_restart_pending = 1'b0;
       end
     end
     // Wait for the last block's epoch to report channels 0 to 3, which is
     // enough to tell its block, and stop there
-    while (!(packets.size() > 0 && packet_type(packets[packets.size() - 1]) == 1 &&
-             packet_channel(packets[packets.size() - 1]) == 3 &&
-             packets[packets.size() - 1].at_ns > plan_end_ns[plan_end_ns.size() - 1]))
-      @(packets_received);
+    while (!last_block_reported())
+      wait_rise(PCLK);
 
     // Calibrate the delay from a block's end to channel 0's detection
     if (packets.size() == 0 || packet_type(packets[0]) != 1 || packet_channel(packets[0]) != 0) begin
@@ -677,6 +732,15 @@
       foreach (plan_end_ns[b])
         if (start > plan_end_ns[b] - 3000.0 && start < plan_end_ns[b] + 3000.0)
           block = b;
+
+      // Take a held block's epoch from its end up to the previous epoch's end
+      if (block < 0)
+        foreach (plan_end_ns[b])
+          if (plan[b].held && plan_end_ns[b] > 0.0 && start > plan_end_ns[b] &&
+              start < plan_end_ns[b] + HELD_CYCLES * core_period) begin
+            block = b;
+            $display("TOGGLE block %0d held for %0.0f cycles", b, (start - plan_end_ns[b]) / core_period);
+          end
       if (block < 0) begin
         fail($sformatf("epoch %0d started at %0.1f us, on no complete block", packet_epoch(packets[k]),
                        start / 1000.0));
@@ -685,6 +749,8 @@
       $display("TOGGLE epoch %0d on block %0d (%s)", packet_epoch(packets[k]), block,
                plan_noise[block] ? "noise" : "known");
       plan_end_ns[block] = -2.0e9;
+      if (plan_noise[block])
+        check_noise_epoch(k, block);
       if (!plan_noise[block]) begin
         for (int j = k; j < packets.size() && j < k + 12; j++)
           if (packet_type(packets[j]) == 1) begin

@@ -86,30 +86,3 @@ l32-bench-sim: $(L32_BENCH_TARGETS)
 	done; \
 	echo "l32-bench-sim: $$passed passed, $$failed failed of $(words $(L32_BENCH_RUNS)) runs on $(L32_SRC) with $(L32_CASES)"; \
 	test $$failed -eq 0
-
-# The same runs, where CI takes the misses that signoff/pending lists
-# Every run named in L32_BENCH_MISSES must fail and be named in the
-# l32-bench-sim row of signoff/pending, and every other run must pass. A
-# listed miss that passes fails this target, so that its row is removed.
-L32_BENCH_MISSES ?= lock_lost
-.PHONY: l32-bench-sim-listed
-l32-bench-sim-listed: $(L32_BENCH_TARGETS)
-	@row=$$(grep '^l32-bench-sim ' signoff/pending) || { echo "l32-bench-sim-listed: no l32-bench-sim row in signoff/pending"; exit 1; }; \
-	bad=0; \
-	for run in $(L32_BENCH_RUNS); do \
-		log=$(L32_BENCH_DIR)/$$run.log; \
-		status=$$(cat $(L32_BENCH_DIR)/$$run.status 2>/dev/null || echo none); \
-		last=$$(grep -E '^(RUN|BENCH|ERROR) ' $$log 2>/dev/null | tail -1); \
-		if [[ $$status == 0 && $$last == "BENCH PASS" ]] && \
-			! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then verdict=pass; else verdict=FAIL; fi; \
-		case " $(L32_BENCH_MISSES) " in \
-		*" $$run "*) \
-			if [[ $$verdict == pass ]]; then echo "l32-bench-sim-listed: $$run passes but is listed as a miss"; bad=1; \
-			elif [[ $$row != *"run $$run "* ]]; then echo "l32-bench-sim-listed: $$run fails and signoff/pending does not name it"; bad=1; \
-			else echo "l32-bench-sim-listed: $$run FAIL, a listed miss"; fi ;; \
-		*) \
-			echo "l32-bench-sim-listed: $$run $$verdict"; \
-			[[ $$verdict == pass ]] || bad=1 ;; \
-		esac; \
-	done; \
-	test $$bad -eq 0
