@@ -1,16 +1,17 @@
-Bench revision 2, staged runs at every level
-============================================
+Revised testbench, runs at every level
+======================================
 
-The revised sign-off bench stands in ``bench_rev2/`` at the paths it will
-take in the tree. These runs took the tree of commit 3d909f2 with
-``bench_rev2/`` laid over a copy of it (``make bench-rev2-layouts``, then
-the ``bench-rev2-LEVEL-GROUP`` targets that ``make bench-rev2`` runs): the
-copy's own
-``make eco-sources lp-sources l32-sources`` built the patched sources of
-releases 1.1, 1.2 and 2.0 with the revised bench and the revised
+The revised sign-off testbench was run on a copy of the tree before it
+replaced the earlier bench. Its files now stand in ``tb/`` and
+``eco/lock_lost_tb.patch`` (commit 16a28ea). These runs took a copy of the
+tree of commit 3d909f2 with the revised files at those paths, run then with
+the make targets of that commit (``make bench-rev2-layouts``, then the
+``bench-rev2-LEVEL-GROUP`` targets that ``make bench-rev2`` ran): the
+copy's own ``make eco-sources lp-sources l32-sources`` built the patched
+sources of releases 1.1, 1.2 and 2.0 with the revised bench and the revised
 ``lock_lost`` patch, and the released netlists and layouts were linked in
 after ``scripts/layout_digest.py`` found all 16 files equal to the released
-builds. The copy's ``signoff/pending`` holds no row of any level, so nothing
+builds. The copy held no ``signoff/pending`` row of any level, so nothing
 that failed could be taken as listed. Each of the groups design, bench,
 coverage, mutants, gatesim and faults then ran at each of the four levels
 through ``signoff run --only GROUP`` with its own output folder, eight
@@ -22,7 +23,7 @@ Verdicts
 --------
 
 Every group passed at every level, with no pending row. Beside it, the
-locked bench's result at the same level, from the recorded runs
+earlier bench's result at the same level, from the recorded runs
 (runs/signoff-eco1.rst for 1.0 and 1.1, runs/signoff-lp.rst for 1.2,
 runs/signoff-l32.rst for 2.0):
 
@@ -35,7 +36,7 @@ runs/signoff-l32.rst for 2.0):
      - 1.2
      - 2.0
    * - design
-     - pass (locked: pass)
+     - pass (earlier bench: pass)
      - pass (pass)
      - pass (pass)
      - pass (pass)
@@ -72,14 +73,14 @@ does::
     bench-rev2: vector_tracker_l32 bench: SIGNOFF PARTIAL vector_tracker_l32 (not signed off): 1 passed; not run: lock, design, coverage, ...
     bench-rev2: vector_tracker_l32 gatesim: SIGNOFF PARTIAL vector_tracker_l32 (not signed off): 1 passed; not run: lock, design, bench, ...
 
-The locked bench's failures at 1.2 and 2.0 are gone, each for its cause:
+The earlier bench's failures at 1.2 and 2.0 are gone, each for its cause:
 
 - ``toggle_resets`` ends with ``BENCH PASS`` at 1.2 and 2.0 in the sign-off's
   Verilator build, on the RTL and on both netlists from every start. The
   bench's threads no longer wait on event controls, so the lost wake-up of
   the Verilator build (the upstream change "Fix UB in bitshift causing
   events to be lost") has nothing to lose. The tool fault itself stands: a
-  run of the locked bench's 1.2 level on 21 December 2026 (sign-off 1.6d,
+  run of the earlier bench's 1.2 level on 21 December 2026 (sign-off 1.6d,
   Verilator 5.046) still ended ``toggle_resets`` on its watchdog at
   7,701.6 us.
 - ``lock_lost`` passes its check 5 at 2.0, on the RTL and on both netlists,
@@ -121,7 +122,7 @@ group started:
      - 20.2
 
 Every level stays under the command's 40 seconds, at a load well above the
-machine's 15 cores. The locked bench took 44 s at 1.1 (load about 4) and
+machine's 15 cores. The earlier bench took 44 s at 1.1 (load about 4) and
 52 s at 1.2, where ``toggle_resets`` ran to its watchdog, in runs on the
 same day. On a quieter machine, scratch builds of both benches at each
 level ran one run at a time, as ``tb/run.sh`` does (Verilator processor
@@ -132,7 +133,7 @@ time of all runs, with the load average):
 
    * - Level
      - Revised bench
-     - Locked bench
+     - Earlier bench
    * - 1.0
      - 25.6 s (2.5)
      - 25.0 s (2.2)
@@ -147,11 +148,11 @@ time of all runs, with the load average):
      - 34.9 s (3.5), ``toggle_resets`` to its watchdog, ``lock_lost``
        failed
 
-``tb/run.sh`` on the staged copy built release 1.0's bench in 271 s with
+``tb/run.sh`` on the copy built release 1.0's bench in 271 s with
 four jobs and ran its runs in 20.8 s (load about 4). The revised bench's
 generated C++ is larger (8.7 to 11.4 MB against 5.5 MB), because Verilator
 copies each timed wait into every call, so its build takes longer than the
-locked bench's.
+earlier bench's.
 
 Coverage and mutants
 --------------------
@@ -162,7 +163,7 @@ Coverage and mutants
    * - Level
      - Coverage, lines / branches
      - Mutants caught, all / control
-     - Locked bench, recorded
+     - Earlier bench, recorded
    * - 1.0
      - 99.92% / 99.78%
      - 29 of 30 / 19 of 20
@@ -186,12 +187,12 @@ aside by the command's rule at every level, and each was redrawn.
 
 The mutant check draws the same 30 and 20 mutants at every level (the draw
 follows each expression's text). At 1.0 and 1.1 the revised bench catches
-every mutant that the locked bench caught, and one more in control logic:
+every mutant that the earlier bench caught, and one more in control logic:
 ``pass_scheduler``'s ``held_index`` loaded in every cycle (mutant 97 at 1.0
-and 1.1, 98 at 1.2 and 2.0), the survivor that the locked bench's README explained as out of
-reach. ``toggle_resets`` now plays a noise block on the fast sample clock,
-so that it ends while the known block's epoch runs and is held, and pulses
-``sample_rst_n`` during the hold. The held epoch must run on the noise
+and 1.1, 98 at 1.2 and 2.0), the survivor that the earlier bench's README
+explained as out of reach. ``toggle_resets`` now plays a noise block on
+the fast sample clock, so that it ends while the known block's epoch runs
+and is held, and pulses ``sample_rst_n`` during the hold. The held epoch must run on the noise
 block's buffer, and it fails if all four of its detections repeat the
 model's. The mutant runs it on the other buffer and fails there, at 1.2 and
 2.0 in Verilator and in the four-state simulator; the unmutated RTL passes.
@@ -250,12 +251,13 @@ None of them ended on the watchdog.
 Probes at every lane count
 --------------------------
 
-``make bench-rev2-lanes`` built release 1.2's sources at 24 lanes and with
+``make bench-rev2-lanes`` (now ``make lock-lost-lanes``) built release
+1.2's sources at 24 lanes and with
 the 2.0 lane patch set to 26, 28, 30 and 32 lanes, with the revised bench,
 and ran ``lock_lost`` in Verilator at the specification's periods. The run
 now narrows the offset of the change's cycle by LOCK reads that it places
 by moving ``pclk`` between transfers, and then places each clear and read
-by the same means. At 24 lanes the locked bench landed 3 clears and 1 read
+by the same means. At 24 lanes the earlier bench landed 3 clears and 1 read
 in the core cycle of a fall and 1 clear and 3 reads in the cycle after
 (run of release 1.1, 21 December 2026), which ``scripts/landed_probes.py``
 takes as the least count:
@@ -303,13 +305,15 @@ takes as the least count:
 The counts are the same at every lane count, because the placement no
 longer depends on the drift. At 30 lanes the LOCK reads bracketed the
 change's cycle to 0.468 ns (between -139.217 and -138.749 ns from the
-detection packet). ``make bench-rev2-landed-selftest`` shows that the
-count fails on a log with fewer reads and on a log without the count line.
+detection packet). ``make bench-rev2-landed-selftest`` (now ``make
+landed-probes-selftest``) showed that the count fails on a log with fewer
+reads and on a log without the count line.
 
 Resets
 ------
 
-``make bench-rev2-resets-faults`` ran ``resets`` at 2.0 on two faults:
+``make bench-rev2-resets-faults`` (now ``make resets-faults``) ran
+``resets`` at 2.0 on two faults:
 
 .. list-table::
    :header-rows: 1
@@ -333,7 +337,7 @@ Four-state simulator
 --------------------
 
 Every run of every level was then run in the four-state simulator on the
-staged copy's sources after the sign-off groups: ``tb/run.sh --sim`` at 1.0
+copy's sources after the sign-off groups: ``tb/run.sh --sim`` at 1.0
 and in ``build/eco1/src`` at 1.1, and the copy's ``make lp-bench-sim`` and
 ``make l32-bench-sim`` at 1.2 and 2.0. All passed::
 
@@ -343,16 +347,16 @@ and in ``build/eco1/src`` at 1.1, and the copy's ``make lp-bench-sim`` and
     l32-bench-sim: 9 passed, 0 failed of 9 runs on build/l32/src with tests/cases_l32
 
 The simulator's runs of ``toggle_resets`` on the two 2.0 netlists
-(``l32-netlist-toggle-resets``) and of the resets faults were not repeated
-on the revised bench.
+(``l32-netlist-toggle-resets``, a target that went with commit 16a28ea) and
+of the resets faults were not repeated on the revised bench.
 
 Not run or not shown
 --------------------
 
 - The whole run of every level from a clean checkout, which judges all four
-  levels through the command (finding BR2-1), waits until the lock has
-  taken ``bench_rev2/``; ``make signoff`` was not run in this job.
-- The revised bench's stimulus was compared with the locked bench's port by
+  levels through the command (finding BR2-1), was not part of these runs.
+  ``make signoff`` was not run on the copy.
+- The revised bench's stimulus was compared with the earlier bench's port by
   port, from a trace of every input port and the clocks, in Verilator. At
   release 1.0 six runs drive the same values at the same picoseconds over
   the whole run (``workload``, ``mixed``, ``timebase``, ``full_scale``,

@@ -49,4 +49,4 @@ signoff-lp,2026-12-21,"whole sign-off of the three levels from a clean checkout 
 l32 layout 1,2026-12-21,"routed with 100 spare clusters; 7 trunk faults after six repair rounds (power 96.02 mW; slacks from the flow)",0.945,0.00,0.083,0,"0 router violations, 7 trunk faults",
 l32 layout 2,2026-12-21,"routed with trunk cells 3 um off the straps; 3 trunk faults after six repair rounds (power 95.89 mW; slacks from the flow)",0.843,0.00,0.095,0,"0 router violations, 3 trunk faults",
 l32 layout 3,2026-12-21,"routed with no cluster in the south strip (95 clusters); trunk clean after two repair rounds (power 95.13 mW; slacks from sign-off)",0.979,0.00,0.077,0,"0 router violations, 0 trunk faults",611240
-signoff-l32,2026-12-21,"whole sign-off from a clean checkout of 32013ce (1.0, 1.1 and 1.2 rebuilt byte for byte and kept; 2.0 SIGNOFF OPEN on the Verilator hang and the locked bench's lock_lost and resets race; every project check passes but the four-state lock_lost run)",0.785,0.00,0.077,0,"0 router violations, 0 DRC markers",611236
+signoff-l32,2026-12-21,"whole sign-off from a clean checkout of 32013ce (1.0, 1.1 and 1.2 rebuilt byte for byte and kept; 2.0 SIGNOFF OPEN on the Verilator hang and the earlier bench's lock_lost and resets race; every project check passes but the four-state lock_lost run)",0.785,0.00,0.077,0,"0 router violations, 0 DRC markers",611236

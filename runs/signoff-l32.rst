@@ -45,7 +45,7 @@ only on rows of ``signoff/pending``:
 
 - bench, 12 of 14: ``toggle_resets`` ends on its watchdog at 7,701.6 us
   (the Verilator fault, ``tool:``), and ``lock_lost`` fails its check 5,
-  "no clear landed in the cycle of a fall" (the locked bench at 32 lanes).
+  "no clear landed in the cycle of a fall" (the earlier bench at 32 lanes).
 - coverage and mutants stop on ``toggle_resets``.
 - gatesim, 12 of 18: ``toggle_resets`` and ``lock_lost`` on both netlists
   from every start, as on the RTL, and ``resets`` on both netlists from the
