@@ -132,17 +132,52 @@ An earlier run on commit 13bfe93, under a heavier load, took 49 min 52 s
 and failed its one step ``l32_bench_sim`` on ``lock_lost``, before the
 step took the listed miss: ``ci: 25 passed, 1 failed``.
 
-Staged bench step
+Since commit 16a28ea the step ``l32_bench_sim`` runs ``l32-bench-sim``, in
+which all nine runs must pass, and the swept ``lock_lost`` run is gone.
+
+Bench checks step
 -----------------
 
-``make ci`` gained the step ``bench_rev2``: a copy of the tree with
-``bench_rev2/`` laid over it, the sign-off command's design and bench groups
-at release 2.0 on the revised bench, and the self-test of the count of
-landed ``lock_lost`` probes. Through ``.ci/run`` from a clean worktree of
-commit e81a853, with an empty home and ``THREADS=4``, every step passed in
-52 min 28 s, 10 min 41 s more than on 32013ce. The new step took 9 min 18 s,
-most of it in the Verilator build of the revised bench; for its first half
-hour the machine also ran the project's other bench builds::
+``make ci`` runs the step ``bench_checks`` on the tree's own patched
+sources, two checks at a time: ``lock_lost`` at 32 lanes with its count of
+landed probes (``lock-lost-lanes-32``) and with a clear that wins over a
+fall (``lock-lost-clear-wins-32``), both ``resets`` faults
+(``resets-faults``: a word still offered after ``core_rst_n`` falls, and a
+hold of ``result_ready`` that comes a cycle late), and the self-test of the
+count of landed probes (``landed-probes-selftest``). ``make bench-checks``
+runs the same at every lane count from 24 to 32, and ``make signoff`` runs
+it last. Through ``.ci/run`` from a clean worktree of commit fdcffda (the
+tree of 16a28ea with the tools notes), with an empty home and
+``THREADS=4``, every step passed in 1 h 25 min 52 s, its largest process
+2.3 GB. The machine ran the whole sign-off run of 16a28ea at 8 threads and
+two other jobs at the same time (load average 6 to 12 on 15 cores), so the
+time is that of a busy machine. The sign-off steps of 1.2 and 2.0 now run
+coverage and mutants to the end, which they stopped early on the earlier
+bench, and take as long as those of 1.0 and 1.1. The bench checks took
+16.7 minutes, most of it in four Verilator builds of the bench::
+
+    ci: step signoff passed in 1292 s
+    ci: step index_checks passed in 332 s
+    ci: step eco_signoff passed in 1965 s
+    ci: step lp_signoff passed in 1849 s
+    ci: step lp_bench_sim passed in 23 s
+    ci: step l32_signoff passed in 1868 s
+    ci: step l32_bench_sim passed in 12 s
+    ci: step bench_checks passed in 999 s
+    ci: 27 passed, 0 failed
+
+CI is far over its 20-minute aim. The mutant runs of the four levels take
+most of it, and are kept, since they are the only check of the bench's
+strength on every landing.
+
+Before commit 16a28ea the step in its place ran the revised testbench on a
+copy of the tree: the sign-off command's design and bench groups at
+release 2.0, and the self-test of the count of landed ``lock_lost``
+probes. Through ``.ci/run`` from a clean worktree of commit e81a853, with
+an empty home and ``THREADS=4``, every step passed in 52 min 28 s, 10 min
+41 s more than on 32013ce. That step took 9 min 18 s, most of it in the
+Verilator build of the revised bench, and for its first half hour the
+machine also ran the project's other bench builds::
 
     ci: step signoff passed in 859 s
     ci: step eco_signoff passed in 1272 s
@@ -152,8 +187,8 @@ hour the machine also ran the project's other bench builds::
     ci: 27 passed, 0 failed
 
 An earlier run on commit 3d909f2, before the revised bench's README had
-landed, failed the new step in 1 s: the revised ``lock_lost`` patch did not
-apply to the locked README (``2 out of 5 hunks FAILED``), and ``ci: 26
+landed, failed that step in 1 s: the revised ``lock_lost`` patch did not
+apply to the earlier README (``2 out of 5 hunks FAILED``), and ``ci: 26
 passed, 1 failed`` after 62 min 31 s under a load average near 20. A run on
 613fb48 before it was stopped when its sign-off steps were ended by mistake
 with other runs, and is not counted.
