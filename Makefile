@@ -30,10 +30,12 @@ include flow/eco1.mk
 include flow/eco_window.mk
 include flow/lp.mk
 include flow/l32.mk
+include flow/l32_eco1.mk
 include tests/l32_bench.mk
 include tools/sim.mk
 include tests/index_checks.mk
 include tests/bench_checks.mk
+include tests/lock_ratio.mk
 
 # Run-time SRAM views
 views: $(VIEWS)/.done

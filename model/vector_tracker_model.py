@@ -49,8 +49,13 @@ CODE_BASE = 0x2000
 GRID_BASE = 0x4000
 COV_BASE = 0x8000
 
-# Release 1.1 maps LOCK_LOST, which answers pslverr in 1.0
-RELEASES = ("1.0", "1.1")
+# Release 1.1 maps LOCK_LOST, which answers pslverr in 1.0. Releases 1.2
+# and 2.0 behave as 1.1 at the ports, and 2.1 differs from them only in the
+# reset value of LOCK_RATIO.
+RELEASES = ("1.0", "1.1", "2.1")
+
+# LOCK_RATIO after a core reset: 0 up to release 2.0, 15.94 from 2.1
+LOCK_RATIO_RESET = {"2.1": 0xFF}
 
 # Packet types
 DETECTION = 1
@@ -200,7 +205,7 @@ class Engine:
         self.slot = [0] * CHANNELS
         self.noncoh = [1] * CHANNELS
         self.bin_step = 0
-        self.lock_ratio = 0
+        self.lock_ratio = LOCK_RATIO_RESET.get(release, 0)
         self.dt = 0
         self.r_code = 0
         self.r_dopp = 0
