@@ -155,9 +155,23 @@ constraints bound to 12 ns:
      - 658 or 659 flip-flops (9,221 in all)
 
 Take the hand-off constraints, timing models and SPEF of 2.0 with its own
-GDS. The sign-off bench's run ``lock_lost`` cannot place a register clear
-in the core cycle of a fall at 32 lanes, so that case rests on the
-project's swept run (``make l32-lock-lost-sweep``); see the README.
+GDS.
+
+Release 2.1
+-----------
+
+Release 2.1 is the 2.0 layout with ``LOCK_RATIO`` reset to 0xFF, changed in
+metal (met1 to met3 and their contacts and vias) with spare cells. Its
+outline, pins, cells, clock tree and the masks below metal are 2.0's, so
+what these notes say of 2.0's edges holds for it.
+
+A host that relied on ``LOCK_RATIO`` reading 0 after a core reset must now
+write the ratio it wants, 0 included, before it starts the channels. A
+host that writes ``LOCK_RATIO`` after every core reset sees no change. Until
+the first write the default holds, under which a detection on noise alone
+passes the lock test about 3.8e-5 of the time for a 1 ms sum at 32 lanes
+and about 4e-10 for sums of 2 ms or longer (specification, Release 2.1).
+An APB reset alone keeps the written value.
 
 Views
 -----

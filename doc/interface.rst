@@ -193,7 +193,8 @@ Registers
 ---------
 
 All registers are 32 bits. Unlisted bits read 0. Reset values are 0 unless
-given.
+given. The core reset sets every register to its reset value, and the APB
+reset alone changes none of them.
 
 .. list-table::
    :header-rows: 1
@@ -232,7 +233,7 @@ given.
    * - 0x44
      - ``LOCK_RATIO``
      - RW
-     - 7:0, units of 1/16
+     - 7:0, units of 1/16 (reset value 0xFF from release 2.1, 0 before)
    * - 0x48
      - ``LOCK``
      - RO
@@ -402,3 +403,8 @@ The first APB transfer after ``core_rst_n`` is released completes normally
 once the in-reset status has fallen, which takes a few ``pclk`` cycles;
 until then it completes with ``pslverr``. A transfer in the first ``pclk``
 cycle after ``presetn`` is released is served.
+
+From release 2.1, ``LOCK_RATIO`` reads 0xFF (15.94) after a core reset, so
+that no detection passes its lock test on noise alone before you set the
+ratio for your signal. A value that you write is kept through an APB reset
+alone and replaced by 0xFF at the next core reset.

@@ -1179,3 +1179,103 @@ over the rows, placed and fixed before global placement. Each cluster's
 ``dfrtp_2`` is a ``core_clk`` sink of the clock tree, on no scan chain,
 with its data tied low and its reset held released. The rows within 35 um
 of the south edge take no cluster (run record Release 2.0 layout, Attempts).
+
+Release 2.1: lock-test default
+------------------------------
+
+Release 2.1 is release 2.0 with one reset value changed: ``LOCK_RATIO``
+reads 0xFF (15.94) after a core reset, where it read 0. The APB reset alone
+leaves it as it is, and a written value is kept until the next core reset,
+as before. Ports, other registers, packets, cycle counts and the filter do
+not change. The level is ``vector_tracker_l32_eco1``.
+
+With ``LOCK_RATIO`` at 0 the lock test of the detector passes any peak above
+zero, so between a core reset and your first write of ``LOCK_RATIO`` every
+detection, noise included, is declared locked, sets the channel's
+new-measurement flag and reaches the filter. A receiver must not start in a
+state that takes noise as a measurement.
+
+At 0xFF a detection on noise passes only if its peak is at least
+c = 255/16 = 15.9375 times the mean of the other ``3*LANES - 1`` cells. The
+figures below take the cells as independent, which is an assumption: the
+lanes lie half a chip apart, and their noise is correlated, which raises
+the figures. For a sum of N milliseconds a noise cell's power is a gamma
+variable of shape N, and the sum of the other M = 95 cells (32 lanes) one of
+shape M*N, so a given cell passes with probability
+
+``P(N) = sum over k = 0 to N-1 of (a^k / k!) * (Gamma(M*N + k) / Gamma(M*N)) * (1 + a)^-(M*N + k)``,
+with ``a = c/M``.
+
+For N = 1 this is ``(1 + c/95)^-95``. A false lock needs one of the 96 cells
+to pass, and two cells passing together is far less likely, so a detection
+locks falsely with probability 96 P(N). With 12 channels, each detected once
+every N milliseconds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sum N
+     - One cell, P(N)
+     - One detection, 96 P(N)
+     - False locks a second, 12 channels
+   * - 1 ms
+     - 4.0e-7
+     - 3.8e-5
+     - 0.46
+   * - 2 ms
+     - 4.5e-12
+     - 4.3e-10
+     - 2.6e-6
+   * - 20 ms
+     - 2.0e-99
+     - 1.9e-97
+     - 1.1e-94
+
+The reset value is therefore safe only for sums of 2 ms or longer, and you
+must still set ``NONCOH`` and ``LOCK_RATIO`` for your signal after a reset.
+A channel whose peak stands well above the ratio still locks. The figures
+are printed by ``model/false_lock.py``, which also checks them with a short
+Monte Carlo run of the exact test.
+
+The change is made in metal on the routed 2.0 layout with its spare cells.
+The flip-flops of ``LOCK_RATIO`` are reset-to-0 cells and metal cannot turn
+them into set cells, so each bit is stored inverted. A spare inverting cell
+stands between the write data bit and the flip-flop's D pin, and another
+between its Q pin and its old loads (the read multiplexer and the
+detector's lock step). The scan path from Q to the next flip-flop's scan
+input stays outside the inversions, so the chains keep their order and
+length, and only the captured value of these eight bits is inverted in
+scan capture. The RTL patch ``l32_eco1/lock_ratio_rtl.patch`` writes the
+register in the same form, so the flip-flops keep their names and the
+routed netlist is proved equal to the resynthesized patched RTL register by
+register.
+
+An inverter serves as an inversion, and so does a NAND2 or XOR2 with its
+other input high, a NOR2 with it low, or an A21OI through B1 with A1 and A2
+low. ``l32_eco1/spare_map.csv`` names the spare that serves each of the 16
+inversions, the ties it keeps or takes in metal from its cluster's
+``conb_1``, and each new net's estimated load and transition at the slow
+aged corner. The plan changes 37 nets: the 16 nets that lose or gain a load
+(the eight write data bits and the eight flip-flop outputs), the 16 new
+nets between the spares and their loads, and 5 tie nets of the three
+clusters used. The changed nets are routed on met1 to met3 only, with every
+other net held as it was, and no cell is added, removed, moved, resized or
+renamed, fill and decap included. Where a changed net already had wiring on
+via3 or met4 in 2.0, that wiring is kept and the new pins are joined to it
+on met1 to met3, since those layers are frozen.
+
+Goals of release 2.1, beside every limit of the specification:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+   * - cells added, removed, moved and resized
+     - 0
+   * - nets rerouted
+     - 74, twice the 37 planned nets
+   * - power at the workload run
+     - 100 mW
+   * - masks below mcon against release 2.0
+     - unchanged
