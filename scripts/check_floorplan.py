@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Floorplan and scan check."""
 import argparse
+import csv
 import glob
 import os
 import re
@@ -125,8 +126,26 @@ def find_macro(components, name, sizes):
     return found
 
 
-def check_spares(settings, placed, units, directions, clock_of, failures):
+def read_used_spares(path):
+    """Spares taken by a metal change: signal pin, tie of each other input, nets."""
+    used = {}
+    with open(path) as handle:
+        rows = [line for line in handle if not line.startswith("#")]
+    for row in csv.DictReader(rows):
+        ties = {}
+        for word in row["ties"].split():
+            if "=" in word:
+                pin, level = word.split("=")
+                ties[pin] = level.lower()
+        used[row["spare"]] = (row["signal_pin"], ties, row["input_net"], row["output_net"])
+    if not used:
+        sys.exit(f"check_floorplan: {path} lists no spare")
+    return used
+
+
+def check_spares(settings, placed, units, directions, clock_of, failures, used=None):
     """Spare clusters: their cells, ties, clock, places and reach."""
+    used = used or {}
     wanted = sorted(settings.get("spare_cells", "").split())
     components = placed["components"]
     spares = {path: item for path, item in components.items() if path.startswith("spare_")}
@@ -151,6 +170,23 @@ def check_spares(settings, placed, units, directions, clock_of, failures):
         ties = {f"spare_{cluster}_lo", f"spare_{cluster}_hi"}
         for path, (master, status, x, y, _) in cells:
             failures.check(status in ("FIXED", "FIRM"), f"spare cell {path} is {status}, not fixed")
+            if path in used:
+                signal_pin, ties_of, input_net, output_net = used.pop(path)
+                for (cell, pin), direction in directions.items():
+                    if cell != master or pin in ("VPWR", "VGND", "VPB", "VNB"):
+                        continue
+                    net = pin_net.get((path, pin))
+                    if direction == "OUTPUT":
+                        failures.check(net == output_net, f"used spare output {path}/{pin} drives {net}, the map gives {output_net}")
+                    elif pin == signal_pin:
+                        failures.check(net == input_net, f"used spare input {path}/{pin} is on {net}, the map gives {input_net}")
+                    else:
+                        level = ties_of.get(pin)
+                        wanted_tie = f"spare_{cluster}_{level}" if level else None
+                        failures.check(net == wanted_tie and net in ties,
+                                       f"used spare input {path}/{pin} is on {net}, the map gives {wanted_tie}")
+                print(f"check_floorplan: used spare {path} ({master}) takes {input_net} and drives {output_net}")
+                continue
             for (cell, pin), direction in directions.items():
                 if cell != master or pin in ("VPWR", "VGND", "VPB", "VNB"):
                     continue
@@ -165,6 +201,7 @@ def check_spares(settings, placed, units, directions, clock_of, failures):
         xs = [item[2] for _, item in cells]
         ys = [item[3] for _, item in cells]
         centres.append(((min(xs) + max(xs)) / 2 / units, (min(ys) + max(ys)) / 2 / units))
+    failures.check(not used, f"the map's spares {sorted(used)} are not in the layout")
     print(f"check_floorplan: {len(flops)} spare flip-flops clocked from core_clk stand off the scan chains: "
           f"{', '.join(sorted(flops)[:3])} ... {sorted(flops)[-1] if flops else ''}")
 
@@ -191,6 +228,7 @@ def main():
     parser.add_argument("placed_def")
     parser.add_argument("--settings", default="flow/settings.tcl")
     parser.add_argument("--legal", action="store_true", help="the second DEF is legalized: no cell may stand in a halo")
+    parser.add_argument("--used-spares", help="spare map of a metal change: its spares must be wired as it gives")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -435,7 +473,8 @@ def main():
     core_lengths = [lengths[i] for i in range(14)]
     failures.check(max(core_lengths) - min(core_lengths) <= 3, f"core_clk chains range from {min(core_lengths)} to {max(core_lengths)} flops")
 
-    check_spares(settings, placed, units, directions, clock_of, failures)
+    used = read_used_spares(args.used_spares) if args.used_spares else {}
+    check_spares(settings, placed, units, directions, clock_of, failures, used)
 
     if failures.items:
         sys.exit(f"check_floorplan: {len(failures.items)} failures")
