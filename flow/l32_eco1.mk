@@ -221,3 +221,220 @@ l32-eco1-compare-gds-selftest: $(L32E_PNR_DIR)/final.gds $(L32_PNR_DIR)/final.gd
 	grep '^compare_gds_layers: FAIL' $(L32E_DIR)/gds_faults/moved_cell.log
 	grep -q '^compare_gds_layers: FAIL 66/20 (poly)' $(L32E_DIR)/gds_faults/moved_cell.log
 	@echo "l32-eco1-compare-gds-selftest: a moved cell failed the comparison as it must"
+
+# Hand-off views of release 2.1
+# The rules of flow/handoff.mk and the Makefile run on the ECO layout in a
+# make of their own with $(L32E_DIR) as the build folder, as for ECO 1.
+# The ECO's stage outputs are taken as they stand, since the inner make
+# sees them as outputs of the 1.0 stages and would rebuild them.
+L32E_HANDOFF_DIR := $(L32E_DIR)/handoff
+L32E_STAGE_OUTPUTS := $(L32E_PNR_DIR)/eco.done $(L32E_PNR_DIR)/final.def $(L32E_PNR_DIR)/final.gds \
+	$(L32E_PNR_DIR)/final.v $(foreach corner,$(CORNER_NAMES),$(L32E_PNR_DIR)/final_$(corner).spef) \
+	$(L32E_SYNTH_DIR)/$(TOP).v $(L32E_DIR)/views/.done
+L32E_HANDOFF_FLAGS = BUILD_DIR=$(L32E_DIR) FLOW_VARIANT=l32 SIGNOFF_CONFIG=$(L32E_SIGNOFF_CONFIG) \
+	$(addprefix -o ,$(L32E_STAGE_OUTPUTS))
+L32E_SPARE_LIST = python3 scripts/spare_list.py $(L32E_PNR_DIR)/final.def $(L32E_HANDOFF_DIR)/$(TOP)_spares.csv \
+	--used $(L32E_MAP)
+
+.PHONY: l32-eco1-handoff-inputs l32-eco1-handoff l32-eco1-handoff-checks l32-eco1-compare-lef \
+	l32-eco1-compare-lef-selftest
+
+# Link the 2.0 SRAM views and check the layout that sign-off times
+# Sign-off takes the layout from its configuration, so the final.def it
+# names must be the one handed off.
+l32-eco1-handoff-inputs: $(L32E_PNR_DIR)/final.gds
+	ln -sfnT ../l32/views $(L32E_DIR)/views
+	layout=$$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["files"]["def"])' \
+		$(L32E_SIGNOFF_CONFIG)) || exit 1; \
+		cmp -s $$layout $(L32E_PNR_DIR)/final.def || \
+		{ echo "l32-eco1-handoff: $(L32E_SIGNOFF_CONFIG) names $$layout, which is not $(L32E_PNR_DIR)/final.def"; exit 1; }
+
+# Views, constraints and the spare list with the used spares marked
+l32-eco1-handoff: l32-eco1-handoff-inputs
+	$(MAKE) $(L32E_HANDOFF_FLAGS) handoff
+	$(L32E_SPARE_LIST)
+
+# Hand-off checks and their self-tests, then the abstract against 2.0's
+# The inner hand-off rule lays the folder out anew, so the spare list is
+# written again after it.
+l32-eco1-handoff-checks: l32-eco1-handoff-inputs
+	$(MAKE) $(L32E_HANDOFF_FLAGS) $(ECO_HANDOFF_CHECKS)
+	$(L32E_SPARE_LIST)
+	$(MAKE) l32-eco1-compare-lef l32-eco1-compare-lef-selftest
+
+# Abstract of release 2.0
+# The 2.0 hand-off's abstract is taken where it was built. Otherwise the
+# hand-off's own view script writes it from the 2.0 database into a scratch
+# folder, so that nothing under the 2.0 build changes. That session also
+# writes a timing model from the router's extraction, which is not used.
+L32E_LEF_SCRATCH := $(L32E_DIR)/l32_lef
+L32E_LEF_BUILT := $(firstword $(wildcard $(L32_DIR)/handoff/$(TOP).lef $(L32_PNR_DIR)/$(TOP).lef))
+L32E_LEF_REFERENCE := $(or $(L32E_LEF_BUILT),$(L32E_LEF_SCRATCH)/pnr/$(TOP).lef)
+
+$(L32E_LEF_SCRATCH)/pnr/$(TOP).lef: $(L32_PNR_DIR)/final.odb $(L32_PNR_DIR)/final_ss.spef flow/views.tcl
+	rm -rf $(L32E_LEF_SCRATCH) && mkdir -p $(L32E_LEF_SCRATCH)/pnr
+	ln -s $(abspath $(L32_DIR)/views) $(L32E_LEF_SCRATCH)/views
+	ln -s $(abspath $(L32_PNR_DIR)/final.odb) $(L32E_LEF_SCRATCH)/pnr/final.odb
+	ln -s $(abspath $(L32_PNR_DIR)/final_ss.spef) $(L32E_LEF_SCRATCH)/pnr/handoff_ss.spef
+	VIEW_CORNER=ss BUILD_DIR=$(L32E_LEF_SCRATCH) FLOW_VARIANT=l32 $(PNR) flow/views.tcl 2>&1 \
+		| tee $(L32E_LEF_SCRATCH)/views_ss.log; test $${PIPESTATUS[0]} -eq 0
+	test -s $@
+
+# The metal-only change keeps the abstract of 2.0
+# Every pin, the obstructions and the macro's own lines must be those of
+# 2.0, line for line. The 2.1 database is read from a DEF, which lists the
+# supply pins first, and LEF gives pins no order, so a pin written in
+# another place is only noted.
+l32-eco1-compare-lef: $(L32E_LEF_REFERENCE)
+	python3 scripts/compare_lef.py $(L32E_LEF_REFERENCE) $(L32E_HANDOFF_DIR)/$(TOP).lef \
+		2>&1 | tee $(L32E_REPORTS)/lef_compare.txt; test $${PIPESTATUS[0]} -eq 0
+
+# Show that the comparison fails on an abstract with one pin moved
+l32-eco1-compare-lef-selftest: $(L32E_LEF_REFERENCE)
+	mkdir -p $(L32E_DIR)/lef_faults
+	python3 tests/cases/lef_moved_pin.py $(L32E_HANDOFF_DIR)/$(TOP).lef $(L32E_DIR)/lef_faults/moved_pin.lef \
+		| tee $(L32E_DIR)/lef_faults/moved_pin.txt; test $${PIPESTATUS[0]} -eq 0
+	if python3 scripts/compare_lef.py $(L32E_LEF_REFERENCE) $(L32E_DIR)/lef_faults/moved_pin.lef \
+		> $(L32E_DIR)/lef_faults/moved_pin.log 2>&1; then \
+		echo "l32-eco1-compare-lef-selftest: a moved pin passed the comparison"; exit 1; \
+	fi
+	pin=$$(sed -n 's/^lef_moved_pin: moved pin \(\S*\) .*/\1/p' $(L32E_DIR)/lef_faults/moved_pin.txt); \
+		test -n "$$pin" && grep -F "compare_lef: FAIL pin $$pin " $(L32E_DIR)/lef_faults/moved_pin.log
+	@echo "l32-eco1-compare-lef-selftest: a moved pin failed the comparison as it must"
+
+# Release 2.1 picture: the changed nets and the used spares on the layout
+# The highlight commands only work with the GUI, so it is started and
+# drawn off screen. The time limit stops a GUI that never exits.
+L32E_IMAGE_DIR := $(L32E_DIR)/image
+.PHONY: l32-eco1-image
+l32-eco1-image: doc/layout_l32_eco1.png
+doc/layout_l32_eco1.png: $(L32E_PNR_DIR)/final.done $(L32E_MAP) scripts/l32_eco1_image.tcl
+	mkdir -p $(L32E_IMAGE_DIR)
+	DEF=$(L32E_PNR_DIR)/final.def VIEWS=$(L32_DIR)/views NETS=$(L32E_REPORTS)/changed_nets.txt MAP=$(L32E_MAP) \
+		IMAGE=$(L32E_IMAGE_DIR)/layout_full.png QT_QPA_PLATFORM=offscreen \
+		timeout 600 $(OPENROAD) -gui -no_init -exit scripts/l32_eco1_image.tcl 2>&1 | tee $(L32E_IMAGE_DIR)/image.log; \
+		test $${PIPESTATUS[0]} -eq 0
+	grep -q '^l32_eco1_image: wrote ' $(L32E_IMAGE_DIR)/image.log
+	convert $(L32E_IMAGE_DIR)/layout_full.png -resize 900x -colors 64 $@
+	test $$(identify -format %w $@) -eq 900 || { rm -f $@; exit 1; }
+	test $$(stat -c %s $@) -le 300000 || { rm -f $@; exit 1; }
+
+# Every bench run of release 2.1 in the four-state simulator
+# Each run takes its own plusargs from l32_eco1/design.json, and the
+# first clock's period last, as sign-off adds it. The array index
+# assertions stand in the patched RTL, so every run holds them. Each run
+# keeps its log, exit status and time, so one failing run does not stop
+# the others. Run two at a time with make -j2.
+L32E_DESIGN := l32_eco1/design.json
+L32E_BENCH_DIR := $(L32E_DIR)/bench_sim
+L32E_BENCH_RUNS := $(shell python3 -c 'import json, sys; \
+	print(" ".join(p.split()[0].removeprefix("+test=") for p in json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+	$(L32E_DESIGN))
+L32E_BENCH_TARGETS := $(addprefix l32-eco1-bench-run-,$(L32E_BENCH_RUNS))
+L32E_BENCH_PERIOD := $(shell python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' \
+	$(L32E_DESIGN))
+
+# List a bench: $(1) sources folder, $(2) list file
+define l32e_bench_list
+	{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "+incdir+$(abspath $(1)/tb)"; \
+	  echo "$(L32_BENCH_CELLS)/primitives.v"; echo "$(L32_BENCH_CELLS)/sky130_fd_sc_hd.v"; \
+	  ls $(abspath $(1))/tb/models/*.sv; \
+	  grep -v '^\s*$$' $(1)/rtl/files.f | sed 's|^|$(abspath $(1))/|'; \
+	  echo "$(abspath $(1)/tb/vector_tracker_tb.sv)"; } > $(2).new
+	mv $(2).new $(2)
+endef
+
+# Run one bench run: $(1) list file, $(2) run name, $(3) log folder
+# It is one shell command, so that a loop can run it.
+define l32e_bench_run
+	rm -f $(3)/$(2).log $(3)/$(2).status $(3)/$(2).seconds; \
+	echo "l32-eco1-bench-sim: $(2) started"; \
+	plusargs=$$(python3 -c 'import json, sys; \
+		print(*[p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if p.split()[0] == "+test=" + sys.argv[2]])' \
+		$(L32E_DESIGN) $(2)); \
+	if [ -z "$$plusargs" ]; then echo "l32-eco1-bench-sim: no run $(2) in $(L32E_DESIGN)"; exit 1; fi; \
+	start=$$(date +%s.%N); \
+	tools/bench_sim.sh $(1) vector_tracker_tb $$plusargs +period_ns=$(L32E_BENCH_PERIOD) < /dev/null > $(3)/$(2).log 2>&1; \
+	status=$$?; echo $$status > $(3)/$(2).status; \
+	printf '%.1f\n' "$$(echo "$$(date +%s.%N) - $$start" | bc)" > $(3)/$(2).seconds; \
+	echo "l32-eco1-bench-sim: $(2) ended with exit status $$status after $$(cat $(3)/$(2).seconds) s"
+endef
+
+# Judge runs as tb/run.sh does: $(1) log folder, $(2) run names
+# A run passes on exit status 0 with BENCH PASS as the bench's last verdict
+# line and no failure printed anywhere in its log. A missing log fails.
+define l32e_bench_judge
+	passed=0; failed=0; total=0; \
+	for run in $(2); do \
+		log=$(1)/$$run.log; \
+		status=$$(cat $(1)/$$run.status 2>/dev/null || echo none); \
+		seconds=$$(cat $(1)/$$run.seconds 2>/dev/null || echo 0); \
+		total=$$(echo "$$total + $$seconds" | bc); \
+		last=$$(grep -E '^(RUN|BENCH|ERROR) ' $$log 2>/dev/null | tail -1); \
+		if [[ $$status == 0 && $$last == "BENCH PASS" ]] && \
+			! grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log; then \
+			verdict=pass; passed=$$((passed + 1)); \
+		else \
+			verdict=FAIL; failed=$$((failed + 1)); \
+		fi; \
+		figures=$$(sed -n 's/^FIGURE //p' $$log 2>/dev/null | paste -sd ' '); \
+		printf 'l32-eco1-bench-sim: %-16s %-4s exit %-4s %6s s  %s\n' $$run $$verdict $$status $$seconds "$$figures"; \
+		if [[ $$verdict == FAIL ]]; then \
+			grep -m 1 -e '^ERROR' -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $$log 2>/dev/null | cut -c1-160; \
+		fi; \
+	done; \
+	printf 'l32-eco1-bench-sim: %.1f s in all, load %s\n' $$total "$$(cut -d ' ' -f 1-3 /proc/loadavg)"; \
+	echo "l32-eco1-bench-sim: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0
+endef
+
+.PHONY: l32-eco1-bench-sim l32-eco1-bench-sim-selftest $(L32E_BENCH_TARGETS)
+$(L32E_BENCH_DIR)/bench.f: $(L32E_SRC)/.done
+	mkdir -p $(L32E_BENCH_DIR)
+	$(call l32e_bench_list,$(L32E_SRC),$@)
+
+$(L32E_BENCH_TARGETS): l32-eco1-bench-run-%: $(L32E_BENCH_DIR)/bench.f $(L32E_DESIGN)
+	@$(call l32e_bench_run,$<,$*,$(L32E_BENCH_DIR))
+
+l32-eco1-bench-sim: $(L32E_BENCH_TARGETS)
+	test $(words $(L32E_BENCH_RUNS)) -eq 10
+	@$(call l32e_bench_judge,$(L32E_BENCH_DIR),$(L32E_BENCH_RUNS))
+
+# Show that the runs fail on the 2.0 RTL with this bench, whose
+# LOCK_RATIO reads 0 after a core reset, and on the 2.1 RTL with the
+# scheduler's slot read one channel past its array
+# The 2.0 sources are copied anew here, since nothing under the 2.0 build
+# may change.
+L32E_BENCH_FAULTS_DIR := $(L32E_BENCH_DIR)/faults
+L32E_BENCH_INDEX_MESSAGE := rtl/pass_scheduler.sv:419: cfg_slot read at channel
+L32E_BENCH_FAULT_SUMMARY := sed -e 's/^l32-eco1-bench-sim: /l32-eco1-bench-sim-selftest: /' \
+	-e 's/ \([0-9]*\) passed, \([0-9]*\) failed$$/ \1 runs passed and \2 failed on the fault/'
+l32-eco1-bench-sim-selftest: $(L32E_SRC)/.done
+	rm -rf $(L32E_BENCH_FAULTS_DIR) && mkdir -p $(L32E_BENCH_FAULTS_DIR)/on_2.0/src $(L32E_BENCH_FAULTS_DIR)/index/src
+	cp -r rtl tb $(L32E_BENCH_FAULTS_DIR)/on_2.0/src/
+	for patch in $(L32_PATCHES) l32_eco1/lock_ratio_tb.patch; do \
+		patch -p1 --no-backup-if-mismatch -s -d $(L32E_BENCH_FAULTS_DIR)/on_2.0/src < $$patch || exit 1; \
+	done
+	cp -r $(L32E_SRC)/rtl $(L32E_SRC)/tb $(L32E_BENCH_FAULTS_DIR)/index/src/
+	patch -p1 --no-backup-if-mismatch -d $(L32E_BENCH_FAULTS_DIR)/index/src < tests/faults/index_out_of_range.patch
+	$(call l32e_bench_list,$(L32E_BENCH_FAULTS_DIR)/on_2.0/src,$(L32E_BENCH_FAULTS_DIR)/on_2.0/bench.f)
+	$(call l32e_bench_list,$(L32E_BENCH_FAULTS_DIR)/index/src,$(L32E_BENCH_FAULTS_DIR)/index/bench.f)
+	@$(call l32e_bench_run,$(L32E_BENCH_FAULTS_DIR)/on_2.0/bench.f,lock_ratio_reset,$(L32E_BENCH_FAULTS_DIR)/on_2.0)
+	@for run in $(L32E_BENCH_RUNS); do \
+		$(call l32e_bench_run,$(L32E_BENCH_FAULTS_DIR)/index/bench.f,$$run,$(L32E_BENCH_FAULTS_DIR)/index) || exit 1; \
+	done
+	@if ( $(call l32e_bench_judge,$(L32E_BENCH_FAULTS_DIR)/on_2.0,lock_ratio_reset) ) > $(L32E_BENCH_FAULTS_DIR)/on_2.0/judged.txt; then \
+		cat $(L32E_BENCH_FAULTS_DIR)/on_2.0/judged.txt; \
+		echo "l32-eco1-bench-sim-selftest: the 2.0 reset value passed the runs"; exit 1; \
+	fi
+	@$(L32E_BENCH_FAULT_SUMMARY) $(L32E_BENCH_FAULTS_DIR)/on_2.0/judged.txt
+	grep -F -m 1 '$(LOCK_RATIO_READS_ZERO)' $(L32E_BENCH_FAULTS_DIR)/on_2.0/lock_ratio_reset.log
+	@if ( $(call l32e_bench_judge,$(L32E_BENCH_FAULTS_DIR)/index,$(L32E_BENCH_RUNS)) ) > $(L32E_BENCH_FAULTS_DIR)/index/judged.txt; then \
+		cat $(L32E_BENCH_FAULTS_DIR)/index/judged.txt; \
+		echo "l32-eco1-bench-sim-selftest: the slot read past its array passed the runs"; exit 1; \
+	fi
+	@$(L32E_BENCH_FAULT_SUMMARY) $(L32E_BENCH_FAULTS_DIR)/index/judged.txt
+	grep -F -m 1 '$(L32E_BENCH_INDEX_MESSAGE)' $(L32E_BENCH_FAULTS_DIR)/index/*.log
+	@echo "l32-eco1-bench-sim-selftest: both faults failed the runs as they must"
+
+l32-eco1-checks: l32-eco1-bench-sim l32-eco1-bench-sim-selftest
