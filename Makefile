@@ -23,7 +23,12 @@ SRAM_LEFS = $(wildcard $(VIEWS)/sky130_sram_*.lef)
 .PHONY: all views synth floorplan place cts-trial handoff signoff image equivalence \
 	ci ci-flow ci-early ci-floorplan check-floorplan check-floorplan-final check-floorplan-fails clean
 
-all: gds handoff eco-gds eco-handoff lp-gds lp-handoff l32-gds l32-handoff
+all: gds handoff eco-gds eco-handoff lp-gds lp-handoff l32-gds l32-handoff l32-eco1-all
+
+# Release 2.1 after the 2.0 layout it is made on
+.PHONY: l32-eco1-all
+l32-eco1-all: l32-gds
+	$(MAKE) l32-eco1-gds l32-eco1-handoff
 
 include flow/backend.mk
 include flow/eco1.mk
@@ -84,10 +89,12 @@ handoff: $(HANDOFF_FILES)
 	ls -l $(HANDOFF_DIR) $(HANDOFF_DIR)/constraints
 
 # Sign-off of every level, with the project's own checks on each layout
-# Every level is rebuilt, compared with the build of its release
-# (signoff/released_builds.txt) and judged by the sign-off command, since
+# Every level is rebuilt, the released ones compared with the build of
+# their release (signoff/released_builds.txt), and judged by the sign-off
+# command, since
 # the bench is an input of every level's verdict as much as the layout is.
-# A layout that differs from its release fails the target.
+# A layout that differs from its release fails the target. Release 2.1 is
+# made on the 2.0 layout, so its stages run after 2.0's sign-off.
 # The levels run one after the other: three side by side took all 47 GB,
 # and the router's checker of one level was killed for memory.
 # The bench checks (lock_lost at every lane count, the resets faults) run
@@ -109,6 +116,11 @@ signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 	$(MAKE) -j1 -k $(LEVEL_CHECKS_$(level)) || status=1; ) \
 	signoff run signoff/$(TOP)_l32.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	for checks in l32-checks l32-handoff l32-handoff-checks; do \
+		$(MAKE) -j1 -k $$checks || status=1; \
+	done; \
+	$(MAKE) l32-eco1-gds l32-eco1-synth || status=1; \
+	signoff run signoff/$(TOP)_l32_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for checks in l32-eco1-checks l32-eco1-handoff l32-eco1-handoff-checks; do \
 		$(MAKE) -j1 -k $$checks || status=1; \
 	done; \
 	$(MAKE) -j2 -k bench-checks || status=1; \

@@ -28,9 +28,12 @@ $(L32E_SRC)/.done: $(RTL_FILES) $(wildcard tb/*.sv tb/*.svh tb/models/*.sv) $(L3
 # They come from the 2.0 flow; this rule only builds them where they are
 # missing, since a stage of 2.0 that make found out of date would rebuild
 # the released layout.
-L32E_START := $(L32_PNR_DIR)/final.odb $(L32_PNR_DIR)/final.def $(L32_PNR_DIR)/final.gds $(L32_DIR)/views/.done
+L32E_START := $(L32_PNR_DIR)/final.odb $(L32_PNR_DIR)/final.def $(L32_PNR_DIR)/final.gds
 $(L32E_START) &:
 	$(MAKE) l32-gds
+
+$(L32_DIR)/views/.done:
+	$(MAKE) $(L32_FLAGS) views
 
 # Synthesis of the patched RTL, the reference for the routed netlist
 .PHONY: l32-eco1-synth
@@ -171,6 +174,11 @@ l32-eco1-check-clock-tree: $(L32E_PNR_DIR)/final.done
 
 l32-eco1-scan-sim: $(L32E_PNR_DIR)/final.done
 	$(MAKE) scan-sim NETLIST=$(L32E_PNR_DIR)/final.v SIM_DIR=$(L32E_DIR)/sim
+
+# Unknown outputs after reset on the patched RTL alone, for CI
+.PHONY: l32-eco1-xcheck-rtl
+l32-eco1-xcheck-rtl: $(L32E_SRC)/.done
+	$(MAKE) xcheck-rtl XCHECK_RTL="$(L32E_RTL_FILES)" SIM_DIR=$(L32E_DIR)/sim
 
 # Unknown outputs after reset, on the patched RTL and on the routed netlist
 l32-eco1-xcheck: $(L32E_PNR_DIR)/final.done $(L32E_SRC)/.done

@@ -85,6 +85,8 @@ l32_sources_ok=0
 step eco_sources make eco-sources && eco_sources_ok=1
 step lp_sources make lp-sources && lp_sources_ok=1
 step l32_sources make l32-sources && l32_sources_ok=1
+l32e_sources_ok=0
+step l32_eco1_sources make l32-eco1-sources && l32e_sources_ok=1
 start_step signoff signoff run "signoff/$top.toml" --only lock,design,bench,coverage,mutants --out "$ci_build/signoff" -j "$half"
 start_step index_checks make BUILD_DIR="$ci_build" THREADS=2 index-checks index-checks-bench
 if [ $eco_sources_ok -eq 1 ]; then
@@ -99,9 +101,13 @@ else
     skipped eco_signoff "the patched sources"
 fi
 
-# Releases 1.2 and 2.0 on their patched sources: sign-off of the sources
-# and bench, and every bench run in the four-state simulator with its
-# self-test, side by side
+# Releases 1.2, 2.0 and 2.1 on their patched sources: sign-off of the
+# sources and bench, and every bench run in the four-state simulator with
+# its self-test, side by side
+if [ $l32e_sources_ok -eq 1 ]; then
+    start_step l32_eco1_signoff signoff run "signoff/${top}_l32_eco1.toml" --only lock,design,bench,coverage,mutants \
+        --out "$ci_build/signoff-l32-eco1" -j "$half"
+fi
 if [ $lp_sources_ok -eq 1 ]; then
     start_step lp_signoff signoff run "signoff/${top}_lp.toml" --only lock,design,bench,coverage,mutants \
         --out "$ci_build/signoff-lp" -j "$half"
@@ -123,6 +129,14 @@ if [ $l32_sources_ok -eq 1 ]; then
 else
     skipped l32_signoff "the patched sources"
     skipped l32_bench_sim "the patched sources"
+fi
+
+if [ $l32e_sources_ok -eq 1 ]; then
+    finish_step l32_eco1_signoff
+    step lock_ratio_cases make lock-ratio-cases-check lock-ratio-cases-check-selftest
+else
+    skipped l32_eco1_signoff "the patched sources"
+    skipped lock_ratio_cases "the patched sources"
 fi
 
 # Bench checks: lock_lost at 32 lanes with its count of landed probes and
@@ -179,7 +193,15 @@ else
     skipped l32_early "release 2.0's netlist"
 fi
 
-# Unknown outputs after reset on the RTL of the four levels
+# Release 2.1's synthesized netlist and its early sign-off
+if [ $l32e_sources_ok -eq 1 ] && step l32_eco1_synth make THREADS="$threads" l32-eco1-synth; then
+    step l32_eco1_early signoff run "signoff/${top}_l32_eco1.toml" --early build/l32_eco1/synth/$top.v \
+        --out "$ci_build/signoff-l32-eco1-early" -j "$threads"
+else
+    skipped l32_eco1_early "release 2.1's netlist"
+fi
+
+# Unknown outputs after reset on the RTL of the five levels
 step xcheck make BUILD_DIR="$ci_build" xcheck-rtl
 if [ $eco_sources_ok -eq 1 ]; then
     step eco_xcheck make BUILD_DIR="$ci_build" eco-xcheck-rtl
@@ -195,6 +217,11 @@ if [ $l32_sources_ok -eq 1 ]; then
     step l32_xcheck make BUILD_DIR="$ci_build" l32-xcheck-rtl
 else
     skipped l32_xcheck "the patched sources"
+fi
+if [ $l32e_sources_ok -eq 1 ]; then
+    step l32_eco1_xcheck make BUILD_DIR="$ci_build" l32-eco1-xcheck-rtl
+else
+    skipped l32_eco1_xcheck "the patched sources"
 fi
 
 if [ $failed -gt 0 ]; then
