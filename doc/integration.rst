@@ -157,6 +157,13 @@ constraints bound to 12 ns:
 Take the hand-off constraints, timing models and SPEF of 2.0 with its own
 GDS.
 
+Releases 1.2 and 2.0 are signed off on the revised testbench: the whole run
+from a clean checkout of commit 16a28ea (runs/signoff-rev2.rst) rebuilt
+every layout byte for byte as released and gave ``SIGNOFF PASS`` at all
+four levels, with coverage of 99.92% of lines and 99.79% of branches and 29
+of 30 mutants (19 of 20 in control logic) at 1.2 and 2.0. The figures in
+these notes are those of the released builds and stand unchanged.
+
 Release 2.1
 -----------
 
@@ -1048,6 +1055,8 @@ Open items
 The whole sign-off run on the build of commit a3d62fd passed every check
 of the sign-off command and every project check, the release bars of the
 sign-off command passed on it, and nothing is held open against it. The
+same holds for releases 1.1, 1.2 and 2.0 in the whole run from a clean
+checkout of commit 16a28ea. The
 hand-off checks (``make check-handoff-timing``, ``check-handoff-sdc``,
 ``check-models`` and their self-tests) passed on its hand-off files. What
 remains is a limit of the data:

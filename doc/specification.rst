@@ -1180,6 +1180,13 @@ over the rows, placed and fixed before global placement. Each cluster's
 with its data tied low and its reset held released. The rows within 35 um
 of the south edge take no cluster (run record Release 2.0 layout, Attempts).
 
+Releases 1.2 and 2.0 were signed off on the revised testbench in the whole
+run from a clean checkout of commit 16a28ea (run record Whole sign-off run
+on the revised testbench): ``SIGNOFF PASS`` at every level, with every
+layout equal to its release, and the cycle figures above measured again
+(``EPOCH_CYCLES`` 37,760 at 24 lanes and 38,030 at 32, ``FILTER_CYCLES``
+7,746).
+
 Release 2.1: lock-test default
 ------------------------------
 
