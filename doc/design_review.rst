@@ -507,13 +507,15 @@ Bench revision 2
 
 The Bench revision 2 section of the plan (a revised sign-off bench on which
 releases 1.2 and 2.0 can be signed off) was read against the requirements,
-the sign-off command's rules for a bench and its lock, the locked bench and
-its ``lock_lost`` patch, the sign-off configurations, the pending list and
-the 1.2 and 2.0 run records. The model-run tasks, the case runner, the
+the sign-off command's rules for a bench, the earlier bench and its
+``lock_lost`` patch, the sign-off configurations, the pending list and the
+1.2 and 2.0 run records. The model-run tasks, the case runner, the
 sample driver, the APB map tests, the index checks, the RTL and the digest
 script were not read in detail for the findings, and nothing was run for
-them. The revised bench stands in ``bench_rev2/`` at the paths it will take,
-and its runs are recorded in runs/bench-rev2.rst.
+them. The revised bench was run at every level on a copy of the tree
+before it replaced the earlier bench in ``tb/`` and
+``eco/lock_lost_tb.patch``. Those runs are recorded in runs/bench-rev2.rst,
+and the whole run on the revised bench in runs/signoff-rev2.rst.
 
 .. list-table::
    :header-rows: 1
@@ -531,8 +533,9 @@ and its runs are recorded in runs/bench-rev2.rst.
      - serious
      - ``make signoff`` compares every level's layout with its release and
        judges all four levels through the sign-off command.
-     - the whole run from a clean checkout once the lock has taken the
-       revision (not run yet)
+     - the whole run from a clean checkout of commit 16a28ea, with
+       ``SIGNOFF PASS`` at all four levels and every layout equal to its
+       release (runs/signoff-rev2.rst)
    * - BR2-2
      - Trigger indices move with every RTL or bench change, so a wait on
        an event control can fall into the bits that the Verilator build
@@ -541,8 +544,8 @@ and its runs are recorded in runs/bench-rev2.rst.
      - The bench's threads wait on timed delays from its clock generator
        and test their conditions on those steps. The event controls that
        stay are listed in the bench README with their reasons.
-     - every run at every level in Verilator (``make bench-rev2``); each
-       fault's run and message in runs/bench-rev2.rst
+     - every run at every level in Verilator, on the copy of the tree and
+       in the whole run; each fault's run and message in runs/bench-rev2.rst
    * - BR2-3
      - Counting only the words taken after the core reset lets a packet
        that completed before the reset pass, and a hold set one poll late
@@ -553,22 +556,104 @@ and its runs are recorded in runs/bench-rev2.rst.
        fails unless the packet is partly taken when ``core_rst_n`` falls,
        in ``resets`` and in ``lock_lost``.
      - gatesim's three random starts and all ones at every level;
-       ``make bench-rev2-hold-late`` and ``make bench-rev2-word-after-reset``
+       ``make hold-late`` and ``make word-after-reset``
    * - BR2-4
-     - The staged groups left out the design check, and no run time was
-       asked for against the command's 40 seconds.
+     - The runs on the copy of the tree left out the design check, and no
+       run time was asked for against the command's 40 seconds.
      - moderate
-     - The design group joins the staged groups, and each level's Verilator
-       time is recorded with the machine's load.
-     - the design group of ``make bench-rev2`` at every level; the time
-       table in runs/bench-rev2.rst
+     - The design group joins those runs, and each level's Verilator time
+       is recorded with the machine's load.
+     - the design group at every level on the copy and in the whole run;
+       the time table in runs/bench-rev2.rst
    * - BR2-5
      - Only 24 and 32 lanes were to be shown, while 30 lanes, with a drift
        of 0.404 ns a detection, is the hardest.
      - moderate
      - ``lock_lost`` and its clear-wins fault run on scratch builds at 24,
        26, 28, 30 and 32 lanes.
-     - ``make bench-rev2-lanes``, with the counts of landed probes
+     - ``make lock-lost-lanes``, with the counts of landed probes
+
+Release 2.1
+-----------
+
+The Release 2.1 section of the plan (a safe lock-test default, made in
+metal on the 2.0 layout) was read against the requirements, the sign-off
+command's frozen, equivalence, function and layout rules, the kit's
+slow-corner Liberty and technology LEF, the flow platform's wire RC and the
+simulator's reset defaults. The findings were worked with a Monte Carlo run
+of the lock test on noise, not on the project's RTL or database, so the
+transition figures assume drive-2 spares and ``sdfrtp`` flip-flops. The
+plan was corrected for each finding before the patch was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21-0
+     - With ``LOCK_RATIO`` at its reset value 0, the lock test passes any
+       peak above zero, so between a core reset and the host's first write
+       of ``LOCK_RATIO`` a detection on noise alone is declared locked,
+       sets the channel's new-measurement flag and reaches the filter.
+     - serious
+     - ``LOCK_RATIO`` resets to 0xFF from release 2.1.
+     - run ``lock_ratio_reset``, which fails on the 2.0 RTL
+       (``make lock-ratio-on-2.0``) and passes on the 2.1 RTL
+   * - R21-1
+     - An access in the first ``pclk`` cycle after the core reset ends
+       completes with ``pslverr``, since the in-reset status is still
+       high, so a read of 0xFF there fails a correct design. The simulator
+       starts every variable at 0, which is the stored-inverted reset
+       state, so a later read gives 0xFF whether the reset acts or not.
+     - serious
+     - The run writes 0x5A, asserts ``core_rst_n`` alone, expects
+       ``pslverr`` with no effect in the first cycle after, then reads
+       until an access completes and expects 0xFF.
+     - run ``lock_ratio_reset``; faults ``lock_ratio_reset_zero`` and
+       ``lock_ratio_no_reset``
+   * - R21-2
+     - At ss a drive-2 NOR2, XOR2 or A21OI reaches the 1.0 ns transition
+       limit at 51 to 57 fF, and 420 um of met2 is 57 fF. A flip-flop's Q
+       with a 420 um branch reaches about 1.04 ns. A metal-only change can
+       neither resize nor buffer.
+     - serious
+     - The spare mapping is load-aware (about 45 fF for those gates,
+       120 fF for inverters and NAND2s, a cluster's buffer on a longer
+       leg), and setup, transition and capacitance at ss aged and hold at
+       ff are read from the planned routes before detailed routing.
+     - ``l32_eco1/spare_map.csv``; the pre-route report of the ECO stage;
+       sign-off electrical and slack
+   * - R21-3
+     - The plan's false-lock figure, ``96 e^-15.94`` = 1.15e-5 a
+       detection, was 3.3 times low against the exact test.
+     - moderate
+     - The specification derives the exact figure, 3.8e-5 a detection at
+       32 lanes for 1 ms sums with independent cells, and rests the
+       default's safety on sums of 2 ms or longer (about 4e-10).
+     - specification, Release 2.1; ``model/false_lock.py``
+   * - R21-4
+     - A NAND2 or XOR2 inverts only with its other input high, a NOR2 only
+       with it low and an A21OI through B1 only with A1 and A2 low. On the
+       wrong tie the gate is a constant or a buffer, found only by
+       equivalence after routing.
+     - moderate
+     - The mapping reads each spare's ties and re-ties an input in metal
+       from the cluster's ``conb_1`` where needed, counting those nets.
+     - ``l32_eco1/spare_map.csv``; equivalence of the routed netlist with
+       the resynthesized patched RTL
+   * - R21-5
+     - With unchanged nets held as special wiring, the router keeps only
+       the table spacing against the trunk's double spacing on met4 and
+       met5, and antenna fixes went to a higher layer, so an ECO segment
+       could break the trunk rule.
+     - moderate
+     - ECO nets are routed on met1 to met3 only, antenna fixes stay within
+       them or use another spare, and ``[frozen]`` keeps via3 to met5.
+     - sign-off frozen check; the trunk check on the 2.1 layout
 
 Release 1.0 findings
 --------------------
