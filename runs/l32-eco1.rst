@@ -137,7 +137,7 @@ Sign-off groups so far
 ----------------------
 
 The level has not had a whole run of the sign-off command yet. On the build
-of the ECO stages at four threads, three runs of some groups, each with its
+of the ECO stages at four threads, four runs of some groups, each with its
 own output folder, gave:
 
 - frozen, goals, equiv, rtl, structure, routing, antenna, placement,
@@ -156,9 +156,12 @@ own output folder, gave:
   bench as they must (the two new ones in run ``resets``, which checks the
   reset values, "read 0044 LOCK_RATIO after core_rst_n: 00000000, expected
   000000ff" and "000000c0").
+- size, crossings, macros, grid, ir, drc, lvs, corners, parasitics, sdc,
+  constrained and exceptions: all 12 passed.
 
-DRC, LVS, IR, the port and crossing checks and the record were not run on
-this level yet.
+Every group of the sign-off command has so passed on this build in one of
+these runs, goals with the bench's cycle figures aside, which no run
+judged together. The record group was not run.
 
 What remains
 ------------
