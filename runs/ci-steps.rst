@@ -166,6 +166,13 @@ bench, and take as long as those of 1.0 and 1.1. The bench checks took
     ci: step bench_checks passed in 999 s
     ci: 27 passed, 0 failed
 
+Commit 969a9ac then added release 2.1's steps: its sources, its sign-off of
+lock, design, bench, coverage and mutants beside 1.2 and 2.0, the check of
+the ``lock_ratio_reset`` cases with its self-test, its synthesis with the
+early sign-off, and unknown outputs after reset on its RTL. Each was run
+alone on the same tree (the sign-off groups through a run of the level's
+groups, which passed); ``.ci/run`` has not been timed with them.
+
 CI is far over its 20-minute aim. The mutant runs of the four levels take
 most of it, and are kept, since they are the only check of the bench's
 strength on every landing.
