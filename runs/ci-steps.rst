@@ -170,8 +170,11 @@ Commit 969a9ac then added release 2.1's steps: its sources, its sign-off of
 lock, design, bench, coverage and mutants beside 1.2 and 2.0, the check of
 the ``lock_ratio_reset`` cases with its self-test, its synthesis with the
 early sign-off, and unknown outputs after reset on its RTL. Each was run
-alone on the same tree (the sign-off groups through a run of the level's
-groups, which passed); ``.ci/run`` has not been timed with them.
+alone on the same tree first. Then ``.ci/run`` from a clean worktree of
+commit 6484801, with an empty home and ``THREADS=4`` on a quiet machine,
+passed all 33 steps in 1 h 13 min 41 s, its largest process 2.6 GB
+(``ci: 33 passed, 0 failed``; sign-off steps 968, 1512, 1527 and 1811 s at
+1.0, 1.1, 2.0 and 2.1, bench checks 837 s).
 
 CI is far over its 20-minute aim. The mutant runs of the four levels take
 most of it, and are kept, since they are the only check of the bench's
