@@ -103,6 +103,10 @@ handoff: $(HANDOFF_FILES)
 # fails if any part does.
 # The checks run one at a time, because the hand-off and its checks share
 # a sign-off output folder.
+# SIGNOFF_JOBS sets the sign-off command's cores apart from THREADS, which
+# stays pinned for the layouts; the levels are signed off one at a time,
+# with nothing else running, and the command's draws follow its seed.
+SIGNOFF_JOBS ?= $(THREADS)
 RELEASED_LEVELS := $(TOP) $(TOP)_eco1 $(TOP)_lp
 LEVEL_CHECKS_$(TOP) := check-trunk check-clock-tree scan-sim xcheck check-floorplan-final index-checks-bench
 LEVEL_CHECKS_$(TOP)_eco1 := eco-checks
@@ -112,14 +116,14 @@ signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 	$(foreach level,$(RELEASED_LEVELS) $(TOP)_l32,\
 	python3 scripts/layout_digest.py --check signoff/released_builds.txt --level $(level) || status=1; ) \
 	$(foreach level,$(RELEASED_LEVELS),\
-	signoff run signoff/$(level).toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(level).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -j1 -k $(LEVEL_CHECKS_$(level)) || status=1; ) \
-	signoff run signoff/$(TOP)_l32.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_l32.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for checks in l32-checks l32-handoff l32-handoff-checks; do \
 		$(MAKE) -j1 -k $$checks || status=1; \
 	done; \
 	$(MAKE) l32-eco1-gds l32-eco1-synth || status=1; \
-	signoff run signoff/$(TOP)_l32_eco1.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/$(TOP)_l32_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for checks in l32-eco1-checks l32-eco1-handoff l32-eco1-handoff-checks; do \
 		$(MAKE) -j1 -k $$checks || status=1; \
 	done; \
