@@ -133,10 +133,10 @@ patched RTL (equivalent). The hand-off views pass the checks of 2.0, their
 slacks equal to sign-off's slack group, and the 2.1 LEF equals 2.0's pin
 for pin; only the order of the two supply pins differs.
 
-Sign-off groups so far
-----------------------
+Sign-off groups on the four-thread build
+----------------------------------------
 
-The level has not had a whole run of the sign-off command yet. On the build
+Before the whole run, on the build
 of the ECO stages at four threads, four runs of some groups, each with its
 own output folder, gave:
 
@@ -163,13 +163,22 @@ Every group of the sign-off command has so passed on this build in one of
 these runs, goals with the bench's cycle figures aside, which no run
 judged together. The record group was not run.
 
-What remains
-------------
+Whole run and release
+---------------------
 
-- One whole run of ``make signoff`` from a clean checkout that judges all
-  five levels, then the release bars of ``vector_tracker_l32_eco1``. The
-  ECO stages were built here at four threads; the whole run builds them at
-  its own pinned thread count.
-- Five flip-flop output nets and ``net4024`` keep open stubs of their 2.0
-  wiring on met4, which the frozen layers forbid removing. The sign-off
-  routing and antenna checks pass with them.
+The whole run from a clean checkout of 7c81ee2 (``runs/signoff-l32-eco1.rst``)
+built these stages at eight threads after 2.0's sign-off. The routed
+layout passed the route stage's own checks as at four threads: no router
+violation on the routed nets, no antenna violation on the joined layout
+(the scratch route, where kept nets lie open, listed ``net9816`` as it had
+listed ``net4024`` before; the finish stage's check on the joined layout
+found none), and 37 nets routed with the 56,023 other net entries equal to
+2.0's. Setup +0.786 ns and hold +0.077 ns came out as on the four-thread
+build. The level was signed off in that run::
+
+    SIGNOFF PASS vector_tracker_l32_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+Its figures beside 2.0's are in that record. Five flip-flop output nets and
+``net4024`` keep open stubs of their 2.0 wiring on met4, which the frozen
+layers forbid removing; the sign-off routing and antenna checks pass with
+them.

@@ -52,3 +52,4 @@ l32 layout 3,2026-12-21,"routed with no cluster in the south strip (95 clusters)
 signoff-l32,2026-12-21,"whole sign-off from a clean checkout of 32013ce (1.0, 1.1 and 1.2 rebuilt byte for byte and kept; 2.0 SIGNOFF OPEN on the Verilator hang and the earlier bench's lock_lost and resets race; every project check passes but the four-state lock_lost run)",0.785,0.00,0.077,0,"0 router violations, 0 DRC markers",611236
 signoff-rev2,2026-12-22,"whole sign-off from a clean checkout of 16a28ea on the revised testbench (all four layouts rebuilt byte for byte; SIGNOFF PASS at 1.0, 1.1, 1.2 and 2.0; every project check passed; figures of 2.0)",0.785,0.00,0.077,0,"0 router violations, 0 DRC markers",611236
 l32-eco1 metal ECO,2026-12-22,"release 2.1 on the 2.0 routed database at four threads: 16 spares reconnected, 37 nets rerouted on met1 to met3, no cell changed (slacks from a partial sign-off; not signed off)",0.786,0.00,0.077,0,"0 router violations",611236
+signoff-l32-eco1,2026-12-22,"whole sign-off from a clean checkout of 7c81ee2 (1.0 to 2.0 rebuilt byte for byte; the 2.1 ECO built at eight threads; SIGNOFF PASS at all five levels; every project check passed; figures of 2.1)",0.786,0.00,0.077,0,"0 router violations, 0 DRC markers",611236

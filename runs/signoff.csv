@@ -47,6 +47,22 @@ vector_tracker_l32,setup_slack_ns,0.784638
 vector_tracker_l32,synth_cells,40179
 vector_tracker_l32,timed_endpoints,45711
 vector_tracker_l32,wire_length_um,4.09467e+06
+vector_tracker_l32_eco1,bench_epoch_cycles,38030
+vector_tracker_l32_eco1,bench_filter_cycles,7746
+vector_tracker_l32_eco1,bench_pass_cycles,1056
+vector_tracker_l32_eco1,cell_area_um2,611236
+vector_tracker_l32_eco1,core_area_um2,6.47825e+06
+vector_tracker_l32_eco1,die_area_um2,6.58858e+06
+vector_tracker_l32_eco1,excepted_endpoints,3420
+vector_tracker_l32_eco1,exceptions,8
+vector_tracker_l32_eco1,hold_slack_ns,0.076917
+vector_tracker_l32_eco1,max_delays_ns,12
+vector_tracker_l32_eco1,period_ns,12.658
+vector_tracker_l32_eco1,power_mw,95.1346
+vector_tracker_l32_eco1,setup_slack_ns,0.786173
+vector_tracker_l32_eco1,synth_cells,39467
+vector_tracker_l32_eco1,timed_endpoints,45711
+vector_tracker_l32_eco1,wire_length_um,4.09892e+06
 vector_tracker_lp,bench_epoch_cycles,37760
 vector_tracker_lp,bench_filter_cycles,7746
 vector_tracker_lp,bench_pass_cycles,1048
