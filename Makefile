@@ -94,7 +94,8 @@ handoff: $(HANDOFF_FILES)
 # command, since
 # the bench is an input of every level's verdict as much as the layout is.
 # A layout that differs from its release fails the target. Release 2.1 is
-# made on the 2.0 layout, so its stages run after 2.0's sign-off.
+# made on the 2.0 layout, so its stages run after 2.0's sign-off, and its
+# build is compared with its release once made.
 # The levels run one after the other: three side by side took all 47 GB,
 # and the router's checker of one level was killed for memory.
 # The bench checks (lock_lost at every lane count, the resets faults) run
@@ -123,6 +124,7 @@ signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 		$(MAKE) -j1 -k $$checks || status=1; \
 	done; \
 	$(MAKE) l32-eco1-gds l32-eco1-synth || status=1; \
+	python3 scripts/layout_digest.py --check signoff/released_builds.txt --level $(TOP)_l32_eco1 || status=1; \
 	signoff run signoff/$(TOP)_l32_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for checks in l32-eco1-checks l32-eco1-handoff l32-eco1-handoff-checks; do \
 		$(MAKE) -j1 -k $$checks || status=1; \

@@ -1,17 +1,18 @@
 Releases
 ========
 
-vector_tracker has four releases, each a level of its own in the sign-off
+vector_tracker has five releases, each a level of its own in the sign-off
 configuration: ``vector_tracker`` (1.0), ``vector_tracker_eco1`` (1.1),
-``vector_tracker_lp`` (1.2) and ``vector_tracker_l32`` (2.0). Each later
-release is a patch on a copy of the sources of the one before, so one
-checkout builds all four. ``make signoff`` rebuilds every layout, compares
-it with the digests of its released build in
-``signoff/released_builds.txt`` and judges every level. The whole run from
-a clean checkout of commit 16a28ea found every layout equal to its released
-build (``layout_digest: PASS, 4 files equal the released builds`` at each
-level) and signed off all four levels on the revised testbench
-(``runs/signoff-rev2.rst``). The figures of each release are in the README's table
+``vector_tracker_lp`` (1.2), ``vector_tracker_l32`` (2.0) and
+``vector_tracker_l32_eco1`` (2.1). Each later release is a patch on a copy
+of the sources of the one before, so one checkout builds all five.
+``make signoff`` rebuilds every layout, compares it with the digests of its
+released build in ``signoff/released_builds.txt`` and judges every level.
+The whole run from a clean checkout of commit 16a28ea found every layout
+equal to its released build and signed off 1.0 to 2.0 on the revised
+testbench (``runs/signoff-rev2.rst``). The whole run from a clean checkout
+of commit 7c81ee2 did the same for those four, built release 2.1 and
+signed off all five levels (``runs/signoff-l32-eco1.rst``). The figures of each release are in the README's table
 of targets, and the run records named below hold the reports.
 
 Release 1.0
@@ -473,24 +474,30 @@ balancing stage ended at 0.521 ns of skew, short of its own 0.5 ns goal,
 with 567 delay cells (2.36 mW), and hold repair added 570 buffers by the
 same cause as at 1.2. The trunk needed two repair rounds.
 
-Release 2.1, not yet released
------------------------------
+Release 2.1
+-----------
 
-Release 2.1 resets ``LOCK_RATIO`` to 0xFF, so that no detection on noise
-alone passes its lock test before you write the ratio (specification,
-Release 2.1). It is made in metal on the routed 2.0 layout with 16 of its
-spare cells, in the level ``vector_tracker_l32_eco1``. The change was first
-shown as a failing run: the new bench run ``lock_ratio_reset`` fails on the
-2.0 RTL for the reset value (``make lock-ratio-on-2.0``).
+Release 2.1 is the commit titled "Release 2.1". It resets ``LOCK_RATIO`` to 0xFF, so that no
+detection on noise alone passes its lock test before you write the ratio
+(specification, Release 2.1). It is made in metal on the routed 2.0 layout
+with 16 of its spare cells, in the level ``vector_tracker_l32_eco1``. The
+change was first shown as a failing run: the new bench run
+``lock_ratio_reset`` fails on the 2.0 RTL for the reset value (``make
+lock-ratio-on-2.0``). Its layout, netlist and GDS are those of the build of
+commit 7c81ee2 in the whole run from a clean checkout
+(``runs/signoff-l32-eco1.rst``), recorded in
+``signoff/released_builds.txt``; up to the release the commits after
+7c81ee2 changed documents, run records, the digest list and the digest
+check in ``make signoff``.
 
 .. image:: layout_l32_eco1.png
    :width: 600
    :alt: the 2.0 layout with the changed nets of release 2.1
 
-The picture (``make l32-eco1-image``) shows the 37 changed nets on the 2.0
-layout, write data side in cyan, flip-flop output side in magenta and tie
-nets in orange, and the 16 spares used in clusters 058, 059 and 066, with
-a window around them.
+The picture (``make l32-eco1-image``, build of 7c81ee2) shows the 37
+changed nets on the 2.0 layout, write data side in cyan, flip-flop output
+side in magenta and tie nets in orange, and the 16 spares used in clusters
+058, 059 and 066, with a window around them.
 
 Its stages are ``make l32-eco1-sources`` (the 2.0 sources with the patches
 in ``l32_eco1/``), ``l32-eco1-synth``, ``l32-eco1-map`` (the spare map,
@@ -502,11 +509,40 @@ the 2.0 and 2.1 streams layer by layer, and ``make l32-eco1-handoff`` and
 ``l32-eco1-handoff-checks`` write and check its hand-off, with the spare
 list marking the spares used and the LEF compared with 2.0's.
 
-On a build of those stages at four threads, every project check passed,
-only mcon, met1, via, met2, via2 and met3 changed, and every group of the
-sign-off command passed in one of four runs of some groups, with no cell added, removed, moved or
-resized and 37 nets rerouted of at most 74 (``runs/l32-eco1.rst``). The
-level has not yet been judged in a whole run, so it is not signed off.
+The whole run from a clean checkout of 7c81ee2 built the stages at eight
+threads after 2.0's sign-off and gave::
+
+    SIGNOFF PASS vector_tracker_l32_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+with its goals met: 0 cells added, removed, moved and resized, 37 nets
+rerouted (at most 74) and 95.135 mW (at most 100), and the frozen check
+finding no change to the 2.0 layout's ports, pins, pin order, outline, base
+layers, clock tree or via3 to met5. Setup at ss aged is +0.979 ns in
+functional mode and +0.786 ns in shift mode, hold +0.077 ns at ff, as at
+2.0 within 0.001 ns; coverage, mutants and the clock tree are those of
+2.0. Every project check passed, and only mcon, met1, via, met2, via2 and
+met3 change in the GDS.
+
+The release bars, ``signoff run signoff/vector_tracker_l32_eco1.toml
+--release``, then passed on that build with the recorded figures
+matched::
+
+    SIGNOFF PASS vector_tracker_l32_eco1: 32 passed; not applicable: rebuilt, levels
+
+The hand-off (``build/l32_eco1/handoff/``) holds the GDS, the LEF, Liberty
+at ss aged and ff (each corner written in a run of its own), the
+netlist, SPEF and the SDC of each mode, with the spare list marking the 16
+spares used. The LEF equals 2.0's pin for pin; only the order of the two
+supply pins differs.
+
+Release 2.1 has two weaknesses that are not failures. Five flip-flop output
+nets and ``net4024`` keep stubs of their 2.0 wiring that reach met4 and end
+open, since the frozen layers forbid removing them; sign-off's routing and
+antenna checks pass. The bench's ten runs took 43.6 s of Verilator time in
+the loaded whole run, over the 40 s that the sign-off command notes as slow
+for gatesim and mutants (22.1 s alone). The spare map, the planned and
+routed figures of the changed nets and what failed on the way are in
+``runs/l32-eco1.rst``.
 
 Testbench faults of releases 1.2 and 2.0
 ----------------------------------------
