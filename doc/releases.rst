@@ -477,7 +477,7 @@ same cause as at 1.2. The trunk needed two repair rounds.
 Release 2.1
 -----------
 
-Release 2.1 is the commit titled "Release 2.1". It resets ``LOCK_RATIO`` to 0xFF, so that no
+Release 2.1 is commit 27b4fc3. It resets ``LOCK_RATIO`` to 0xFF, so that no
 detection on noise alone passes its lock test before you write the ratio
 (specification, Release 2.1). It is made in metal on the routed 2.0 layout
 with 16 of its spare cells, in the level ``vector_tracker_l32_eco1``. The
