@@ -672,7 +672,10 @@ routing rule. The constraints limit every clock path inside the block to
 
 The three clocks are asynchronous to each other. Every crossing inside
 the block is synchronised, so no timing relation between them is needed at
-the chip level.
+the chip level. ``sample_clk`` must stay within 10% of 4.092 MHz (with
+``core_clk`` at 79 MHz), so that every block arrives after the previous
+epoch's work is complete. Only above that range is a block toggle held
+(vector_tracker specification, Epoch schedule).
 
 Resets
 ------
@@ -684,10 +687,13 @@ in this order:
 
 1. Assert ``core_rst_n``, ``presetn`` and ``sample_rst_n`` while the clocks
    start.
-2. Release ``sample_rst_n`` before ``core_rst_n``. A sample-domain reset
-   that the core sees after its own release makes the first epoch report a
-   time-base break (vector_tracker specification, Block interval and
-   time-base break). ``presetn`` can be released at any time.
+2. Release ``sample_rst_n`` at least three ``sample_clk`` cycles (about
+   0.75 us) before ``core_rst_n``. The sample-in-reset status falls at the
+   third ``sample_clk`` edge after the release and reaches the core two
+   cycles later, and a status that the core sees after its own release
+   makes the first epoch report a time-base break (vector_tracker
+   specification, Block interval and time-base break). A lead of 300 ns
+   gives that break. ``presetn`` can be released at any time.
 3. Wait for the core's in-reset status to fall before the first APB
    transfer, a few ``pclk`` cycles after ``core_rst_n`` is released. Until
    then a transfer completes with ``pslverr`` (vector_tracker interface,
@@ -708,7 +714,9 @@ description is in the vector_tracker specification, Clocks and resets:
    * - ``core_rst_n``
      - The core registers return to their reset values, ``result_valid``
        falls and a packet in the FIFO or being sent is dropped. APB
-       transfers complete at once with ``pslverr``. The capture goes on,
+       transfers complete at once with ``pslverr``. A write that the reset
+       interrupts completes with ``pslverr``, and a memory word that it
+       wrote may already hold the new value. The capture goes on,
        and after release the core waits for the next complete block.
    * - ``presetn``
      - The APB front end returns to idle, and ``pready`` and ``pslverr``

@@ -33,7 +33,7 @@ Ports
      - 1
      -
      - west
-     - sample clock, 4.092 MHz
+     - sample clock, 4.092 MHz within 10% (with ``core_clk`` at 79 MHz)
    * - ``sample_rst_n``
      - in
      - 1
@@ -162,6 +162,9 @@ A transfer completes with ``pslverr`` 1 and no effect in these cases:
 * an access to the covariance window while ``STATUS.FILTER_BUSY`` is 1,
 * a write to a code slot that an enabled channel points at.
 
+A write that a core reset interrupts completes with ``pslverr``; a memory
+word that it wrote may already hold the new value.
+
 A write to a read-only register completes without error and has no effect.
 ``pstrb`` selects the bytes written to a register or a grid or covariance
 word. A code-store write stores ``pwdata[7:0]`` if ``pstrb[0]`` is 1.
@@ -178,7 +181,8 @@ Address map
      - registers
    * - 0x2000 to 0x3FFF
      - code store: byte k (0 to 127) of slot s (0 to 15) at
-       ``0x2000 + 4 * (128*s + k)``, one byte a word in bits 7:0
+       ``0x2000 + 4 * (128*s + k)``, one byte a word in bits 7:0, bits
+       31:8 read 0
    * - 0x4000 to 0x67FF
      - grid word n (0 to 2,559) at ``0x4000 + 4*n``
    * - 0x8000 to 0x83FF
@@ -211,7 +215,12 @@ reset alone changes none of them.
      - ``CTRL``
      - RW
      - 0 ``RUN``, 1 ``CAPTURE`` (reset value 1), 2 ``FILTER_EN`` (reads 1
-       while the filter is enabled or an enable is pending)
+       while the filter is enabled or an enable is pending). ``RUN``
+       cleared during an epoch lets the epoch finish (passes, detections
+       and filter), drops a held toggle and starts no further epoch. Keep
+       ``CAPTURE`` at 0 for at least two ``sample_clk`` cycles (0.5 us) to
+       restart the capture. ``FILTER_EN`` written 1 while it reads 1
+       changes nothing (no restart).
    * - 0x08
      - ``STATUS``
      - RO, bit 1 W1C
@@ -261,7 +270,8 @@ reset alone changes none of them.
    * - 0x60
      - ``INTERVAL``
      - RO
-     - last block interval in core cycles, saturating
+     - last block interval in core cycles, saturating. The first value
+       after a core reset counts from the reset's release.
    * - 0x64
      - ``PASS_CYCLES``
      - RO
@@ -346,7 +356,8 @@ Result packets
        raised in the run (NX, UF, OF, NV from bit 17 down), 7:0 epoch
      - 1 ``FILTER_CYCLES``
 
-``result_last`` is 1 on the last word of each packet.
+``result_last`` is 1 on the last word of each packet. Unlisted bits of
+packet words are 0.
 
 Where requests meet
 -------------------
@@ -373,11 +384,24 @@ Where requests meet
    * - host write to a code slot that an enabled channel points at
      - completes with ``pslverr`` and no effect; reads are always served
    * - host write of ``CTRL.FILTER_EN`` during an epoch
-     - takes effect at the next epoch start, which restarts all sums
-   * - host write of ``CHAN_CFG`` during an epoch
-     - the slot is taken at each pass start and ``NONCOH`` at each
-       channel's last pass; a change in mid-pass takes effect at the next
-       pass
+     - an enable takes effect at the next epoch start, which restarts all
+       sums; a disable acts at once (a run already started finishes, and
+       no further run starts)
+   * - host write of ``CHAN_CFG``, ``CHAN_EN`` or ``BIN_STEP`` during an
+       epoch
+     - a pass takes its slot, prediction set and ``BIN_STEP`` 64 cycles
+       after the start of the pass before it, and the first pass of an
+       epoch takes them while the core waits for the block, reading them
+       again every 512 cycles. So a ``SLOT`` written 120 to 925 cycles into
+       channel c's bin 0 pass reaches bin 2, not bin 1. ``NONCOH`` and
+       ``CHAN_EN`` are taken at the last grid write of each channel's last
+       pass, which is also when a disable clears ``nc[c]``. A slot that a
+       channel leaves is still read until the end of the last pass that
+       took it.
+   * - host write of ``DT``, ``R_CODE``, ``R_DOPP``, ``Q`` or ``BIN_STEP``
+       while ``STATUS.FILTER_BUSY`` is 1
+     - the filter reads each when a step uses it, so the write may reach
+       part of the run; write them only while ``FILTER_BUSY`` is 0
    * - fall of ``LOCK[c]`` and a host clear of ``LOCK_LOST[c]`` in one core
        cycle (release 1.1)
      - the bit ends set
@@ -385,7 +409,8 @@ Where requests meet
      - dropped whole and counted
    * - two packets offered in one cycle
      - time-base break first, then detection, then filter
-   * - block toggle while the previous epoch's work is running
+   * - block toggle while the previous epoch's work is running (only
+       with ``sample_clk`` above its range)
      - held, and the epoch starts when the work is complete
 
 Resets at the ports

@@ -125,7 +125,14 @@ An epoch is one sample block, 79,077 core cycles at the nominal clocks. It
 starts when a changed block toggle reaches ``core_clk`` while ``CTRL.RUN``
 is 1, and the work of the previous epoch (passes, detections and the filter
 run) is complete. A toggle that arrives earlier is held until that work is
-complete; its interval is measured at its arrival.
+complete; its interval is measured at its arrival. Toggles are held only
+with ``sample_clk`` above its range (see Clocks and resets), because the
+work takes at most 38,100 cycles of passes, the last detection and 30,000
+cycles of filter. While a toggle is held the core still owns the previous
+buffer, so a capture restart then (``sample_rst_n``, or ``CAPTURE`` cleared
+and set) starts in the held block's buffer and overwrites it while the held
+epoch reads it, and the held epoch's ``EPOCH_CYCLES`` counts the hold and
+can pass 38,100.
 
 At the epoch start the core takes ownership of the block's buffer (the block
 index), increments ``EPOCH_COUNT``, checks the block interval, applies a
@@ -165,7 +172,8 @@ each epoch start it declares a time-base break if either of these holds:
 * the sample-in-reset status has been high at any time since the previous
   epoch start.
 
-The first epoch after a core reset, and the first after ``CTRL.RUN`` is set,
+The first epoch after a core reset, and the first after ``CTRL.RUN``
+changes from 0 to 1,
 make no interval check, but the second condition still applies, so release
 the sample-domain reset before the core reset at power-up to avoid a break
 in the first epoch. A block toggle that arrives while ``CTRL.RUN`` is 0
@@ -204,7 +212,11 @@ Replica generation
 Each pass takes its channel's prediction set from the active area: the code
 phase word ``PHASE``, the code rate ``RATE``, the carrier frequency ``FREQ``
 and the carrier phase ``CPHASE`` (see Prediction sets). The carrier
-frequency of bin b is ``FREQ + (b - 1) * BIN_STEP``, modulo 2^32.
+frequency of bin b is ``FREQ + (b - 1) * BIN_STEP``, modulo 2^32. The pass
+scheduler takes a pass's slot, prediction set and ``BIN_STEP`` 64 cycles
+after the start of the pass before it, so that the code tap line can be
+filled during the dump. Those of an epoch's first pass are taken while the
+core waits for the block, and read again every 512 cycles.
 
 Code NCO
 ~~~~~~~~
@@ -543,7 +555,8 @@ type in bits 31:28 and the low eight bits of ``EPOCH_COUNT``, as
 incremented at the start of the packet's epoch, in bits 7:0.
 The formats are given in the interface description. A packet enters the
 16-word FIFO whole, or, if there is not room for all of it, is dropped and
-counted in ``DROP_COUNT``. The engine never waits for room.
+counted in ``DROP_COUNT``. The engine never waits for room. The 16 words
+include the word on ``result_data``.
 
 Clocks and resets
 -----------------
@@ -561,7 +574,8 @@ Clocks and resets
      - 25 ns (40 MHz)
      - APB front end
    * - ``sample_clk``
-     - 244.379 ns (4.092 MHz)
+     - 244.379 ns (4.092 MHz), within 10% with ``core_clk`` at 79 MHz, so
+       that every block arrives after the previous epoch's work is complete
      - sample capture and the sample buffers' write ports
 
 The three clocks are asynchronous to each other. Each domain has its own
@@ -577,7 +591,9 @@ instead of the synchronisers. Memories are never reset.
    * - ``core_rst_n``
      - Core registers return to their reset values. ``result_valid`` falls
        and a packet in the FIFO or being sent is dropped. APB transfers
-       complete at once with ``pslverr`` and no effect. The capture goes on.
+       complete at once with ``pslverr`` and no effect, except that a
+       memory word written by a write that the reset interrupts may already
+       hold the new value. The capture goes on.
        After release the core takes the block toggle's value as its baseline
        on the third cycle and waits for the next complete block.
    * - ``presetn``
