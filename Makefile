@@ -23,7 +23,7 @@ SRAM_LEFS = $(wildcard $(VIEWS)/sky130_sram_*.lef)
 .PHONY: all views synth floorplan place cts-trial handoff signoff image equivalence \
 	ci ci-flow ci-early ci-floorplan check-floorplan check-floorplan-final check-floorplan-fails clean
 
-all: gds handoff eco-gds eco-handoff lp-gds lp-handoff l32-gds l32-handoff l32-eco1-all
+all: gds handoff eco-gds eco-handoff lp-gds lp-handoff l32-gds l32-handoff l32-eco1-all l32-fix-gds l32-fix-handoff
 
 # Release 2.1 after the 2.0 layout it is made on
 .PHONY: l32-eco1-all
@@ -36,6 +36,7 @@ include flow/eco_window.mk
 include flow/lp.mk
 include flow/l32.mk
 include flow/l32_eco1.mk
+include flow/l32_fix.mk
 include tests/l32_bench.mk
 include tools/sim.mk
 include tests/index_checks.mk
@@ -95,7 +96,8 @@ handoff: $(HANDOFF_FILES)
 # the bench is an input of every level's verdict as much as the layout is.
 # A layout that differs from its release fails the target. Release 2.1 is
 # made on the 2.0 layout, so its stages run after 2.0's sign-off, and its
-# build is compared with its release once made.
+# build is compared with its release once made. Release 2.2 is a new
+# layout, built and judged last.
 # The levels run one after the other: three side by side took all 47 GB,
 # and the router's checker of one level was killed for memory.
 # The bench checks (lock_lost at every lane count, the resets faults) run
@@ -127,6 +129,11 @@ signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 	python3 scripts/layout_digest.py --check signoff/released_builds.txt --level $(TOP)_l32_eco1 || status=1; \
 	signoff run signoff/$(TOP)_l32_eco1.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for checks in l32-eco1-checks l32-eco1-handoff l32-eco1-handoff-checks; do \
+		$(MAKE) -j1 -k $$checks || status=1; \
+	done; \
+	$(MAKE) l32-fix-gds l32-fix-synth || status=1; \
+	signoff run signoff/$(TOP)_l32_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for checks in l32-fix-checks l32-fix-handoff l32-fix-handoff-checks; do \
 		$(MAKE) -j1 -k $$checks || status=1; \
 	done; \
 	$(MAKE) -j2 -k bench-checks || status=1; \

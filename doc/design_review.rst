@@ -206,9 +206,13 @@ Second reading
        data; a short ``presetn`` cleared a write's payload before the core
        used it.
      - serious
-     - Payload, read-data and error registers have no reset; the core copies
-       the payload when it first sees the request.
-     - bench run ``test=handshake_sweep``
+     - Payload and read-data registers have no reset; the core copies the
+       payload when it first sees the request. From release 2.2 a core
+       reset sets the error register and raises the acknowledge, and the
+       core takes requests again only after the front end has seen its
+       in-reset status rise and fall (specification, Crossings).
+     - bench runs ``test=handshake_sweep`` and, from release 2.2,
+       ``test=reset_recovery``, which fails on release 2.1
    * - R2-6
      - The trial netlist was accepted at 0.63 ns short of the period, and the
        clock tree then takes another 0.7 to 1.1 ns.

@@ -694,9 +694,9 @@ in this order:
    makes the first epoch report a time-base break (vector_tracker
    specification, Block interval and time-base break). A lead of 300 ns
    gives that break. ``presetn`` can be released at any time.
-3. Wait for the core's in-reset status to fall before the first APB
-   transfer, a few ``pclk`` cycles after ``core_rst_n`` is released. Until
-   then a transfer completes with ``pslverr`` (vector_tracker interface,
+3. Wait for the core to recover from its reset before the first APB
+   transfer, about ten ``pclk`` cycles after ``core_rst_n`` is released.
+   Until then a transfer completes with ``pslverr`` (vector_tracker interface,
    Resets at the ports). The capture takes samples from the fifth
    ``sample_clk`` edge after ``sample_rst_n`` is released (vector_tracker
    specification, Samples and capture).

@@ -157,7 +157,8 @@ Every transfer has wait states: ``pready`` stays low in the access phase
 until the core has done the access, which takes about eight ``pclk`` cycles.
 A transfer completes with ``pslverr`` 1 and no effect in these cases:
 
-* the core is in reset, or its in-reset status has not yet fallen,
+* the core is in reset, or has not yet recovered from it (see Resets at
+  the ports),
 * the address is not mapped,
 * an access to the covariance window while ``STATUS.FILTER_BUSY`` is 1,
 * a write to a code slot that an enabled channel points at.
@@ -383,6 +384,10 @@ Where requests meet
      - completes with ``pslverr`` and no effect
    * - host write to a code slot that an enabled channel points at
      - completes with ``pslverr`` and no effect; reads are always served
+   * - host write to a code byte that a pass reads (a slot that no enabled
+       channel points at, or one a channel has just left)
+     - a pass that reads a code byte while you write it sees the old or the
+       new byte
    * - host write of ``CTRL.FILTER_EN`` during an epoch
      - an enable takes effect at the next epoch start, which restarts all
        sums; a disable acts at once (a run already started finishes, and
@@ -425,8 +430,9 @@ No port accepts a transfer while the logic behind it is in reset:
 * While the sample domain is in reset, samples are ignored.
 
 The first APB transfer after ``core_rst_n`` is released completes normally
-once the in-reset status has fallen, which takes a few ``pclk`` cycles;
-until then it completes with ``pslverr``. A transfer in the first ``pclk``
+once the core has recovered from the reset, which takes about ten ``pclk``
+cycles; until then it completes with ``pslverr``. A transfer that is in
+progress when the core is reset completes with ``pslverr``. A transfer in the first ``pclk``
 cycle after ``presetn`` is released is served.
 
 From release 2.1, ``LOCK_RATIO`` reads 0xFF (15.94) after a core reset, so

@@ -107,10 +107,11 @@ After ``sample_rst_n`` is released, the capture takes samples from the
 fifth rising ``sample_clk`` edge on: two edges release the reset
 synchroniser and two more refill the capture-enable synchroniser.
 
-When word 511 of a block has been written, the capture records the buffer
-index in its block index register, inverts its block toggle, and continues
-with the other buffer. The toggle changes at the first ``sample_clk`` edge
-after the block's last sample. A sample-domain reset asserted before that
+As word 511 of a block is issued to its buffer, the capture records the
+buffer index in its block index register. A ``sample_clk`` cycle later it
+inverts its block toggle and continues with the other buffer, so the index
+has settled in the core before the toggle arrives. The toggle changes at
+the first ``sample_clk`` edge after the block's last sample. A sample-domain reset asserted before that
 edge, or within three ``core_clk`` cycles after it, can discard the block,
 because the in-reset status may then reach the core before the toggle. A
 reset asserted later leaves the block complete. After a sample-domain reset, or when ``CTRL.CAPTURE``
@@ -235,6 +236,11 @@ Lane l (0 to ``LANES - 1``) uses chip
 chips. The chip's bit is bit ``ch mod 8`` of byte ``ch >> 3`` of the
 channel's code slot. Bit value 0 gives the replica +1 and bit value 1 gives
 -1.
+
+The replica generator reads a pass's code bytes through port 1 of the code
+store, and host writes use port 0. A host write to the byte that the
+generator reads in the same cycle waits one cycle, so a pass sees the old
+or the new byte and the macro never writes and reads one address at once.
 
 Carrier NCO
 ~~~~~~~~~~~
@@ -626,9 +632,13 @@ Crossings
    * - core-in-reset status
      - core to ``pclk``
      - two-stage synchroniser
+   * - the front end's synchronised copy of that status
+     - ``pclk`` to core
+     - two-stage synchroniser
    * - block toggle, block index
      - sample to core
-     - three-stage synchroniser, index qualified
+     - three-stage synchronisers; the index changes a ``sample_clk`` cycle
+       before the toggle and holds until the cycle before the next
    * - sample-in-reset status
      - sample to core
      - two-stage synchroniser
@@ -642,23 +652,34 @@ Crossings
 The APB handshake is a four-phase request and acknowledge. It is safe
 against a short reset on either side:
 
-* The core's in-reset status stays high from its reset until it has seen
-  the request low.
+* A core reset raises the in-reset status and the acknowledge, and sets
+  the error register. The status falls once the core has read the front
+  end's copy of it high and the request low: the front end has then seen
+  the reset and ended any transfer it had passed to the core. The
+  acknowledge falls, and the core takes requests again, once it has then
+  read that copy low and the request still low: the front end has then
+  seen the status fall.
+* A transfer that the front end has passed to the core when the core is
+  reset completes with ``pslverr``, on that acknowledge or when the front
+  end sees the status, and the core never serves it.
 * The core finishes, without an acknowledge, a request that fell before it
   was served.
 * A ``presetn`` assertion holds the request low for at least 50 ns, so the
   core sees it fall.
-* After its own release the front end raises no request until the
-  acknowledge has read low for two cycles.
+* The front end raises no request until the acknowledge has read low for
+  two cycles, counted after its own release and after it last saw the core
+  in reset.
 * The request payload registers (address, write data, strobes, direction)
-  in the front end, and the read data and error registers in the core, have
-  no reset. The core copies the payload when it first sees the request and
-  uses the copy until the access ends, so a reset on either side never
-  changes data that the other side is about to use.
+  in the front end, and the read data register in the core, have no reset.
+  The core copies the payload when it first sees the request and uses the
+  copy until the access ends, so a reset on either side never changes data
+  that the other side is about to use.
 
 The sample buffers are the only data path between the sample and core
 domains. Ownership is by block, so the two ports never touch the same macro
-at once. The block toggle has three synchroniser stages and the
+at once. The core takes the block index in the cycle its toggle arrives,
+and since the index changed a ``sample_clk`` cycle (244 ns) before the
+toggle, with each path bounded to 12 ns, it is the index of that block. The block toggle has three synchroniser stages and the
 sample-in-reset status two, so the status never arrives after the toggle.
 
 Test structures

@@ -14,7 +14,7 @@ STAGE_LOG = 2>&1 | tee $(PNR_DIR)/$(1).log; test $${PIPESTATUS[0]} -eq 0
 
 # Clock trees
 cts: $(PNR_DIR)/cts.odb
-$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb $(CTS_SCRIPT) scripts/clock_trunk.py $(BACKEND_FILES)
+$(PNR_DIR)/cts.odb: $(PNR_DIR)/placed.odb $(CTS_SCRIPT) scripts/clock_trunk.py flow/trunk_pins.tcl $(BACKEND_FILES)
 	$(PNR) $(CTS_SCRIPT) $(call STAGE_LOG,cts)
 
 # Global and detailed routing

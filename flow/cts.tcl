@@ -654,8 +654,22 @@ set pad_steps {
 set pad_count 0
 
 
+# Give a trunk delay cell's input an antenna diode
+# A delay cell's input gate is a twentieth of a trunk inverter's, so a long
+# met4 run to it can break the antenna ratio, and the router's cure then
+# moves the trunk net onto met1 to met3, which the trunk rule forbids. The
+# diode stands beside the cell on the trunk net and is held with it.
+proc add_pad_diode {name net x y} {
+    global block clock_cells trunk_cells trunk_pad_diode
+    make_instance ${name}_diode $trunk_pad_diode
+    connect_pin $net ${name}_diode/DIODE
+    place_inst -name ${name}_diode -location [free_spot $x $y] -status PLACED
+    lappend clock_cells ${name}_diode
+    lappend trunk_cells ${name}_diode
+}
+
 proc pad_subtrees {pattern prefix window trunk} {
-    global block pad_steps pad_count trunk_nets trunk_cells
+    global block pad_steps pad_count trunk_nets trunk_cells trunk_pad_diode
     for {set round 0} {$round < 4} {incr round} {
         lassign [subtree_lateness $pattern] latest late
         set added 0
@@ -678,6 +692,9 @@ proc pad_subtrees {pattern prefix window trunk} {
                     lappend trunk_cells $name
                     assign_ndr -ndr clock_trunk_guides -net ${name}_net
                     keep_net_layers [list ${name}_net] met4-met5
+                    if {[info exists trunk_pad_diode]} {
+                        add_pad_diode $name $input_net $x $y
+                    }
                 }
                 incr pad_count
                 incr added
@@ -786,6 +803,11 @@ foreach {level depth} {"first level" end-1 "second level" end "second level" end
 detailed_placement
 foreach name $clock_cells {
     [$block findInst $name] setPlacementStatus FIRM
+}
+if {[info exists trunk_pin_clearance]} {
+    source flow/trunk_pins.tcl
+    hold_trunk_pins_off_straps [concat $trunk_cells $tap_cells] $trunk_nets $trunk_pin_clearance
+    detailed_placement
 }
 set_dont_touch [get_cells $clock_cells]
 estimate_parasitics -placement

@@ -144,6 +144,8 @@ names = ["pprot", "paddr[0]", "paddr[1]"]
 reason = "The interface specification (section Ports) has the block ignore pprot and paddr[1:0]: registers are 32-bit words on word addresses, and every access is served alike"
 
 # Crossings, as the specification's table of crossings lists them
+# The block toggle and index stand in each level's own files, since release
+# 2.2 orders them anew.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_host.u_frontend.req", "u_host.u_registers.ack", "u_host.u_registers.in_reset"]
@@ -160,12 +162,6 @@ scheme = "qualified"
 from = ["u_host.u_registers.rsp_rdata", "u_host.u_registers.rsp_error"]
 to = ["u_host.u_frontend.prdata", "u_host.u_frontend.pslverr"]
 reason = "Read data and error are held stable while the acknowledge is high, and the front end takes them when its synchronised acknowledge rises"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_capture.block_toggle", "u_capture.block_index"]
-stages = 3
-reason = "Block toggle and block index from the sample domain, each through a three-stage synchroniser; the index changes only between toggles"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -1,4 +1,4 @@
-include = ["signoff/vector_tracker.limits.toml", "signoff/vector_tracker.common.toml"]
+include = ["signoff/vector_tracker.limits.toml", "signoff/vector_tracker.common.toml", "signoff/vector_tracker.blocks_21.toml"]
 design = "lp/design.json"
 patience = 2
 
