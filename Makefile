@@ -23,7 +23,11 @@ SRAM_LEFS = $(wildcard $(VIEWS)/sky130_sram_*.lef)
 .PHONY: all views synth floorplan place cts-trial handoff signoff image equivalence \
 	ci ci-flow ci-early ci-floorplan check-floorplan check-floorplan-final check-floorplan-fails clean
 
-all: gds handoff eco-gds eco-handoff lp-gds lp-handoff l32-gds l32-handoff l32-eco1-all l32-fix-gds l32-fix-handoff
+# The layouts and hand-off of 1.0, 1.2, 2.0 and 2.2
+# The ECOs of releases 1.1 and 2.1 are made on the 1.0 and 2.0 routed
+# layouts and no later layout needs them, so they are left out here; their
+# own targets and make signoff still build them.
+all: gds handoff lp-gds lp-handoff l32-gds l32-handoff l32-fix-gds l32-fix-handoff
 
 # Release 2.1 after the 2.0 layout it is made on
 .PHONY: l32-eco1-all
@@ -42,6 +46,7 @@ include tools/sim.mk
 include tests/index_checks.mk
 include tests/bench_checks.mk
 include tests/lock_ratio.mk
+include tests/l32_fix_bench.mk
 
 # Run-time SRAM views
 views: $(VIEWS)/.done
@@ -133,10 +138,23 @@ signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 	done; \
 	$(MAKE) l32-fix-gds l32-fix-synth || status=1; \
 	signoff run signoff/$(TOP)_l32_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	for checks in l32-fix-checks l32-fix-handoff l32-fix-handoff-checks; do \
+	for checks in $(L32F_SIGNOFF_CHECKS); do \
 		$(MAKE) -j1 -k $$checks || status=1; \
 	done; \
 	$(MAKE) -j2 -k bench-checks || status=1; \
+	exit $$status
+
+# Sign-off of release 2.2 alone, as make signoff runs it, for a whole run
+# of the new level; the released levels are left as they are
+L32F_SIGNOFF_CHECKS := l32-fix-checks l32-fix-handoff l32-fix-handoff-checks l32-fix-tests
+.PHONY: signoff-l32-fix
+signoff-l32-fix:
+	status=0; \
+	$(MAKE) l32-fix-gds l32-fix-synth || status=1; \
+	signoff run signoff/$(TOP)_l32_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	for checks in $(L32F_SIGNOFF_CHECKS); do \
+		$(MAKE) -j1 -k $$checks || status=1; \
+	done; \
 	exit $$status
 
 # Layout picture

@@ -86,7 +86,9 @@
       "+test=handshake_sweep +cases=tests/cases_l32",
       "+test=apb_map +cases=tests/cases_l32",
       "+test=lock_lost +cases=tests/cases_l32",
-      "+test=lock_ratio_reset +cases=tests/cases_lock_ratio"
+      "+test=lock_ratio_reset +cases=tests/cases_lock_ratio",
+      "+test=reset_recovery +cases=tests/cases_l32",
+      "+test=code_write_fetch +cases=tests/cases_l32"
     ]
   },
   "spec": "doc/specification.rst",

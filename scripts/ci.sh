@@ -87,6 +87,8 @@ step lp_sources make lp-sources && lp_sources_ok=1
 step l32_sources make l32-sources && l32_sources_ok=1
 l32e_sources_ok=0
 step l32_eco1_sources make l32-eco1-sources && l32e_sources_ok=1
+l32f_sources_ok=0
+step l32_fix_sources make l32-fix-sources && l32f_sources_ok=1
 start_step signoff signoff run "signoff/$top.toml" --only lock,design,bench,coverage,mutants --out "$ci_build/signoff" -j "$half"
 start_step index_checks make BUILD_DIR="$ci_build" THREADS=2 index-checks index-checks-bench
 if [ $eco_sources_ok -eq 1 ]; then
@@ -137,6 +139,18 @@ if [ $l32e_sources_ok -eq 1 ]; then
 else
     skipped l32_eco1_signoff "the patched sources"
     skipped lock_ratio_cases "the patched sources"
+fi
+
+# Release 2.2 on its patched sources: sign-off of the sources and bench,
+# and the tests of its three mends with their judges' self-test (make signoff
+# also shows each failing on 2.1 and on its fault)
+if [ $l32f_sources_ok -eq 1 ]; then
+    step l32_fix_signoff signoff run "signoff/${top}_l32_fix.toml" --only lock,design,bench,coverage,mutants \
+        --out "$ci_build/signoff-l32-fix" -j "$threads"
+    step l32_fix_tests make L32FT_JOBS="$threads" l32-fix-tests-2.2 l32-fix-tests-expect-selftest
+else
+    skipped l32_fix_signoff "the patched sources"
+    skipped l32_fix_tests "the patched sources"
 fi
 
 # Bench checks: lock_lost at 32 lanes with its count of landed probes and
@@ -201,7 +215,15 @@ else
     skipped l32_eco1_early "release 2.1's netlist"
 fi
 
-# Unknown outputs after reset on the RTL of the five levels
+# Release 2.2's synthesized netlist and its early sign-off
+if [ $l32f_sources_ok -eq 1 ] && step l32_fix_synth make THREADS="$threads" l32-fix-synth; then
+    step l32_fix_early signoff run "signoff/${top}_l32_fix.toml" --early build/l32_fix/synth/$top.v \
+        --out "$ci_build/signoff-l32-fix-early" -j "$threads"
+else
+    skipped l32_fix_early "release 2.2's netlist"
+fi
+
+# Unknown outputs after reset on the RTL of the six levels
 step xcheck make BUILD_DIR="$ci_build" xcheck-rtl
 if [ $eco_sources_ok -eq 1 ]; then
     step eco_xcheck make BUILD_DIR="$ci_build" eco-xcheck-rtl
@@ -222,6 +244,11 @@ if [ $l32e_sources_ok -eq 1 ]; then
     step l32_eco1_xcheck make BUILD_DIR="$ci_build" l32-eco1-xcheck-rtl
 else
     skipped l32_eco1_xcheck "the patched sources"
+fi
+if [ $l32f_sources_ok -eq 1 ]; then
+    step l32_fix_xcheck make BUILD_DIR="$ci_build" l32-fix-xcheck-rtl
+else
+    skipped l32_fix_xcheck "the patched sources"
 fi
 
 if [ $failed -gt 0 ]; then

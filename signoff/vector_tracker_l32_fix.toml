@@ -72,3 +72,25 @@ name = "read_gate_current"
 patch = "tests/faults/read_gate_current.patch"
 build = "make l32-fix-sources"
 fails = "bench"
+
+# Faults of release 2.2: each part of the mend undone in the same sources
+# The bench must fail when the in-reset status again falls on the request
+# low alone and the front end counts the acknowledge through a core reset.
+[[fault]]
+name = "reset_recovery_old"
+patch = "tests/faults/reset_recovery_old.patch"
+build = "make l32-fix-sources"
+fails = "bench"
+
+# The bench must fail when a code write no longer waits for the engine's
+# fetch of the same byte.
+[[fault]]
+name = "code_write_unordered"
+patch = "tests/faults/code_write_unordered.patch"
+build = "make l32-fix-sources"
+fails = "bench"
+
+# The third part of the mend, the block index set before the toggle, shows
+# only with the index's path slower than the toggle's, which no run of the
+# bench can give. Its fault (tests/faults/block_index_with_toggle.patch)
+# fails the crossing unit bench in make l32-fix-tests-faults instead.
