@@ -659,6 +659,44 @@ plan was corrected for each finding before the patch was written.
        them or use another spare, and ``[frozen]`` keeps via3 to met5.
      - sign-off frozen check; the trunk check on the 2.1 layout
 
+Release 2.2
+-----------
+
+The mends of release 2.2 (specification, Release 2.2) were read against the
+fault reports, the RTL patch and the changed specification, with concrete
+cases worked at the nominal clocks, both phase orders, either resolution of
+each synchroniser's first stage and path skews within the 12 ns bound. A
+randomized bench of the front end and the host registers alone, with those
+delays, resets of 2 to 220 ns, pairs of resets, resets held for 0.5 to 2
+us, and ``presetn`` pulses during the core's recovery, checks every
+completion against what the core did. It found 234 violations in 40 seeds
+on the 2.1 RTL, and none in 600 seeds (228,257 transfers) on the released
+2.2 RTL. That bench was a probe of the review and is not kept in the
+project. The finding below was in the first patch and is mended in the
+released one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R22-1
+     - With the acknowledge held high through the core's reset, the front
+       end's count of acknowledge-low cycles never filled, so while
+       ``core_rst_n`` was held low a transfer waited for ever, and a write
+       in the first ``pclk`` cycle after the reset was served once the core
+       recovered, where it must complete with ``pslverr``.
+     - serious
+     - The front end refuses a transfer at once while it sees the core in
+       reset, once its synchroniser holds a reading from the core (two
+       cycles after its own release).
+     - bench runs ``resets`` (a write during ``core_rst_n``) and
+       ``lock_ratio_reset`` check 2, which both failed on the first patch
+
 Release 1.0 findings
 --------------------
 

@@ -180,6 +180,19 @@ passes the lock test about 3.8e-5 of the time for a 1 ms sum at 32 lanes
 and about 4e-10 for sums of 2 ms or longer (specification, Release 2.1).
 An APB reset alone keeps the written value.
 
+Release 2.2
+-----------
+
+Release 2.2 mends three faults of release 2.1 in the RTL and is laid out
+anew in the same outline and pins (vector_tracker specification, Release
+2.2). Its abstract has the pins of 2.0 and 2.1, but its cells, clock tree
+and parasitics are new, so take its own hand-off views, constraints and
+SPEF. After ``core_rst_n`` is released, the first APB transfer completes
+normally about ten ``pclk`` cycles later, where it took a few at 2.1. A
+transfer that is in progress when the core is reset completes with
+``pslverr``, and a memory word that a write had already reached may hold
+the new value.
+
 Views
 -----
 

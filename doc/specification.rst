@@ -1323,3 +1323,33 @@ Goals of release 2.1, beside every limit of the specification:
      - 100 mW
    * - masks below mcon against release 2.0
      - unchanged
+
+Release 2.2: handshake, block index and code-store mends
+--------------------------------------------------------
+
+Release 2.2 is release 2.1 with three faults mended in the RTL and laid out
+anew at 32 lanes in the same outline and pins. The level is
+``vector_tracker_l32_fix``. Releases 1.0 to 2.1 keep the faults:
+
+* A core reset of a few nanoseconds while a transfer waited could leave the
+  in-reset status low before the front end had seen it rise. The front end
+  then aborted a request that the core served after the reset, and the
+  core's acknowledge completed the next transfer. From 2.2 the core
+  recovers in the two steps given under Crossings.
+* The block toggle and the block index changed at one ``sample_clk`` edge
+  and crossed apart, so the core could take the previous block's index
+  with a toggle and correlate the buffer being overwritten. From 2.2 the
+  index changes a ``sample_clk`` cycle before the toggle (Samples and
+  capture).
+* A host write to a code byte could meet the replica generator's read of
+  it in the same cycle, for which the macro gives undefined data. From 2.2
+  the write waits a cycle (Code NCO).
+
+Ports, registers, packets, the cycle figures and the filter do not change,
+except that the first transfer after a core reset completes normally a few
+``pclk`` cycles later than before. The layout takes the 2.0 settings with
+two changes to the clock trunk: a trunk cell whose pin legalization leaves
+within 0.9 um of a met4 strap's edge moves clear by whole sites, and each
+delay cell on the trunk gets an antenna diode beside it (run record Release
+2.2 layout). The goal of the level is the power at the workload run, at
+most 100 mW, beside every limit of the specification.

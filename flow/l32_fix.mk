@@ -45,7 +45,7 @@ l32-fix-floorplan l32-fix-place l32-fix-cts l32-fix-route l32-fix-gds: l32-fix-%
 # Layout picture with the spare clusters marked
 .PHONY: l32-fix-image l32-fix-handoff l32-fix-handoff-checks
 l32-fix-image: l32-fix-gds
-	DEF=$(L32F_PNR_DIR)/final.def VIEWS=$(L32F_DIR)/views IMAGE=$(L32F_PNR_DIR)/layout_spares.png \
+	DEF=$(L32F_PNR_DIR)/final.def VIEWS=$(L32F_DIR)/views IMAGE=$(L32F_PNR_DIR)/layout_spares.png RELEASE=2.2 \
 		QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init -exit scripts/spare_image.tcl 2>&1 \
 		| tee $(L32F_PNR_DIR)/spare_image.log; test $${PIPESTATUS[0]} -eq 0
 	convert $(L32F_PNR_DIR)/layout_spares.png -resize 900x -colors 64 doc/layout_l32_fix.png
@@ -56,8 +56,10 @@ l32-fix-handoff: l32-fix-gds
 	$(MAKE) $(L32F_FLAGS) handoff
 	python3 scripts/spare_list.py $(L32F_PNR_DIR)/final.def $(L32F_DIR)/handoff/$(TOP)_spares.csv
 
+# The checks write the hand-off again, so the spare list follows them too
 l32-fix-handoff-checks: l32-fix-gds
 	$(MAKE) $(L32F_FLAGS) $(ECO_HANDOFF_CHECKS)
+	python3 scripts/spare_list.py $(L32F_PNR_DIR)/final.def $(L32F_DIR)/handoff/$(TOP)_spares.csv
 
 # The project's own checks on the new layout
 .PHONY: l32-fix-checks l32-fix-check-trunk l32-fix-check-clock-tree l32-fix-scan-sim l32-fix-xcheck \
@@ -72,10 +74,10 @@ l32-fix-check-trunk l32-fix-check-clock-tree l32-fix-scan-sim l32-fix-xcheck l32
 	$(MAKE) $(L32F_FLAGS) $*
 
 # Outline, pins, macro places and strap ends as in 1.0
-l32-fix-check-same-floorplan: l32-fix-gds
+l32-fix-check-same-floorplan: l32-fix-gds $(PNR_DIR)/final.def
 	python3 scripts/check_same_floorplan.py $(PNR_DIR)/final.def $(L32F_PNR_DIR)/final.def
 
-l32-fix-check-same-floorplan-selftest: l32-fix-gds
+l32-fix-check-same-floorplan-selftest: l32-fix-gds $(PNR_DIR)/final.def
 	python3 tests/cases/same_floorplan_faults.py $(PNR_DIR)/final.def $(L32F_PNR_DIR)/final.def \
 		$(L32F_DIR)/floorplan_faults
 
@@ -160,3 +162,8 @@ $(L32F_BENCH_TARGETS): l32-fix-bench-run-%: $(L32F_BENCH_DIR)/bench.f $(L32F_DES
 l32-fix-bench-sim: $(L32F_BENCH_TARGETS)
 	test $(words $(L32F_BENCH_RUNS)) -eq 12
 	@$(call l32f_bench_judge,$(L32F_BENCH_DIR),$(L32F_BENCH_RUNS))
+
+# Unknown outputs after reset on the patched RTL alone, for CI
+.PHONY: l32-fix-xcheck-rtl
+l32-fix-xcheck-rtl: $(L32F_SRC)/.done
+	$(MAKE) xcheck-rtl XCHECK_RTL="$(L32F_RTL_FILES)" SIM_DIR=$(L32F_DIR)/sim

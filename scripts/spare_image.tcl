@@ -63,7 +63,8 @@ dict for {cluster boxes} $clusters {
     set py [expr {$height_um - ($y0 + $y1) / 2.0 / $dbu}]
     lappend rings -draw [format "circle %.0f,%.0f %.0f,%.0f" $px $py $px [expr {$py - 28}]]
 }
-set title [format "Release 2.0 layout, %d spare clusters ringed in yellow" [dict size $clusters]]
+set release [expr {[info exists ::env(RELEASE)] ? $::env(RELEASE) : "2.0"}]
+set title [format "Release %s layout, %d spare clusters ringed in yellow" $release [dict size $clusters]]
 exec -ignorestderr convert $layout_panel -stroke yellow -strokewidth 6 -fill none {*}$rings \
     -stroke none -font DejaVu-Sans -background black -fill white -pointsize 48 label:$title +swap \
     -gravity center -append +repage -depth 8 $image_file
