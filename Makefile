@@ -145,12 +145,13 @@ signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 	exit $$status
 
 # Sign-off of release 2.2 alone, as make signoff runs it, for a whole run
-# of the new level; the released levels are left as they are
+# of the new level; the released levels are left as they are, but the 2.0
+# layout is built, since the frozen check compares 2.2's pins with it
 L32F_SIGNOFF_CHECKS := l32-fix-checks l32-fix-handoff l32-fix-handoff-checks l32-fix-tests
 .PHONY: signoff-l32-fix
 signoff-l32-fix:
 	status=0; \
-	$(MAKE) l32-fix-gds l32-fix-synth || status=1; \
+	$(MAKE) l32-gds l32-fix-gds l32-fix-synth || status=1; \
 	signoff run signoff/$(TOP)_l32_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for checks in $(L32F_SIGNOFF_CHECKS); do \
 		$(MAKE) -j1 -k $$checks || status=1; \

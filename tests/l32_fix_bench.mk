@@ -35,6 +35,15 @@ define l32ft_copy
 	test -f $(L32FT_DIR)/$(2)/src/tb/tests_reset_recovery.svh && test -f $(L32FT_DIR)/$(2)/src/tb/unit/block_crossing_tb.sv
 endef
 
+# Copy the 2.1 sources with the 2.2 patches, a fault planted in the RTL
+# patch as sign-off plants it: $(1) copy name, $(2) fault patch
+define l32ft_copy_planted
+	rm -rf $(L32FT_DIR)/$(1)_patches && mkdir -p $(L32FT_DIR)/$(1)_patches/l32_fix
+	cp l32_fix/faults_rtl.patch $(L32FT_DIR)/$(1)_patches/l32_fix/
+	patch -p1 --no-backup-if-mismatch -d $(L32FT_DIR)/$(1)_patches < $(2)
+	$(call l32ft_copy,$(L32E_SRC),$(1),$(L32FT_DIR)/$(1)_patches/l32_fix/faults_rtl.patch $(L32FT_TB_PATCH))
+endef
+
 # Build the bench on a copy: $(1) copy name
 define l32ft_build
 	{ echo "+define+FUNCTIONAL"; echo "+define+UNIT_DELAY="; echo "+incdir+$(L32FT_DIR)/$(1)/src/tb"; \
@@ -147,8 +156,8 @@ l32-fix-tests-on-2.1: $(L32E_SRC)/.done
 	@echo "l32-fix-tests-on-2.1: PASS, each test fails on 2.1 for its fault"
 
 # Each part of the mend reverted in the 2.2 sources fails its test
-l32-fix-tests-fault-recovery: $(L32F_SRC)/.done
-	$(call l32ft_copy,$(L32F_SRC),fault_recovery,tests/faults/reset_recovery_old.patch)
+l32-fix-tests-fault-recovery: $(L32E_SRC)/.done
+	$(call l32ft_copy_planted,fault_recovery,tests/faults/reset_recovery_old.patch)
 	$(call l32ft_build,fault_recovery)
 	$(call l32ft_run,fault_recovery,reset_recovery)
 	$(call l32ft_expect_fail,$(L32FT_DIR)/fault_recovery/reset_recovery.log,L32FT_RECOVERY_FAIL L32FT_RECOVERY_CHECK)
@@ -158,8 +167,8 @@ l32-fix-tests-fault-crossing: $(L32F_SRC)/.done
 	$(call l32ft_unit,fault_crossing)
 	$(call l32ft_unit_fail,$(L32FT_DIR)/fault_crossing/crossing.log)
 
-l32-fix-tests-fault-code: $(L32F_SRC)/.done
-	$(call l32ft_copy,$(L32F_SRC),fault_code,tests/faults/code_write_unordered.patch)
+l32-fix-tests-fault-code: $(L32E_SRC)/.done
+	$(call l32ft_copy_planted,fault_code,tests/faults/code_write_unordered.patch)
 	$(call l32ft_build,fault_code)
 	$(call l32ft_run,fault_code,code_write_fetch)
 	$(call l32ft_expect_stop,$(L32FT_DIR)/fault_code/code_write_fetch.log)
