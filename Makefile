@@ -137,6 +137,7 @@ signoff: gds eco-gds eco-synth eco-sources lp-gds l32-gds
 		$(MAKE) -j1 -k $$checks || status=1; \
 	done; \
 	$(MAKE) l32-fix-gds l32-fix-synth || status=1; \
+	python3 scripts/layout_digest.py --check signoff/released_builds.txt --level $(TOP)_l32_fix || status=1; \
 	signoff run signoff/$(TOP)_l32_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for checks in $(L32F_SIGNOFF_CHECKS); do \
 		$(MAKE) -j1 -k $$checks || status=1; \
@@ -152,6 +153,7 @@ L32F_SIGNOFF_CHECKS := l32-fix-checks l32-fix-handoff l32-fix-handoff-checks l32
 signoff-l32-fix:
 	status=0; \
 	$(MAKE) l32-gds l32-fix-gds l32-fix-synth || status=1; \
+	python3 scripts/layout_digest.py --check signoff/released_builds.txt --level $(TOP)_l32_fix || status=1; \
 	signoff run signoff/$(TOP)_l32_fix.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	for checks in $(L32F_SIGNOFF_CHECKS); do \
 		$(MAKE) -j1 -k $$checks || status=1; \

@@ -1,19 +1,23 @@
 Releases
 ========
 
-vector_tracker has five releases, each a level of its own in the sign-off
+vector_tracker has six releases, each a level of its own in the sign-off
 configuration: ``vector_tracker`` (1.0), ``vector_tracker_eco1`` (1.1),
-``vector_tracker_lp`` (1.2), ``vector_tracker_l32`` (2.0) and
-``vector_tracker_l32_eco1`` (2.1). Each later release is a patch on a copy
-of the sources of the one before, so one checkout builds all five.
+``vector_tracker_lp`` (1.2), ``vector_tracker_l32`` (2.0),
+``vector_tracker_l32_eco1`` (2.1) and ``vector_tracker_l32_fix`` (2.2).
+Each later release is a patch on a copy of the sources of the one before,
+so one checkout builds all six.
 ``make signoff`` rebuilds every layout, compares it with the digests of its
 released build in ``signoff/released_builds.txt`` and judges every level.
 The whole run from a clean checkout of commit 16a28ea found every layout
 equal to its released build and signed off 1.0 to 2.0 on the revised
 testbench (``runs/signoff-rev2.rst``). The whole run from a clean checkout
 of commit 7c81ee2 did the same for those four, built release 2.1 and
-signed off all five levels (``runs/signoff-l32-eco1.rst``). The figures of each release are in the README's table
-of targets, and the run records named below hold the reports.
+signed off all five levels (``runs/signoff-l32-eco1.rst``). Release 2.2 was
+signed off in the whole run of its own level from a clean checkout of
+commit 6c1e06f (``runs/signoff-l32-fix.rst``). The figures of each release
+are in the README's table of targets, and the run records named below hold
+the reports.
 
 Release 1.0
 -----------
@@ -543,6 +547,88 @@ the loaded whole run, over the 40 s that the sign-off command notes as slow
 for gatesim and mutants (22.1 s alone). The spare map, the planned and
 routed figures of the changed nets and what failed on the way are in
 ``runs/l32-eco1.rst``.
+
+Release 2.2
+-----------
+
+Release 2.2 is the commit that adds this section. It mends three faults of release 2.1 in the
+RTL (``l32_fix/faults_rtl.patch``) and is laid out anew at 32 lanes in the
+1.0 outline and pins, on the 2.0 settings with two changes to the clock
+trunk, in the level ``vector_tracker_l32_fix`` (specification, Release
+2.2):
+
+* the APB handshake recovers from a core reset in two steps, so that a
+  transfer that the front end ends is never served and an acknowledge never
+  completes another transfer;
+* the block index takes the block's buffer a ``sample_clk`` cycle before the
+  toggle inverts, so the core never takes an index older than its toggle;
+* a host code write waits a cycle when the engine reads the same byte.
+
+Each fault was first shown as a failing test, added to the bench by
+``l32_fix/faults_tb.patch``: ``reset_recovery`` (27 of 288 cases fail on
+2.1), ``code_write_fetch`` (the code-store model reports a write meeting a
+read at 286.8 us on 2.1) and the unit bench ``tb/unit/block_crossing_tb.sv``
+(every epoch at skews 1 and 2 reads the buffer being overwritten on 2.1).
+``make l32-fix-tests`` shows each passing on 2.2, failing on 2.1, and
+failing on 2.2 with its mend undone by a fault patch. Its layout, netlist
+and GDS are those of the build of commit 6c1e06f in the whole run of the
+level (``runs/signoff-l32-fix.rst``), recorded in
+``signoff/released_builds.txt``.
+
+.. image:: layout_l32_fix.png
+   :width: 600
+   :alt: routed layout of release 2.2 with the spare clusters ringed
+
+The picture (``make l32-fix-image``, build of 6c1e06f) shows the 2.2
+layout with its 95 spare clusters ringed.
+
+Its stages are ``make l32-fix-sources`` (the 2.1 sources with the patches
+in ``l32_fix/``), ``l32-fix-synth`` and ``l32-fix-floorplan`` to
+``l32-fix-gds``, all under ``build/l32_fix``. ``make l32-fix-checks`` runs
+the project's checks of the layout and every bench run in the four-state
+simulator, ``l32-fix-tests`` the tests of the mends, and
+``l32-fix-handoff`` and ``l32-fix-handoff-checks`` write and check its
+hand-off with the spare list. ``make signoff-l32-fix`` runs all of them
+after the level's sign-off.
+
+The whole run of the level with the release bars, ``signoff run
+signoff/vector_tracker_l32_fix.toml --release`` from commit 2438e38 on the
+build of a clean checkout of 6c1e06f, gave::
+
+    SIGNOFF PASS vector_tracker_l32_fix: 32 passed; not applicable: rebuilt, levels
+
+with the goal met at 96.20 mW (at most 100) and the frozen check finding the
+pins, pin order and outline of 2.0 and 2.1. Setup at ss aged is +0.254 ns
+in functional mode and +2.192 ns in shift mode, hold +0.086 ns at ff; the
+setup margin is smaller than 2.0's +0.979 ns, on a path from the host
+address register to a grid macro's clock gate. The cycle figures are kept:
+1,056 cycles a pass, 38,030 an epoch and 7,746 for the filter at 32
+lanes. Coverage is 99.92% of lines and 99.79% of branches, mutants 29 of
+30 and 19 of 20 in control logic, and the faults check passed 8 of 8,
+among them the two new ones that undo the handshake and code-store mends.
+The record check matched the 16 figures that the first whole run wrote.
+That run (``make signoff-l32-fix`` from a clean checkout of 6c1e06f) had
+failed the frozen and faults checks on two faults of the configuration: the
+2.0 layout that the frozen check compares with was not built, and the new
+fault patches could not apply at the project's root. Commit 2438e38 mends
+both. Every project check of that run passed on the same build: trunk,
+clock tree at ss, tt and ff, scan shift, unknowns after reset, floorplan,
+same floorplan as 1.0, equivalence of the routed netlist with the patched
+RTL, all twelve bench runs in the four-state simulator, the hand-off checks
+and the tests of the mends on 2.2, on 2.1 and on their faults.
+
+The hand-off (``build/l32_fix/handoff/``) holds the GDS, the LEF, Liberty
+at ss aged and ff (each corner written in a run of its own), the netlist,
+SPEF of each corner and the SDC of each mode, with the spare list. Its
+pins are those of 2.0 and 2.1, and its views are new.
+
+The layout took three attempts (``runs/l32-fix-layout.rst``). In the first,
+legalization left a trunk pair's input pin beside a met4 strap, and the
+trunk kept a met1 jog through six repair rounds; trunk cells are now moved
+off the straps after legalization. In the second, the router's antenna cure
+moved a trunk net to four small-gate delay pads onto met1 to met3; each
+delay pad on the trunk now has an antenna diode. The tests' limits are in
+``tb/README.rst`` (Tests of release 2.2) and in the README.
 
 Testbench faults of releases 1.2 and 2.0
 ----------------------------------------

@@ -74,10 +74,10 @@ l32-fix-check-trunk l32-fix-check-clock-tree l32-fix-scan-sim l32-fix-xcheck l32
 	$(MAKE) $(L32F_FLAGS) $*
 
 # Outline, pins, macro places and strap ends as in 1.0
-l32-fix-check-same-floorplan: l32-fix-gds $(PNR_DIR)/final.def
+l32-fix-check-same-floorplan: l32-fix-gds $(PNR_DIR)/final.gds
 	python3 scripts/check_same_floorplan.py $(PNR_DIR)/final.def $(L32F_PNR_DIR)/final.def
 
-l32-fix-check-same-floorplan-selftest: l32-fix-gds $(PNR_DIR)/final.def
+l32-fix-check-same-floorplan-selftest: l32-fix-gds $(PNR_DIR)/final.gds
 	python3 tests/cases/same_floorplan_faults.py $(PNR_DIR)/final.def $(L32F_PNR_DIR)/final.def \
 		$(L32F_DIR)/floorplan_faults
 

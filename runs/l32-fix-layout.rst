@@ -11,7 +11,8 @@ the route stage.
 Synthesis
 ---------
 
-The patched RTL gives 39,627 cells (2.0: 40,179; the 2.1 RTL, which is
+The patched RTL gives 39,627 cells by synthesis's count and 39,617 by
+sign-off's (2.0: 40,179; the 2.1 RTL, which is
 2.0's layout changed in metal, 39,467). Synthesis estimated 0.05 ns to spare
 on the clock. The mends add the front end's two-bit reading flag, the core's
 synchroniser of the front end's status and its recovery flag, a reset on

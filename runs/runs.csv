@@ -53,3 +53,8 @@ signoff-l32,2026-12-21,"whole sign-off from a clean checkout of 32013ce (1.0, 1.
 signoff-rev2,2026-12-22,"whole sign-off from a clean checkout of 16a28ea on the revised testbench (all four layouts rebuilt byte for byte; SIGNOFF PASS at 1.0, 1.1, 1.2 and 2.0; every project check passed; figures of 2.0)",0.785,0.00,0.077,0,"0 router violations, 0 DRC markers",611236
 l32-eco1 metal ECO,2026-12-22,"release 2.1 on the 2.0 routed database at four threads: 16 spares reconnected, 37 nets rerouted on met1 to met3, no cell changed (slacks from a partial sign-off; not signed off)",0.786,0.00,0.077,0,"0 router violations",611236
 signoff-l32-eco1,2026-12-22,"whole sign-off from a clean checkout of 7c81ee2 (1.0 to 2.0 rebuilt byte for byte; the 2.1 ECO built at eight threads; SIGNOFF PASS at all five levels; every project check passed; figures of 2.1)",0.786,0.00,0.077,0,"0 router violations, 0 DRC markers",611236
+l32-fix layout 1,2026-12-23,"release 2.2 to GDS on the first RTL patch and the 2.0 settings; trunk check: 4 faults left after six repair rounds (runs/l32-fix-layout.rst)",not read,not read,not read,not read,not read,not read
+l32-fix layout 2,2026-12-23,"release 2.2 to GDS with trunk cells moved off the met4 straps; trunk check: 15 faults left after six repair rounds, one net moved onto met1-met3 by the antenna cure",not read,not read,not read,not read,not read,not read
+l32-fix layout 3,2026-12-23,"release 2.2 to GDS with a diode at each trunk delay pad; trunk clean after one repair round; partial sign-off of 12 groups passed",0.254,0.00,0.086,not read,0 router violations,610895
+signoff-l32-fix run 1,2026-12-23,"whole sign-off of the 2.2 level from a clean checkout of 6c1e06f: SIGNOFF FAIL, 29 passed, frozen and faults failed on faults of the configuration",0.254,0.00,0.086,0,"0 router violations, 0 DRC markers",610895
+signoff-l32-fix run 2,2026-12-23,"whole sign-off of the 2.2 level with the release bars from 2438e38 on the build of a clean checkout of 6c1e06f: SIGNOFF PASS, 32 passed, record 18 of 18 matched",0.254,0.00,0.086,0,"0 router violations, 0 DRC markers",610895
