@@ -551,7 +551,7 @@ routed figures of the changed nets and what failed on the way are in
 Release 2.2
 -----------
 
-Release 2.2 is the commit that adds this section. It mends three faults of release 2.1 in the
+Release 2.2 is commit 5cc03df. It mends three faults of release 2.1 in the
 RTL (``l32_fix/faults_rtl.patch``) and is laid out anew at 32 lanes in the
 1.0 outline and pins, on the 2.0 settings with two changes to the clock
 trunk, in the level ``vector_tracker_l32_fix`` (specification, Release
