@@ -142,7 +142,7 @@ own factors. For address hold the table also gives the slack with a hold
 check of 0 ns, which is how far the real check may rise above 0 ns before
 hold fails.
 
-.. list-table:: Estimated room on each SRAM, build of commit a3d62fd
+.. list-table:: Estimated room on each SRAM, release 2.2, build of commit 6c1e06f
    :header-rows: 1
 
    * - Macro
@@ -153,95 +153,97 @@ hold fails.
      - Read data hold, ff: smallest factor (slack)
    * - ``u_code_mem0``
      - 1kbyte_1rw1r_8x1024_8
-     - 72.76 (7.39 ns)
-     - 13.90 (4.81 ns)
-     - 0 (0.35 ns, 0.29 ns)
-     - 0 (6.55 ns)
+     - 67.40 (6.84 ns)
+     - 14.44 (5.03 ns)
+     - 0 (0.36 ns, 0.31 ns)
+     - 0 (6.43 ns)
    * - ``u_code_mem1``
      - 1kbyte_1rw1r_8x1024_8
-     - 61.41 (6.22 ns)
-     - 14.76 (5.14 ns)
-     - 0 (0.38 ns, 0.32 ns)
-     - 0 (6.45 ns)
+     - 59.08 (5.98 ns)
+     - 13.85 (4.81 ns)
+     - 0 (0.46 ns, 0.40 ns)
+     - 0 (6.49 ns)
    * - ``u_cov_mem``
      - 1kbyte_1rw1r_32x256_8
-     - 37.44 (3.75 ns)
-     - 14.20 (4.65 ns)
-     - 0 (0.25 ns, 0.19 ns)
-     - 0 (6.53 ns)
+     - 39.54 (3.97 ns)
+     - 14.47 (4.77 ns)
+     - 0 (0.34 ns, 0.29 ns)
+     - 0 (6.47 ns)
    * - ``u_grid_mem0``
      - 2kbyte_1rw1r_32x512_8
-     - 31.52 (3.14 ns)
-     - 12.59 (4.55 ns)
-     - 0 (0.48 ns, 0.42 ns)
-     - 0 (6.57 ns)
+     - 36.63 (3.67 ns)
+     - 12.95 (4.68 ns)
+     - 0 (0.37 ns, 0.31 ns)
+     - 0 (6.53 ns)
    * - ``u_grid_mem1``
      - 2kbyte_1rw1r_32x512_8
-     - 30.27 (3.02 ns)
-     - 12.63 (4.57 ns)
-     - 0 (0.40 ns, 0.34 ns)
-     - 0 (6.60 ns)
-   * - ``u_grid_mem2``
-     - 2kbyte_1rw1r_32x512_8
-     - 20.23 (1.98 ns)
-     - 13.03 (4.76 ns)
-     - 0 (0.67 ns, 0.62 ns)
-     - 0 (6.67 ns)
-   * - ``u_grid_mem3``
-     - 2kbyte_1rw1r_32x512_8
-     - 22.00 (2.16 ns)
-     - 13.38 (4.90 ns)
-     - 0 (0.65 ns, 0.60 ns)
-     - 0 (6.47 ns)
-   * - ``u_grid_mem4``
-     - 2kbyte_1rw1r_32x512_8
-     - 26.42 (2.62 ns)
-     - 13.84 (5.06 ns)
+     - 27.88 (2.77 ns)
+     - 13.05 (4.79 ns)
      - 0 (0.60 ns, 0.54 ns)
      - 0 (6.46 ns)
+   * - ``u_grid_mem2``
+     - 2kbyte_1rw1r_32x512_8
+     - 20.45 (2.00 ns)
+     - 13.49 (4.92 ns)
+     - 0 (0.67 ns, 0.61 ns)
+     - 0 (6.58 ns)
+   * - ``u_grid_mem3``
+     - 2kbyte_1rw1r_32x512_8
+     - 17.02 (1.65 ns)
+     - 13.12 (4.80 ns)
+     - 0 (0.59 ns, 0.53 ns)
+     - 0 (6.59 ns)
+   * - ``u_grid_mem4``
+     - 2kbyte_1rw1r_32x512_8
+     - 18.54 (1.81 ns)
+     - 13.10 (4.81 ns)
+     - 0 (0.55 ns, 0.50 ns)
+     - 0 (6.49 ns)
    * - ``u_sample_mem0``
      - 2kbyte_1rw1r_32x512_8
-     - 95.64 (9.75 ns)
-     - 13.79 (5.02 ns)
+     - 94.88 (9.67 ns)
+     - 12.78 (4.63 ns)
      - 0 (0.24 ns, 0.18 ns)
-     - 0 (6.58 ns)
+     - 0 (6.54 ns)
    * - ``u_sample_mem1``
      - 2kbyte_1rw1r_32x512_8
-     - 97.14 (9.90 ns)
-     - 13.84 (5.05 ns)
-     - 0 (0.22 ns, 0.17 ns)
+     - 93.83 (9.56 ns)
+     - 13.31 (4.80 ns)
+     - 0 (0.31 ns, 0.25 ns)
      - 0 (6.48 ns)
 
 By macro type, setup passes up to these factors at the slow, aged corner
 (estimates):
 
-.. list-table:: Estimated setup room by SRAM type, build of commit a3d62fd
+.. list-table:: Estimated setup room by SRAM type, release 2.2, build of commit 6c1e06f
    :header-rows: 1
 
    * - Type
      - Address setup check
      - Read data delay
    * - ``sky130_sram_2kbyte_1rw1r_32x512_8`` (grid and sample memories)
-     - 20.23 (``u_grid_mem2``)
-     - 12.59 (``u_grid_mem0``)
+     - 17.02 (``u_grid_mem3``)
+     - 12.78 (``u_sample_mem0``)
    * - ``sky130_sram_1kbyte_1rw1r_8x1024_8`` (code memories)
-     - 61.41 (``u_code_mem1``)
-     - 13.90 (``u_code_mem0``)
+     - 59.08 (``u_code_mem1``)
+     - 13.85 (``u_code_mem1``)
    * - ``sky130_sram_1kbyte_1rw1r_32x256_8`` (covariance memory)
-     - 37.44
-     - 14.20
+     - 39.54
+     - 14.47
 
 Hold at the fast corner passes at a factor of 0 for every macro. Read data
 leaves on the falling edge, half a period after the rising edge its hold
 check is against, so it needs no delay at all. The address hold is the
-tightest estimate here: the real check of ``u_sample_mem1`` may rise to
-0.17 ns, that of ``u_sample_mem0`` to 0.18 ns and that of ``u_cov_mem`` to
-0.19 ns before hold fails.
+tightest estimate here: the real check of ``u_sample_mem0`` may rise to
+0.18 ns, that of ``u_sample_mem1`` to 0.25 ns and that of ``u_cov_mem`` to
+0.29 ns before hold fails.
 
-The figures come from ``make sram-room`` (``scripts/sram_room.tcl``, the
-table by ``scripts/sram_room.py``) on the hand-off netlist, parasitics and
-functional-mode constraints of the build of commit a3d62fd (Whole sign-off
-run with the Steiner trunk). The hand-off parasitics are sign-off's own
+The figures come from ``make l32-fix-sram-room`` (``scripts/sram_room.tcl``,
+the table by ``scripts/sram_room.py``) on the hand-off netlist, parasitics
+and functional-mode constraints of release 2.2, the build of commit 6c1e06f
+that its level's whole runs judged, whose SRAM clocks are gated. Releases
+1.0 (build of a3d62fd, the only earlier one measured) to 2.1 are not
+covered by these figures. The hand-off parasitics are sign-off's own
 extraction, so the slacks at the constraints' own factors are sign-off's
 (Integration notes, Hand-off constraints). The aged hold check at the slow
 corner, the macros' pulse-width and period checks and their other inputs (``din0``, ``wmask0``, ``csb0``,

@@ -167,3 +167,8 @@ l32-fix-bench-sim: $(L32F_BENCH_TARGETS)
 .PHONY: l32-fix-xcheck-rtl
 l32-fix-xcheck-rtl: $(L32F_SRC)/.done
 	$(MAKE) xcheck-rtl XCHECK_RTL="$(L32F_RTL_FILES)" SIM_DIR=$(L32F_DIR)/sim
+
+# Room on the SRAM arcs of the 2.2 layout
+.PHONY: l32-fix-sram-room
+l32-fix-sram-room: l32-fix-gds
+	$(MAKE) $(L32F_FLAGS) sram-room
