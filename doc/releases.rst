@@ -573,7 +573,9 @@ read at 286.8 us on 2.1) and the unit bench ``tb/unit/block_crossing_tb.sv``
 failing on 2.2 with its mend undone by a fault patch. Its layout, netlist
 and GDS are those of the build of commit 6c1e06f in the whole run of the
 level (``runs/signoff-l32-fix.rst``), recorded in
-``signoff/released_builds.txt``.
+``signoff/released_builds.txt``. The commits after 5cc03df add the SRAM
+timing room of 2.2 (``make l32-fix-sram-room``, ``doc/derates.rst``) and
+records, and change no input of the layout.
 
 .. image:: layout_l32_fix.png
    :width: 600
