@@ -202,3 +202,26 @@ apply to the earlier README (``2 out of 5 hunks FAILED``), and ``ci: 26
 passed, 1 failed`` after 62 min 31 s under a load average near 20. A run on
 613fb48 before it was stopped when its sign-off steps were ended by mistake
 with other runs, and is not counted.
+
+With release 2.2 (commit 6c1e06f), CI gained the level's sign-off of its
+sources and bench (``l32_fix_signoff``), the tests of its mends on 2.2 with
+the judges' self-test (``l32_fix_tests``), its synthesis with early
+sign-off and its unknowns-after-reset check. Through ``.ci/run`` from a
+clean worktree of 6c1e06f, with an empty home and ``THREADS=3``, every
+step passed in 2 h 30 min, while both whole sign-off runs of the 2.2 level
+ran beside it on 12 cores, so the times are no measure of CI alone::
+
+    ci: step signoff passed in 1244 s
+    ci: step eco_signoff passed in 1908 s
+    ci: step lp_signoff passed in 1997 s
+    ci: step l32_signoff passed in 2027 s
+    ci: step l32_eco1_signoff passed in 2273 s
+    ci: step l32_fix_signoff passed in 2616 s
+    ci: step l32_fix_tests passed in 674 s
+    ci: step bench_checks passed in 1011 s
+    ci: step l32_fix_early passed in 33 s
+    ci: step l32_fix_xcheck passed in 4 s
+    ci: 39 passed, 0 failed
+
+The commits after 6c1e06f change the sign-off target, fault patches, the
+tests' fault targets, documents and records; CI was not run on them.
