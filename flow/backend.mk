@@ -36,9 +36,13 @@ $(PNR_DIR)/final.def: $(PNR_DIR)/balance.odb flow/finish.tcl $(BACKEND_FILES)
 # The round repairs what extraction shows after detailed routing (hold at
 # the slow, aged corner on the scan inputs), and final.def is its result.
 # TRUNK_REPAIR_ROUNDS lists rounds in which trunk nets that the trunk check
-# faults are routed again; release 1.0 has none.
+# faults are routed again; release 1.0 has none. Then the small clock
+# trees' root nets over the clock slew guard get repeaters, and the layout
+# is finished again from them; a layout with none over it is left as the
+# ECO round finished it.
 eco: $(PNR_DIR)/eco.done
-$(PNR_DIR)/eco.done: $(PNR_DIR)/final.def flow/eco.tcl flow/trunk_repair.tcl scripts/check_trunk.tcl $(BACKEND_FILES)
+$(PNR_DIR)/eco.done: $(PNR_DIR)/final.def flow/eco.tcl flow/trunk_repair.tcl scripts/check_trunk.tcl \
+		flow/clock_repeaters.tcl $(BACKEND_FILES)
 	$(PNR) flow/eco.tcl $(call STAGE_LOG,eco)
 	for round in $(TRUNK_REPAIR_ROUNDS); do \
 		if CHECK_DEF=$(PNR_DIR)/eco.def $(PNR) scripts/check_trunk.tcl > $(PNR_DIR)/trunk_check_$$round.log 2>&1; then \
@@ -49,6 +53,11 @@ $(PNR_DIR)/eco.done: $(PNR_DIR)/final.def flow/eco.tcl flow/trunk_repair.tcl scr
 			> $(PNR_DIR)/trunk_repair_$$round.log 2>&1 || { tail -20 $(PNR_DIR)/trunk_repair_$$round.log; exit 1; }; \
 	done
 	FINISH_FROM=eco $(PNR) flow/finish.tcl $(call STAGE_LOG,finish_eco)
+	rm -f $(PNR_DIR)/clock_repeaters.odb
+	$(PNR) flow/clock_repeaters.tcl $(call STAGE_LOG,clock_repeaters)
+	if [ -f $(PNR_DIR)/clock_repeaters.odb ]; then \
+		FINISH_FROM=clock_repeaters $(PNR) flow/finish.tcl $(call STAGE_LOG,finish_repeaters); \
+	fi
 	touch $@
 
 # Stream
@@ -81,14 +90,16 @@ check-trunk-selftest: $(PNR_DIR)/final.def
 		echo "check-trunk-selftest: $$fault failed the check as it must"; \
 	done
 
-# Skew and insertion delay of core_clk at every corner, extracted
+# Skew and insertion delay of core_clk and the transition on every clock's
+# tree, at every corner in both modes, extracted
+CLOCK_CHECK_MODES := func shift
 check-clock-tree: $(PNR_DIR)/final.def
-	status=0; for corner in $(CORNER_NAMES); do \
-		CHECK_CORNER=$$corner $(PNR) scripts/check_clock_tree.tcl || status=1; \
-	done; exit $$status
+	status=0; for corner in $(CORNER_NAMES); do for mode in $(CLOCK_CHECK_MODES); do \
+		CHECK_CORNER=$$corner CHECK_MODE=$$mode $(PNR) scripts/check_clock_tree.tcl || status=1; \
+	done; done; exit $$status
 
 # Show that the clock tree check fails on one sink made 10 ns late, and
-# names that sink as the latest
+# names that sink as the latest, and on a sample_clk net loaded with 1 pF
 check-clock-tree-selftest: $(PNR_DIR)/final.def
 	mkdir -p $(BUILD_DIR)/clock_tree_selftest
 	if CHECK_CORNER=ff CHECK_LATE_PIN_NS=10.0 $(PNR) scripts/check_clock_tree.tcl \
@@ -99,6 +110,13 @@ check-clock-tree-selftest: $(PNR_DIR)/final.def
 		grep -F "insertion" $(BUILD_DIR)/clock_tree_selftest/late_pin.log | grep -qF "at $$victim " || \
 		{ echo "check-clock-tree-selftest: the late pin $$victim was not found"; exit 1; }
 	@echo "check-clock-tree-selftest: the late pin failed the check as it must"
+	if CHECK_CORNER=tt CHECK_HEAVY_NET=sample_clk_root_net $(PNR) scripts/check_clock_tree.tcl \
+		> $(BUILD_DIR)/clock_tree_selftest/heavy_net.log 2>&1; then \
+		echo "check-clock-tree-selftest: the heavy sample_clk root net passed the check"; exit 1; \
+	fi
+	grep -q "^check_clock_tree: tt: FAIL (sample_clk transition" $(BUILD_DIR)/clock_tree_selftest/heavy_net.log || \
+		{ echo "check-clock-tree-selftest: the heavy net failed for another reason"; exit 1; }
+	@echo "check-clock-tree-selftest: the heavy sample_clk root net failed the check as it must"
 
 # Show that the stream check fails when a macro is missing from the count
 check-gds-selftest: $(PNR_DIR)/final.def

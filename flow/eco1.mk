@@ -67,10 +67,10 @@ eco-check-trunk: $(ECO_PNR_DIR)/eco.done
 	CHECK_DEF=$(ECO_PNR_DIR)/final.def $(PNR) scripts/check_trunk.tcl
 
 eco-check-clock-tree: $(ECO_PNR_DIR)/eco.done
-	status=0; for corner in $(CORNER_NAMES); do \
-		CHECK_CORNER=$$corner CHECK_DEF=$(ECO_PNR_DIR)/final.def CHECK_SPEF=$(ECO_PNR_DIR)/final_$$corner.spef \
+	status=0; for corner in $(CORNER_NAMES); do for mode in $(CLOCK_CHECK_MODES); do \
+		CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DEF=$(ECO_PNR_DIR)/final.def CHECK_SPEF=$(ECO_PNR_DIR)/final_$$corner.spef \
 			$(PNR) scripts/check_clock_tree.tcl || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 eco-scan-sim: $(ECO_PNR_DIR)/eco.done
 	$(MAKE) scan-sim NETLIST=$(ECO_PNR_DIR)/final.v SIM_DIR=$(ECO_DIR)/sim

@@ -167,10 +167,10 @@ l32-eco1-check-trunk: $(L32E_PNR_DIR)/final.done
 	CHECK_DEF=$(L32E_PNR_DIR)/final.def $(L32E_FLAGS) $(PNR) scripts/check_trunk.tcl
 
 l32-eco1-check-clock-tree: $(L32E_PNR_DIR)/final.done
-	status=0; for corner in $(CORNER_NAMES); do \
-		CHECK_CORNER=$$corner CHECK_DEF=$(L32E_PNR_DIR)/final.def CHECK_SPEF=$(L32E_PNR_DIR)/final_$$corner.spef \
+	status=0; for corner in $(CORNER_NAMES); do for mode in $(CLOCK_CHECK_MODES); do \
+		CHECK_CORNER=$$corner CHECK_MODE=$$mode CHECK_DEF=$(L32E_PNR_DIR)/final.def CHECK_SPEF=$(L32E_PNR_DIR)/final_$$corner.spef \
 			$(L32E_FLAGS) $(PNR) scripts/check_clock_tree.tcl || status=1; \
-	done; exit $$status
+	done; done; exit $$status
 
 l32-eco1-scan-sim: $(L32E_PNR_DIR)/final.done
 	$(MAKE) scan-sim NETLIST=$(L32E_PNR_DIR)/final.v SIM_DIR=$(L32E_DIR)/sim

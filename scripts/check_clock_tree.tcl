@@ -4,6 +4,11 @@ source flow/setup.tcl
 source flow/corners.tcl
 
 set corner $::env(CHECK_CORNER)
+set mode [expr {[info exists ::env(CHECK_MODE)] ? $::env(CHECK_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    error "check_clock_tree: unknown mode $mode"
+}
+set sdc_file constraints/$mode.sdc
 set def_file [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$pnr_dir/final.def"}]
 set spef_file [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$pnr_dir/final_$corner.spef"}]
 set late_pin_ns [expr {[info exists ::env(CHECK_LATE_PIN_NS)] ? $::env(CHECK_LATE_PIN_NS) : 0.0}]
@@ -43,34 +48,49 @@ proc lib_property {master property} {
     return [dict get $lib_cell_cache $key]
 }
 
-set sinks {}
-set tree_pins {}
-set pending [list [[$block findBTerm $clock_name] getNet]]
-set seen [dict create]
-while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {[dict exists $seen [$net getName]]} {
-        continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} {
+proc trace_tree {port} {
+    global block
+    set sinks {}
+    set tree_pins {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    set seen [dict create]
+    while {[llength $pending] > 0} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $seen [$net getName]]} {
             continue
         }
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[lib_property $master is_buffer] || [lib_property $master is_inverter] || [lib_property $master is_clock_gate]} {
-            lappend tree_pins "[$inst getName]/[[$iterm getMTerm] getName]"
-            foreach out [$inst getITerms] {
-                if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
-                    lappend pending [$out getNet]
-                }
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} {
+                continue
             }
-        } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
-            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[lib_property $master is_buffer] || [lib_property $master is_inverter] || [lib_property $master is_clock_gate]} {
+                lappend tree_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+                foreach out [$inst getITerms] {
+                    if {[$out getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            } elseif {[$master getType] ne "CORE_ANTENNACELL"} {
+                lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
         }
     }
+    return [list $sinks $tree_pins]
+}
+
+# The clock limit holds on every clock's tree
+# core_clk's sinks are judged for skew and insertion below. The inputs along
+# every clock's tree and every sink are held to the clock transition limit.
+lassign [trace_tree $clock_name] sinks tree_pins
+set clock_tree_pins [dict create]
+foreach port {core_clk pclk sample_clk} {
+    lassign [trace_tree $port] port_sinks port_tree_pins
+    dict set clock_tree_pins $port [concat $port_sinks $port_tree_pins]
+    puts "check_clock_tree: $corner: $mode: $port: [llength $port_sinks] sinks, [llength $port_tree_pins] tree inputs"
 }
 if {[llength $sinks] == 0} {
     error "check_clock_tree: no sink found on $clock_name"
@@ -85,6 +105,14 @@ if {$late_pin_ns > 0} {
     set driver [get_pins -of_objects [get_nets -of_objects $victim] -filter "direction == output"]
     set_assigned_delay -net -from $driver -to $victim $late_pin_ns
     puts "check_clock_tree: $corner: [lindex $sinks 0] made $late_pin_ns ns late"
+}
+
+# Load a net heavily
+# The self-test puts 1 pF on one clock net, whose slew the check must then
+# find over the limit.
+if {[info exists ::env(CHECK_HEAVY_NET)]} {
+    set_load 1.0 [get_nets $::env(CHECK_HEAVY_NET)]
+    puts "check_clock_tree: $corner: 1 pF put on $::env(CHECK_HEAVY_NET)"
 }
 
 # Measure arrival at every sink
@@ -113,14 +141,32 @@ foreach name $sinks {
 set skew [expr {$latest - $earliest}]
 
 # Measure the clock transition
-# Every sink and every input along the tree is held to the clock limit.
-set worst_slew 0.0
-set worst_slew_pin ""
-foreach name [concat $sinks $tree_pins] {
-    set slew [get_property [get_pins $name] slew_max]
-    if {$slew > $worst_slew} {
-        set worst_slew $slew
-        set worst_slew_pin $name
+# Every sink and every input along each clock's tree is held to the clock
+# limit. The core_clk figure is the tree's; pclk and sample_clk are judged
+# alike.
+set transition_over {}
+foreach port {core_clk pclk sample_clk} {
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach name [dict get $clock_tree_pins $port] {
+        set slew [get_property [get_pins $name] slew_max]
+        if {$slew > $transition_limit} {
+            incr over
+        }
+        if {$slew > $worst} {
+            set worst $slew
+            set worst_pin $name
+        }
+    }
+    puts [format "check_clock_tree: %s: %s: %s transition %.3f ns at %s (limit %.1f), %d pins over" \
+        $corner $mode $port $worst $worst_pin $transition_limit $over]
+    if {$port eq $clock_name} {
+        set worst_slew $worst
+        set worst_slew_pin $worst_pin
+    }
+    if {$over > 0} {
+        lappend transition_over [format "%s transition %.3f ns on %d pins" $port $worst $over]
     }
 }
 
@@ -162,9 +208,7 @@ if {$latest > $insertion_limit} {
 if {$skew > $skew_limit} {
     lappend failures [format "skew %.3f ns" $skew]
 }
-if {$worst_slew > $transition_limit} {
-    lappend failures [format "transition %.3f ns" $worst_slew]
-}
+set failures [concat $failures $transition_over]
 if {$pin_slew_over > 0} {
     lappend failures [format "clock-pin slew %.3f ns on %d pins" $worst_pin_slew $pin_slew_over]
 }
