@@ -51,6 +51,16 @@ l32-fix-image: l32-fix-gds
 	convert $(L32F_PNR_DIR)/layout_spares.png -resize 900x -colors 64 doc/layout_l32_fix.png
 	test $$(stat -c %s doc/layout_l32_fix.png) -le 300000
 
+# Picture of the sample_clk tree with its repeaters, drawn over the die
+.PHONY: l32-fix-sample-clock-image
+l32-fix-sample-clock-image: l32-fix-gds
+	DEF=$(L32F_PNR_DIR)/final.def VIEWS=$(L32F_DIR)/views IMAGE=$(L32F_PNR_DIR)/die.png WIDTH=1800 \
+		QT_QPA_PLATFORM=offscreen timeout 600 $(OPENROAD) -gui -no_init -exit scripts/die_image.tcl 2>&1 \
+		| tee $(L32F_PNR_DIR)/die_image.log; test $${PIPESTATUS[0]} -eq 0
+	grep -q '^die_image: wrote ' $(L32F_PNR_DIR)/die_image.log
+	python3 scripts/sample_clock_image.py $(L32F_PNR_DIR)/final.def $(L32F_PNR_DIR)/die.png doc/sample_clock_l32_fix.png
+	test $$(stat -c %s doc/sample_clock_l32_fix.png) -le 300000
+
 # Hand-off views, their checks and the spare cell list
 l32-fix-handoff: l32-fix-gds
 	$(MAKE) $(L32F_FLAGS) handoff
