@@ -681,7 +681,12 @@ At the port, the block assumes this from the chip:
 west edge) each drive one ``sky130_fd_sc_hd__clkbuf_16`` at the pin and
 were signed off with the same ``buf_4`` driver. Their trees use the default
 routing rule. The constraints limit every clock path inside the block to
-0.5 ns of transition.
+0.5 ns of transition. In the layouts 1.0.1 to 2.2.1 the buffer at the
+``sample_clk`` pin drives two ``clkbuf_16`` repeaters, one beside it and
+one 0.5 to 1.0 mm east of it, which drive the branch buffers; the layouts
+released before them drive the branch buffers straight from the pin's
+buffer and break that limit (``doc/releases.rst``, Sample clock
+repeaters).
 
 The three clocks are asynchronous to each other. Every crossing inside
 the block is synchronised, so no timing relation between them is needed at

@@ -916,6 +916,21 @@ cell each, 0.02 to 0.045 pF, where their transition stays under 0.4 ns.
 Skew is balanced to 0.5 ns on the extracted layout, against the 0.6 ns
 limit.
 
+The ``pclk`` and ``sample_clk`` trees are small: a ``clkbuf_16`` at the
+port drives one ``clkbuf_16`` for each 200 um group of leaf cells. Where
+the groups lie far apart, one driver cannot hold that root net's
+transition to the 0.5 ns clock limit at the slow corner. After the ECO
+round, every root net whose transition at the slow corner is over 0.40 ns
+is split: its branch buffers are gathered into groups within 1 mm (width
+plus height), each group gets a ``clkbuf_16`` repeater, and the root drives
+the repeaters, so every branch keeps the same number of stages. On
+``sample_clk``, whose port is on the west edge and whose groups reach up
+to 1.7 mm east, that gives two repeaters at every level. The guard lies
+under the limit because sign-off extracts the wires with rules of its own
+and reads up to about 17% more transition on these nets. The clock tree
+check holds every input along all three trees, and every sink, to the
+0.5 ns limit at every corner in both modes.
+
 A register-to-register stage has about 9.7 ns of logic at the slow corner,
 aged: the 12.658 ns period less clock-to-output, setup, the 0.38 ns
 uncertainty, the 0.6 ns skew and the derate on unshared clock paths. The

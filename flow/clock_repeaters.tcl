@@ -3,10 +3,10 @@
 # The pclk and sample_clk trees are built with one clkbuf_16 next to the
 # port driving one clkbuf_16 for each 200 um group of leaves (flow/cts.tcl).
 # Where the groups lie far apart, that root net carries millimetres of wire,
-# and its slew breaks the constraints' 0.5 ns limit on clock paths (the
-# sample_clk root net of release 1.0 held 2.3 mm and 0.46 pF and read
-# 0.70 ns at the slow corner). The tree builder's own repairs leave clock
-# nets alone, so this stage mends them on the finished layout.
+# and one driver cannot hold its slew to the constraints' 0.5 ns limit on
+# clock paths at the slow corner. The repairs of the routing and ECO stages
+# leave clock nets alone, so this stage splits such nets on the finished
+# layout.
 #
 # A root net whose worst slew at the slow corner is over the guard is split:
 # its branch buffers are gathered in order of distance from the root into
@@ -22,8 +22,8 @@
 # and a layout with no such tree leaves the stage without a database.
 #
 # The guard lies under the limit because sign-off extracts the wires with
-# rules of its own, and read 0.735 ns where the flow's extraction read
-# 0.699 ns.
+# rules of its own and reads 5 to 17% more slew on these nets than the
+# flow's extraction.
 
 source flow/setup.tcl
 source flow/corners.tcl
