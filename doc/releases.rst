@@ -752,3 +752,40 @@ signoff`` runs them last, and CI runs them at 32 lanes
 The Verilator fault itself is still there: a run of the earlier bench at
 1.2 on 21 December 2026 still ended ``toggle_resets`` on its watchdog. Two
 mutants survive at every level with a written reason and no test.
+
+Sample clock repeaters
+----------------------
+
+The layouts 1.0.1, 1.1.1, 1.2.1, 2.0.1, 2.1.1 and 2.2.1 are the layouts of
+the six releases with two ``clkbuf_16`` repeaters on the ``sample_clk``
+tree. The RTL, the patches, the synthesized netlists and every stage up to
+the ECO round are the releases'; the repeater stage
+(``flow/clock_repeaters.tcl``) follows the ECO round, and 1.1.1 and 2.1.1
+are the ECOs of 1.1 and 2.1 made on the 1.0.1 and 2.0.1 databases.
+
+Every released layout breaks the constraints' 0.5 ns transition limit on
+clock paths at the root net of that tree, where one ``clkbuf_16`` at the
+west port drives branch buffers up to 1.7 mm east: at the slow corner in
+both modes at every level, and at the typical corner too at 1.2, 2.0 and
+2.1 (README, Known issues). The sign-off command's electrical check does
+not judge clock paths against that limit and passed them all; the
+project's clock tree check, which traced ``core_clk`` alone, now traces all
+three clocks and holds every pin of their trees to the limit at ss, tt and
+ff in both modes, and fails on the released 1.0 layout.
+
+In the revised layouts the root drives two repeaters, one beside it and
+one 0.5 to 1.0 mm east, each driving its group of branch buffers within
+1 mm. Worst ``sample_clk`` transition: 0.372 ns at ss at 1.0.1, 0.371 at
+1.1.1, 0.369 at 1.2.1, 0.359 at 2.0.1 and 2.1.1, 0.319 at 2.2.1 on the
+flow's extraction, and 0.376 ns at 1.0.1 on sign-off's. Setup and hold
+slack on the flow's extraction are those of the released layouts within
+0.005 ns. The detailed router also rewired a few neighbouring nets, among
+them three trunk nets at 2.0.1, which the trunk check passes
+(``runs/clock-repeaters.rst``).
+
+The layouts were built from a clean checkout of commit b7069ac, and their
+digests replace the releases' in ``signoff/released_builds.txt``, which
+``make signoff`` compares. Their sign-off, run by run, is in the README's
+section Sample clock repeaters. No release bars were run on them, and
+their hand-off views were not written again; the released hand-off of each
+release holds the layout without the repeaters.

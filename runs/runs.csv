@@ -58,3 +58,6 @@ l32-fix layout 2,2026-12-23,"release 2.2 to GDS with trunk cells moved off the m
 l32-fix layout 3,2026-12-23,"release 2.2 to GDS with a diode at each trunk delay pad; trunk clean after one repair round; partial sign-off of 12 groups passed",0.254,0.00,0.086,not read,0 router violations,610895
 signoff-l32-fix run 1,2026-12-23,"whole sign-off of the 2.2 level from a clean checkout of 6c1e06f: SIGNOFF FAIL, 29 passed, frozen and faults failed on faults of the configuration",0.254,0.00,0.086,0,"0 router violations, 0 DRC markers",610895
 signoff-l32-fix run 2,2026-12-23,"whole sign-off of the 2.2 level with the release bars from 2438e38 on the build of a clean checkout of 6c1e06f: SIGNOFF PASS, 32 passed, record 18 of 18 matched",0.254,0.00,0.086,0,"0 router violations, 0 DRC markers",610895
+clock-repeaters 1.0.1,2026-12-24,"layout 1.0.1: release 1.0's layout with two sample_clk repeaters, clean checkout of b7069ac; sample_clk transition 0.372 ns at ss (flow), 0.376 ns (sign-off's parasitics)",1.222,0.00,0.094,0,0 router violations,558322
+signoff-repeaters 1.0.1,2026-12-24,"whole sign-off of vector_tracker on the 1.0.1 layout: SIGNOFF PASS, 30 passed",1.222,0.00,0.094,0,"0 router violations, 0 DRC markers",558322
+signoff-repeaters 2.1.1,2026-12-25,"whole sign-off of vector_tracker_l32_eco1 on the 2.1.1 layout (ECO on 2.0.1): SIGNOFF PASS, 31 passed; sample_clk 0.397 ns at ss on sign-off's parasitics",0.786,0.00,0.077,0,"0 router violations, 0 DRC markers",not read

@@ -2,7 +2,7 @@ name,figure,value
 vector_tracker,bench_epoch_cycles,37760
 vector_tracker,bench_filter_cycles,7746
 vector_tracker,bench_pass_cycles,1048
-vector_tracker,cell_area_um2,558272
+vector_tracker,cell_area_um2,558322
 vector_tracker,core_area_um2,6.47825e+06
 vector_tracker,die_area_um2,6.58858e+06
 vector_tracker,excepted_endpoints,3362
@@ -10,11 +10,11 @@ vector_tracker,exceptions,8
 vector_tracker,hold_slack_ns,0.093701
 vector_tracker,max_delays_ns,12
 vector_tracker,period_ns,12.658
-vector_tracker,power_mw,127.592
+vector_tracker,power_mw,127.595
 vector_tracker,setup_slack_ns,1.22175
 vector_tracker,synth_cells,36631
 vector_tracker,timed_endpoints,43271
-vector_tracker,wire_length_um,3.83657e+06
+vector_tracker,wire_length_um,3.83689e+06
 vector_tracker_eco1,bench_epoch_cycles,37760
 vector_tracker_eco1,bench_filter_cycles,7746
 vector_tracker_eco1,bench_pass_cycles,1048
@@ -50,7 +50,7 @@ vector_tracker_l32,wire_length_um,4.09467e+06
 vector_tracker_l32_eco1,bench_epoch_cycles,38030
 vector_tracker_l32_eco1,bench_filter_cycles,7746
 vector_tracker_l32_eco1,bench_pass_cycles,1056
-vector_tracker_l32_eco1,cell_area_um2,611236
+vector_tracker_l32_eco1,cell_area_um2,611295
 vector_tracker_l32_eco1,core_area_um2,6.47825e+06
 vector_tracker_l32_eco1,die_area_um2,6.58858e+06
 vector_tracker_l32_eco1,excepted_endpoints,3420
@@ -58,11 +58,11 @@ vector_tracker_l32_eco1,exceptions,8
 vector_tracker_l32_eco1,hold_slack_ns,0.076917
 vector_tracker_l32_eco1,max_delays_ns,12
 vector_tracker_l32_eco1,period_ns,12.658
-vector_tracker_l32_eco1,power_mw,95.1346
-vector_tracker_l32_eco1,setup_slack_ns,0.786173
+vector_tracker_l32_eco1,power_mw,95.1385
+vector_tracker_l32_eco1,setup_slack_ns,0.786195
 vector_tracker_l32_eco1,synth_cells,39467
 vector_tracker_l32_eco1,timed_endpoints,45711
-vector_tracker_l32_eco1,wire_length_um,4.09892e+06
+vector_tracker_l32_eco1,wire_length_um,4.09926e+06
 vector_tracker_l32_fix,bench_epoch_cycles,38030
 vector_tracker_l32_fix,bench_filter_cycles,7746
 vector_tracker_l32_fix,bench_pass_cycles,1056
