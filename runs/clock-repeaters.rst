@@ -226,3 +226,40 @@ nets rerouted (at most 74), 95.14 mW. Setup +0.980 / +0.786 ns, hold
 99.92% / 99.79%, mutants 29 of 30 and 19 of 20, as released. The clock
 tree check on this run's parasitics reads 0.397 ns at ss and 0.244 ns at
 tt on ``sample_clk``.
+
+``--only`` runs of the other levels
+-----------------------------------
+
+With one whole run at a time, 1.1.1, 1.2.1 and 2.2.1 had ``--only`` runs
+of the 25 groups that read the layout or run the bench (bench, gatesim,
+equiv, rtl, structure, crossings, frozen, placement, macros, grid,
+routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
+electrical, sdc, constrained, exceptions, goals), each with its own output
+folder, at ``-j 3`` beside the whole runs. They leave out lock, design,
+coverage, mutants, size, faults and record, which read only the RTL, the
+bench or the synthesized netlist (all equal to the releases') or the
+recorded figures; they are not sign-off.
+
+1.1.1: 24 groups passed, among them frozen against 1.0.1 and goals (16 of
+16: no cell moved, resized or removed, cells and nets within the ECO's
+bounds). ``rtl`` failed::
+
+    FAIL  rtl          5 of 6 items passed, 7442 s
+            fail registers: 166 of 8543 registers' next states differ from the RTL: u_filter.channel[1], ...
+            note: 328 registers of the RTL have no partner: u_scheduler.sum_length[7], ...
+            note: 324 registers of the final netlist have no partner: u_filter.pending[0][0], ...
+
+Its working folder holds a ``read_slang-optimised`` read of the RTL. The
+same check run again alone, ``--only rtl -j 4``, read the RTL without it
+and passed, 7 of 7 items, as the check did in the whole runs of 1.0.1 and
+2.1.1 and in 1.1's release. The cause of the first result was not found.
+
+2.2.1: 24 groups passed, among them frozen (pins and outline against
+2.0.1) and goals; ``rtl`` failed with the same counts (166, 328, 324) and
+the same kind of read, and passed alone at ``-j 4``, 7 of 7 items.
+
+Figures of those runs, as released within 0.003 ns and 0.01 mW: 1.1.1
+setup +1.222 / +2.762 ns, hold +0.089 ns at ff and +0.247 ns at ss,
+127.76 mW, 48,065 placed cells, IR 0.51%; 2.2.1 setup +0.254 / +2.192 ns,
+hold +0.086 ns at ff and +0.170 ns at ss, 96.21 mW, 53,484 placed cells,
+IR 0.37%, gatesim 24 of 24.
