@@ -227,10 +227,23 @@ nets rerouted (at most 74), 95.14 mW. Setup +0.980 / +0.786 ns, hold
 tree check on this run's parasitics reads 0.397 ns at ss and 0.244 ns at
 tt on ``sample_clk``.
 
+``signoff run signoff/vector_tracker_l32.toml -j 14 --record`` (1 h 37 min,
+10.2 GB)::
+
+    SIGNOFF PASS vector_tracker_l32: 31 passed; not applicable: rebuilt, levels, record
+
+Frozen pins and outline against 1.0.1: 0 changes; power 95.13 mW (goal
+100). Setup +0.980 / +0.785 ns, hold +0.077 ns at ff and +0.168 ns at ss,
+54,131 placed cells, IR 0.36%, coverage 99.92% / 99.79%, mutants 29 of 30
+and 19 of 20, as released but hold at ss (+0.165 ns released). The clock
+tree check on this run's parasitics reads 0.397 ns at ss and 0.244 ns at
+tt on ``sample_clk``.
+
 ``--only`` runs of the other levels
 -----------------------------------
 
-With one whole run at a time, 1.1.1, 1.2.1 and 2.2.1 had ``--only`` runs
+With one whole run at a time, and about 1 h 40 min a whole run, 1.1.1,
+1.2.1 and 2.2.1 had no whole run in this work. They had ``--only`` runs
 of the 25 groups that read the layout or run the bench (bench, gatesim,
 equiv, rtl, structure, crossings, frozen, placement, macros, grid,
 routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,

@@ -61,3 +61,4 @@ signoff-l32-fix run 2,2026-12-23,"whole sign-off of the 2.2 level with the relea
 clock-repeaters 1.0.1,2026-12-24,"layout 1.0.1: release 1.0's layout with two sample_clk repeaters, clean checkout of b7069ac; sample_clk transition 0.372 ns at ss (flow), 0.376 ns (sign-off's parasitics)",1.222,0.00,0.094,0,0 router violations,558322
 signoff-repeaters 1.0.1,2026-12-24,"whole sign-off of vector_tracker on the 1.0.1 layout: SIGNOFF PASS, 30 passed",1.222,0.00,0.094,0,"0 router violations, 0 DRC markers",558322
 signoff-repeaters 2.1.1,2026-12-25,"whole sign-off of vector_tracker_l32_eco1 on the 2.1.1 layout (ECO on 2.0.1): SIGNOFF PASS, 31 passed; sample_clk 0.397 ns at ss on sign-off's parasitics",0.786,0.00,0.077,0,"0 router violations, 0 DRC markers",not read
+signoff-repeaters 2.0.1,2026-12-25,"whole sign-off of vector_tracker_l32 on the 2.0.1 layout: SIGNOFF PASS, 31 passed; sample_clk 0.397 ns at ss on sign-off's parasitics",0.785,0.00,0.077,0,"0 router violations, 0 DRC markers",611300

@@ -34,7 +34,7 @@ vector_tracker_eco1,wire_length_um,3.85735e+06
 vector_tracker_l32,bench_epoch_cycles,38030
 vector_tracker_l32,bench_filter_cycles,7746
 vector_tracker_l32,bench_pass_cycles,1056
-vector_tracker_l32,cell_area_um2,611236
+vector_tracker_l32,cell_area_um2,611295
 vector_tracker_l32,core_area_um2,6.47825e+06
 vector_tracker_l32,die_area_um2,6.58858e+06
 vector_tracker_l32,excepted_endpoints,3420
@@ -42,11 +42,11 @@ vector_tracker_l32,exceptions,8
 vector_tracker_l32,hold_slack_ns,0.076917
 vector_tracker_l32,max_delays_ns,12
 vector_tracker_l32,period_ns,12.658
-vector_tracker_l32,power_mw,95.1305
-vector_tracker_l32,setup_slack_ns,0.784638
+vector_tracker_l32,power_mw,95.1345
+vector_tracker_l32,setup_slack_ns,0.78466
 vector_tracker_l32,synth_cells,40179
 vector_tracker_l32,timed_endpoints,45711
-vector_tracker_l32,wire_length_um,4.09467e+06
+vector_tracker_l32,wire_length_um,4.095e+06
 vector_tracker_l32_eco1,bench_epoch_cycles,38030
 vector_tracker_l32_eco1,bench_filter_cycles,7746
 vector_tracker_l32_eco1,bench_pass_cycles,1056
