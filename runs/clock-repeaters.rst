@@ -276,3 +276,10 @@ setup +1.222 / +2.762 ns, hold +0.089 ns at ff and +0.247 ns at ss,
 127.76 mW, 48,065 placed cells, IR 0.51%; 2.2.1 setup +0.254 / +2.192 ns,
 hold +0.086 ns at ff and +0.170 ns at ss, 96.21 mW, 53,484 placed cells,
 IR 0.37%, gatesim 24 of 24.
+
+1.2.1: the ``-j 3`` run passed structure, equiv, frozen, crossings, lvs,
+antenna, grid, electrical, parasitics, slack and corners and was then
+stopped for time; a second ``--only`` run of the other 14 groups at
+``-j 12`` passed all 14 (rtl 7 of 7, gatesim, drc, goals with 91.97 mW
+against the 100 mW goal, 49,582 placed cells, IR 0.36%). The first run
+left no report, so its slack figures are in its log only.
