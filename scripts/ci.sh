@@ -74,94 +74,58 @@ skipped() {
 # Reference model
 step model python3 -m pytest -q tests/model
 
-# Sign-off of the sources and the testbench, release 1.0 and ECO 1 side by
-# side, the ECO on its patched copy of the sources
-# Each level takes three quarters of the threads, since the mutant runs
-# leave cores idle between them.
-half=$(( (3 * threads + 3) / 4 ))
+# Patched sources of the later levels
 eco_sources_ok=0
 lp_sources_ok=0
 l32_sources_ok=0
+l32e_sources_ok=0
+l32f_sources_ok=0
 step eco_sources make eco-sources && eco_sources_ok=1
 step lp_sources make lp-sources && lp_sources_ok=1
 step l32_sources make l32-sources && l32_sources_ok=1
-l32e_sources_ok=0
 step l32_eco1_sources make l32-eco1-sources && l32e_sources_ok=1
-l32f_sources_ok=0
 step l32_fix_sources make l32-fix-sources && l32f_sources_ok=1
-start_step signoff signoff run "signoff/$top.toml" --only lock,design,bench,coverage,mutants --out "$ci_build/signoff" -j "$half"
-start_step index_checks make BUILD_DIR="$ci_build" THREADS=2 index-checks index-checks-bench
-if [ $eco_sources_ok -eq 1 ]; then
-    start_step eco_signoff signoff run "signoff/${top}_eco1.toml" --only lock,design,bench,coverage,mutants \
-        --out "$ci_build/signoff-eco1" -j "$half"
-fi
-finish_step signoff
-finish_step index_checks
-if [ $eco_sources_ok -eq 1 ]; then
-    finish_step eco_signoff
-else
-    skipped eco_signoff "the patched sources"
-fi
 
-# Releases 1.2, 2.0 and 2.1 on their patched sources: sign-off of the
-# sources and bench, and every bench run in the four-state simulator with
-# its self-test, side by side
-if [ $l32e_sources_ok -eq 1 ]; then
-    start_step l32_eco1_signoff signoff run "signoff/${top}_l32_eco1.toml" --only lock,design,bench,coverage,mutants \
-        --out "$ci_build/signoff-l32-eco1" -j "$half"
-fi
-if [ $lp_sources_ok -eq 1 ]; then
-    start_step lp_signoff signoff run "signoff/${top}_lp.toml" --only lock,design,bench,coverage,mutants \
-        --out "$ci_build/signoff-lp" -j "$half"
-fi
-if [ $l32_sources_ok -eq 1 ]; then
-    start_step l32_signoff signoff run "signoff/${top}_l32.toml" --only lock,design,bench,coverage,mutants \
-        --out "$ci_build/signoff-l32" -j "$half"
-fi
-if [ $lp_sources_ok -eq 1 ]; then
-    finish_step lp_signoff
-    step lp_bench_sim make lp-bench-sim lp-bench-sim-selftest
-else
-    skipped lp_signoff "the patched sources"
-    skipped lp_bench_sim "the patched sources"
-fi
-if [ $l32_sources_ok -eq 1 ]; then
-    finish_step l32_signoff
-    step l32_bench_sim make -j 2 cases-check cases-check-selftest l32-bench-sim
-else
-    skipped l32_signoff "the patched sources"
-    skipped l32_bench_sim "the patched sources"
-fi
-
-if [ $l32e_sources_ok -eq 1 ]; then
-    finish_step l32_eco1_signoff
-    step lock_ratio_cases make lock-ratio-cases-check lock-ratio-cases-check-selftest
-else
-    skipped l32_eco1_signoff "the patched sources"
-    skipped lock_ratio_cases "the patched sources"
-fi
-
-# Release 2.2 on its patched sources: sign-off of the sources and bench,
-# and the tests of its three mends with their judges' self-test (make signoff
-# also shows each failing on 2.1 and on its fault)
+# Sign-off of the sources and the testbench, every level side by side
+# Coverage and mutants run at 1.0, on the tree's own sources, and at 2.2,
+# the last release; 1.1, 1.2, 2.0 and 2.1 get lock, design and bench, and
+# make signoff runs all five groups at every level. The mutant group runs
+# apart from the others, since each waits most of its time on one long
+# compile of the bench. The levels' bench builds leave most cores idle, so
+# the steps below them share the machine; those off the longest path run
+# at a lower priority.
+jobs=$(( (threads + 1) / 2 ))
+background="nice -n 10"
+start_step signoff signoff run "signoff/$top.toml" --only lock,design,bench,coverage \
+    --out "$ci_build/signoff" -j "$jobs"
+start_step mutants signoff run "signoff/$top.toml" --only lock,mutants --out "$ci_build/signoff-mutants" -j "$jobs"
 if [ $l32f_sources_ok -eq 1 ]; then
-    step l32_fix_signoff signoff run "signoff/${top}_l32_fix.toml" --only lock,design,bench,coverage,mutants \
-        --out "$ci_build/signoff-l32-fix" -j "$threads"
-    step l32_fix_tests make L32FT_JOBS="$threads" l32-fix-tests-2.2 l32-fix-tests-expect-selftest
-else
-    skipped l32_fix_signoff "the patched sources"
-    skipped l32_fix_tests "the patched sources"
+    start_step l32_fix_signoff signoff run "signoff/${top}_l32_fix.toml" --only lock,design,bench,coverage \
+        --out "$ci_build/signoff-l32-fix" -j "$jobs"
+    start_step l32_fix_mutants signoff run "signoff/${top}_l32_fix.toml" --only lock,mutants \
+        --out "$ci_build/signoff-l32-fix-mutants" -j "$jobs"
 fi
+declare -A level_ok=([eco]=$eco_sources_ok [lp]=$lp_sources_ok [l32]=$l32_sources_ok [l32_eco1]=$l32e_sources_ok)
+declare -A level_config=([eco]=eco1 [lp]=lp [l32]=l32 [l32_eco1]=l32_eco1)
+for level in eco lp l32 l32_eco1; do
+    if [ "${level_ok[$level]}" -eq 1 ]; then
+        start_step "${level}_signoff" $background signoff run "signoff/${top}_${level_config[$level]}.toml" \
+            --only lock,design,bench --out "$ci_build/signoff-${level_config[$level]//_/-}" -j 2
+    fi
+done
+start_step index_checks $background make BUILD_DIR="$ci_build" THREADS=2 index-checks index-checks-bench
 
-# Bench checks: lock_lost at 32 lanes with its count of landed probes and
-# with a clear that wins over a fall, the two resets faults, and the count's
-# self-test (make bench-checks runs every lane count)
+# Tests of the 2.2 mends with their judges' self-test, and the bench checks:
+# lock_lost at 32 lanes with its count of landed probes and with a clear
+# that wins over a fall, the two resets faults and the count's self-test
+# (make signoff also shows each 2.2 test failing on 2.1 and on its fault,
+# and runs the bench checks at every lane count)
+if [ $l32f_sources_ok -eq 1 ]; then
+    start_step l32_fix_tests $background make L32FT_JOBS=2 l32-fix-tests-2.2 l32-fix-tests-expect-selftest
+fi
 if [ $lp_sources_ok -eq 1 ] && [ $l32_sources_ok -eq 1 ]; then
-    step bench_checks make -j 2 \
-        BENCH_CHECKS_JOBS=$(( (threads + 1) / 2 )) lock-lost-lanes-32 lock-lost-clear-wins-32 resets-faults \
-        landed-probes-selftest
-else
-    skipped bench_checks "the patched sources"
+    start_step bench_checks $background make -j 2 BENCH_CHECKS_JOBS=2 lock-lost-lanes-32 lock-lost-clear-wins-32 \
+        resets-faults landed-probes-selftest
 fi
 
 # Run-time SRAM views where the sign-off configuration names them
@@ -249,6 +213,52 @@ if [ $l32f_sources_ok -eq 1 ]; then
     step l32_fix_xcheck make BUILD_DIR="$ci_build" l32-fix-xcheck-rtl
 else
     skipped l32_fix_xcheck "the patched sources"
+fi
+
+# Sign-off steps and tests in the background
+finish_step index_checks
+finish_step signoff
+finish_step mutants
+if [ $l32f_sources_ok -eq 1 ]; then
+    finish_step l32_fix_signoff
+    finish_step l32_fix_mutants
+    finish_step l32_fix_tests
+else
+    skipped l32_fix_signoff "the patched sources"
+    skipped l32_fix_mutants "the patched sources"
+    skipped l32_fix_tests "the patched sources"
+fi
+if [ $lp_sources_ok -eq 1 ] && [ $l32_sources_ok -eq 1 ]; then
+    finish_step bench_checks
+else
+    skipped bench_checks "the patched sources"
+fi
+for level in eco lp l32 l32_eco1; do
+    if [ "${level_ok[$level]}" -eq 1 ]; then
+        finish_step "${level}_signoff"
+    else
+        skipped "${level}_signoff" "the patched sources"
+    fi
+done
+
+# Bench runs of 1.2 and 2.0 in the four-state simulator with the read-use
+# self-test, the 32-lane cases and the lock_ratio_reset cases against their
+# generators, each after its level's sign-off step, which reads the same
+# sources
+if [ $lp_sources_ok -eq 1 ]; then
+    step lp_bench_sim make lp-bench-sim lp-bench-sim-selftest
+else
+    skipped lp_bench_sim "the patched sources"
+fi
+if [ $l32_sources_ok -eq 1 ]; then
+    step l32_bench_sim make -j 2 cases-check cases-check-selftest l32-bench-sim
+else
+    skipped l32_bench_sim "the patched sources"
+fi
+if [ $l32e_sources_ok -eq 1 ]; then
+    step lock_ratio_cases make lock-ratio-cases-check lock-ratio-cases-check-selftest
+else
+    skipped lock_ratio_cases "the patched sources"
 fi
 
 if [ $failed -gt 0 ]; then
