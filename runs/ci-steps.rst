@@ -225,3 +225,57 @@ ran beside it on 12 cores, so the times are no measure of CI alone::
 
 The commits after 6c1e06f change the sign-off target, fault patches, the
 tests' fault targets, documents and records; CI was not run on them.
+
+All levels side by side
+-----------------------
+
+The CI run on commit 17b2fd4 did not end within its three hours. Its
+steps ran as above: the sign-off steps of 1.0 and 1.1 together, then 1.2,
+2.0 and 2.1 together, then 2.2 alone, each with coverage and mutants, then
+the 2.2 tests and the bench checks one after the other. Its last lines::
+
+    ci: step l32_fix_tests passed in 1186 s
+    ci: step bench_checks passed in 1582 s
+    ...
+    ci: step lp_synth: make THREADS=8 lp-synth
+    make: *** [Makefile:178: ci] Terminated
+
+Each sign-off step waits most of its time on a few long compiles of the
+bench, one C++ file each, and leaves most cores idle. On a clean clone of
+17b2fd4 beside a whole sign-off run, the 2.2 step (``-j 7``) passed bench
+after 1434 s and coverage after 1477 s, and mutants after 2747 s, since
+the mutated bench is compiled only after the bench passes. The same
+mutant group alone (``--only mutants``, ``-j 3``) passed at 1.0 in 1070 s
+with the same figures (96.7% of all mutants, 95.0% in control logic) as
+the step that ran every group.
+
+``scripts/ci.sh`` now starts every level's sign-off step at once. At 1.0
+and 2.2 the mutant group runs as a sign-off run of its own beside the
+lock, design, bench and coverage groups; at 1.1, 1.2, 2.0 and 2.1 the
+step runs lock, design and bench, and ``make signoff`` runs coverage and
+mutants there. The array index checks, the 2.2 tests and the bench checks
+start at the same time at a lower priority (``nice -n 10``), and the
+flow, synthesis, early sign-off and unknown checks run in the foreground.
+The four-state bench runs of 1.2 and 2.0 and the cases checks come last,
+after the sign-off steps that read the same sources.
+
+Through ``.ci/run`` from a clean clone of commit 50d01fa, with an empty
+home and ``THREADS`` unset (8), every step passed in 56 min 48 s
+(``exit 0 after 3408 s``), while the whole sign-off run of 2.2.1
+(``-j 8``) shared the machine; load average 18 to 26 on 15 cores in the
+first half hour, largest memory in use 36 GB with both::
+
+    ci: step signoff passed in 1384 s
+    ci: step mutants passed in 1277 s
+    ci: step l32_fix_signoff passed in 3215 s
+    ci: step l32_fix_mutants passed in 2287 s
+    ci: step l32_fix_tests passed in 2442 s
+    ci: step bench_checks passed in 3148 s
+    ci: step eco_signoff passed in 1990 s
+    ci: step lp_signoff passed in 2014 s
+    ci: step l32_signoff passed in 2009 s
+    ci: step l32_eco1_signoff passed in 2181 s
+    ci: 41 passed, 0 failed
+
+The longest path is the 2.2 bench's compile. CI stays far over its
+20-minute aim.
