@@ -239,11 +239,25 @@ and 19 of 20, as released but hold at ss (+0.165 ns released). The clock
 tree check on this run's parasitics reads 0.397 ns at ss and 0.244 ns at
 tt on ``sample_clk``.
 
+``signoff run signoff/vector_tracker_l32_fix.toml -j 8 --record`` (2 h
+30 min, 10.2 GB, beside the CI run of ``runs/ci-steps.rst``, All levels
+side by side)::
+
+    SIGNOFF PASS vector_tracker_l32_fix: 31 passed; not applicable: rebuilt, levels, record
+
+Frozen pins and outline against 2.0.1: 0 changes; power 96.21 mW (goal
+100). Setup +0.254 / +2.192 ns, hold +0.086 ns at ff and +0.170 ns at ss,
+53,484 placed cells, IR 0.37%, coverage 99.92% / 99.79%, mutants 29 of 30
+and 19 of 20, gatesim 24 of 24, faults 8 of 8, ``rtl`` 7 of 7. The clock
+tree check on this run's parasitics (its copy of the layout, whose digest
+is 2.2.1's) reads 0.360 ns at ss and 0.223 ns at tt on ``sample_clk``, in
+both modes.
+
 ``--only`` runs of the other levels
 -----------------------------------
 
 With one whole run at a time, and about 1 h 40 min a whole run, 1.1.1,
-1.2.1 and 2.2.1 had no whole run in this work. They had ``--only`` runs
+1.2.1 and 2.2.1 had no whole run at first (2.2.1 had one later, above). They had ``--only`` runs
 of the 25 groups that read the layout or run the bench (bench, gatesim,
 equiv, rtl, structure, crossings, frozen, placement, macros, grid,
 routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,

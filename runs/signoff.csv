@@ -66,19 +66,19 @@ vector_tracker_l32_eco1,wire_length_um,4.09926e+06
 vector_tracker_l32_fix,bench_epoch_cycles,38030
 vector_tracker_l32_fix,bench_filter_cycles,7746
 vector_tracker_l32_fix,bench_pass_cycles,1056
-vector_tracker_l32_fix,cell_area_um2,610895
+vector_tracker_l32_fix,cell_area_um2,610945
 vector_tracker_l32_fix,core_area_um2,6.47825e+06
 vector_tracker_l32_fix,die_area_um2,6.58858e+06
 vector_tracker_l32_fix,excepted_endpoints,3440
 vector_tracker_l32_fix,exceptions,8
-vector_tracker_l32_fix,hold_slack_ns,0.085653
+vector_tracker_l32_fix,hold_slack_ns,0.08574
 vector_tracker_l32_fix,max_delays_ns,12
 vector_tracker_l32_fix,period_ns,12.658
-vector_tracker_l32_fix,power_mw,96.2044
+vector_tracker_l32_fix,power_mw,96.207
 vector_tracker_l32_fix,setup_slack_ns,0.254372
 vector_tracker_l32_fix,synth_cells,39617
 vector_tracker_l32_fix,timed_endpoints,46011
-vector_tracker_l32_fix,wire_length_um,4.19705e+06
+vector_tracker_l32_fix,wire_length_um,4.1974e+06
 vector_tracker_lp,bench_epoch_cycles,37760
 vector_tracker_lp,bench_filter_cycles,7746
 vector_tracker_lp,bench_pass_cycles,1048
