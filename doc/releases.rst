@@ -777,7 +777,8 @@ In the revised layouts the root drives two repeaters, one beside it and
 one 0.5 to 1.0 mm east, each driving its group of branch buffers within
 1 mm. Worst ``sample_clk`` transition: 0.372 ns at ss at 1.0.1, 0.371 at
 1.1.1, 0.369 at 1.2.1, 0.359 at 2.0.1 and 2.1.1, 0.319 at 2.2.1 on the
-flow's extraction, and 0.376 ns at 1.0.1 on sign-off's. Setup and hold
+flow's extraction, and 0.376 ns at 1.0.1, 0.397 ns at 2.0.1 and 2.1.1 and
+0.360 ns at 2.2.1 on sign-off's. Setup and hold
 slack on the flow's extraction are those of the released layouts within
 0.005 ns. The detailed router also rewired a few neighbouring nets, among
 them three trunk nets at 2.0.1, which the trunk check passes
