@@ -253,11 +253,27 @@ tree check on this run's parasitics (its copy of the layout, whose digest
 is 2.2.1's) reads 0.360 ns at ss and 0.223 ns at tt on ``sample_clk``, in
 both modes.
 
+``signoff run signoff/vector_tracker_eco1.toml -j 14 --record`` (1 h
+20 min, 10.2 GB)::
+
+    SIGNOFF PASS vector_tracker_eco1: 31 passed; not applicable: rebuilt, levels, record
+
+Frozen parts of 1.0.1 (7 of 7, 26 clock tree changes allowed by the
+ECO's exception) and the ECO's goals (16 of 16: 109 cells added, none
+removed, moved or resized, 269 nets rerouted) passed. Setup +1.222 /
++2.762 ns, hold +0.089 ns at ff and +0.247 ns at ss, 127.76 mW, 48,065
+placed cells, IR 0.51%, coverage 99.92% / 99.79%, mutants 29 of 30 and 19
+of 20, gatesim 18 of 18, faults 1 of 1, ``rtl`` 7 of 7. The clock tree
+check on this run's parasitics (its copy of the layout, whose digest is
+1.1.1's) reads 0.376 ns at ss and 0.229 ns at tt on ``sample_clk``, in
+both modes.
+
 ``--only`` runs of the other levels
 -----------------------------------
 
 With one whole run at a time, and about 1 h 40 min a whole run, 1.1.1,
-1.2.1 and 2.2.1 had no whole run at first (2.2.1 had one later, above). They had ``--only`` runs
+1.2.1 and 2.2.1 had no whole run at first (1.1.1 and 2.2.1 had one
+later, above). They had ``--only`` runs
 of the 25 groups that read the layout or run the bench (bench, gatesim,
 equiv, rtl, structure, crossings, frozen, placement, macros, grid,
 routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,

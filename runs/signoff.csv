@@ -18,19 +18,19 @@ vector_tracker,wire_length_um,3.83689e+06
 vector_tracker_eco1,bench_epoch_cycles,37760
 vector_tracker_eco1,bench_filter_cycles,7746
 vector_tracker_eco1,bench_pass_cycles,1048
-vector_tracker_eco1,cell_area_um2,559673
+vector_tracker_eco1,cell_area_um2,559723
 vector_tracker_eco1,core_area_um2,6.47825e+06
 vector_tracker_eco1,die_area_um2,6.58858e+06
 vector_tracker_eco1,excepted_endpoints,3410
 vector_tracker_eco1,exceptions,8
-vector_tracker_eco1,hold_slack_ns,0.090312
+vector_tracker_eco1,hold_slack_ns,0.088802
 vector_tracker_eco1,max_delays_ns,12
 vector_tracker_eco1,period_ns,12.658
-vector_tracker_eco1,power_mw,127.759
+vector_tracker_eco1,power_mw,127.762
 vector_tracker_eco1,setup_slack_ns,1.22202
 vector_tracker_eco1,synth_cells,36597
 vector_tracker_eco1,timed_endpoints,43415
-vector_tracker_eco1,wire_length_um,3.85735e+06
+vector_tracker_eco1,wire_length_um,3.85775e+06
 vector_tracker_l32,bench_epoch_cycles,38030
 vector_tracker_l32,bench_filter_cycles,7746
 vector_tracker_l32,bench_pass_cycles,1056
