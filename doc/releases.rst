@@ -777,8 +777,8 @@ In the revised layouts the root drives two repeaters, one beside it and
 one 0.5 to 1.0 mm east, each driving its group of branch buffers within
 1 mm. Worst ``sample_clk`` transition: 0.372 ns at ss at 1.0.1, 0.371 at
 1.1.1, 0.369 at 1.2.1, 0.359 at 2.0.1 and 2.1.1, 0.319 at 2.2.1 on the
-flow's extraction, and 0.376 ns at 1.0.1, 0.397 ns at 2.0.1 and 2.1.1 and
-0.360 ns at 2.2.1 on sign-off's. Setup and hold
+flow's extraction, and 0.376 ns at 1.0.1 and 1.1.1, 0.414 ns at 1.2.1,
+0.397 ns at 2.0.1 and 2.1.1 and 0.360 ns at 2.2.1 on sign-off's. Setup and hold
 slack on the flow's extraction are those of the released layouts within
 0.005 ns. The detailed router also rewired a few neighbouring nets, among
 them three trunk nets at 2.0.1, which the trunk check passes
@@ -787,6 +787,8 @@ them three trunk nets at 2.0.1, which the trunk check passes
 The layouts were built from a clean checkout of commit b7069ac, and their
 digests replace the releases' in ``signoff/released_builds.txt``, which
 ``make signoff`` compares. Their sign-off, run by run, is in the README's
-section Sample clock repeaters. No release bars were run on them, and
-their hand-off views were not written again; the released hand-off of each
-release holds the layout without the repeaters.
+section Sample clock repeaters: each passed a whole sign-off run. No
+release bars were run on them. The hand-off views of 1.0.1, 1.2.1, 2.0.1
+and 2.2.1 were written from a clean checkout of 3197b07 and passed their
+checks; those of 1.1.1 and 2.1.1 were not written, and the released
+hand-off of each release holds the layout without the repeaters.

@@ -268,12 +268,25 @@ check on this run's parasitics (its copy of the layout, whose digest is
 1.1.1's) reads 0.376 ns at ss and 0.229 ns at tt on ``sample_clk``, in
 both modes.
 
+``signoff run signoff/vector_tracker_lp.toml -j 14 --record`` (1 h 25 min,
+10.1 GB)::
+
+    SIGNOFF PASS vector_tracker_lp: 31 passed; not applicable: rebuilt, levels, record
+
+Frozen pins and outline against 1.0.1: 0 changes; power 91.97 mW (goal
+100). Setup +0.958 / +2.622 ns, hold +0.076 ns at ff and +0.113 ns at ss,
+49,582 placed cells, IR 0.36%, coverage 99.92% / 99.79%, mutants 29 of 30
+and 19 of 20, gatesim 18 of 18, faults 4 of 4, ``rtl`` 7 of 7. The clock
+tree check on this run's parasitics (its copy of the layout, whose digest
+is 1.2.1's) reads 0.414 ns at ss and 0.255 ns at tt on ``sample_clk``, in
+both modes: within the 0.5 ns limit, though above the 0.40 ns at which the
+repeater stage splits a root net on the flow's extraction (0.369 ns).
+
 ``--only`` runs of the other levels
 -----------------------------------
 
 With one whole run at a time, and about 1 h 40 min a whole run, 1.1.1,
-1.2.1 and 2.2.1 had no whole run at first (1.1.1 and 2.2.1 had one
-later, above). They had ``--only`` runs
+1.2.1 and 2.2.1 had no whole run at first (each had one later, above). They had ``--only`` runs
 of the 25 groups that read the layout or run the bench (bench, gatesim,
 equiv, rtl, structure, crossings, frozen, placement, macros, grid,
 routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,

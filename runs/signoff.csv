@@ -82,16 +82,16 @@ vector_tracker_l32_fix,wire_length_um,4.1974e+06
 vector_tracker_lp,bench_epoch_cycles,37760
 vector_tracker_lp,bench_filter_cycles,7746
 vector_tracker_lp,bench_pass_cycles,1048
-vector_tracker_lp,cell_area_um2,566451
+vector_tracker_lp,cell_area_um2,566501
 vector_tracker_lp,core_area_um2,6.47825e+06
 vector_tracker_lp,die_area_um2,6.58858e+06
 vector_tracker_lp,excepted_endpoints,3410
 vector_tracker_lp,exceptions,8
-vector_tracker_lp,hold_slack_ns,0.076162
+vector_tracker_lp,hold_slack_ns,0.076229
 vector_tracker_lp,max_delays_ns,12
 vector_tracker_lp,period_ns,12.658
-vector_tracker_lp,power_mw,91.9618
-vector_tracker_lp,setup_slack_ns,0.958003
+vector_tracker_lp,power_mw,91.9651
+vector_tracker_lp,setup_slack_ns,0.958181
 vector_tracker_lp,synth_cells,36653
 vector_tracker_lp,timed_endpoints,43621
-vector_tracker_lp,wire_length_um,3.9734e+06
+vector_tracker_lp,wire_length_um,3.97372e+06
