@@ -286,7 +286,8 @@ repeater stage splits a root net on the flow's extraction (0.369 ns).
 -----------------------------------
 
 With one whole run at a time, and about 1 h 40 min a whole run, 1.1.1,
-1.2.1 and 2.2.1 had no whole run at first (each had one later, above). They had ``--only`` runs
+1.2.1 and 2.2.1 had no whole run at first (each had one later, above).
+They had ``--only`` runs
 of the 25 groups that read the layout or run the bench (bench, gatesim,
 equiv, rtl, structure, crossings, frozen, placement, macros, grid,
 routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks,
